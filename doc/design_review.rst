@@ -1,0 +1,175 @@
+Design review
+=============
+
+The implementation plan (doc/plan.rst) was reviewed against the requirements
+before design work. Each finding was shown on a concrete case, and the plan
+was fixed where the case held. Rows 1 to 13 come from the first review. Rows
+14 to 16 come from a second review, and each is settled in the interface
+(doc/interface.rst).
+
+A serious finding gives wrong data, a forged tag, a hang, an unbuildable
+layout or a missed target. A minor finding is a rule or bound stated wrongly
+without such a failure. A rejected finding is no fault, and the table gives
+the reason. Testbench runs are named by their plusargs. No test or run in the
+table exists yet, and each is marked planned until it does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - 1
+     - The tile gate opens one edge late. After two idle cycles, a read
+       issued in cycle ``A`` finds ``tile_en`` set first for the edge after
+       ``A+1``, so the tile reads the old address while ``opd_tag`` comes
+       from the new register. A write announced after idle is lost in all
+       tiles but lands in the tag bank, which forges a tag.
+     - serious
+     - ``tile_en`` is loaded from the raw ``iss_rd_valid`` and
+       ``iss_dst_valid[7:4]`` inputs, the issue-register valids and the
+       override. Both new paths are in the budget table.
+     - ``+test=first_after_idle``, first read and first write after idle in
+       every tile (planned)
+   * - 2
+     - Bypass and write disagree on priority. Buses 4 and 7 both announce
+       register 17. The bypass gives a read bus 4 while the file keeps
+       bus 7, so the register changes with no write seen by the reader. With
+       bus 4 cancelled, the reader gets untagged data and the file takes
+       bus 7.
+     - serious
+     - One owner for bypass and write, the lowest-numbered announcing bus.
+       A cancelled owner writes nothing. The core must not announce one
+       register twice, and the outcome is defined anyway.
+     - ``+test=hazards``, two buses on one register with the owner valid and
+       cancelled, checking the read and the next read (planned)
+   * - 3
+     - A result lands in the first cycle of a core reset at the edge where
+       tags clear, so the outcome depends on the cycle. Gating the write with
+       the raw ``rst_n`` would need about 550 ps after a 590 ps input delay.
+     - serious
+     - Both resets are registered on entry. The reset window is defined in
+       cycles, the cycle ending on the first edge that samples ``rst_n`` low
+       is still normal, and no write lands in a reset cycle.
+     - ``+test=core_reset``, results in the last normal cycle, the first
+       reset cycle and the first cycle after reset (planned)
+   * - 4
+     - Tags never clear if their rows are gated like data rows. ASAP7 scan
+       flops have no reset pin, the clear needs an edge, and no row gate
+       opens in reset. ``opd_tag`` is then X in four-state simulation, or a
+       stale 1.
+     - serious
+     - Every gate above a flop that reset clears is also enabled by the
+       internal reset.
+     - Four-state reset simulation reading every tag after each reset, and
+       ``+test=core_reset`` from a random start state (planned)
+   * - 5
+     - A snapshot requested as the core enters reset stalls the bus for the
+       whole reset or ends OKAY on a stale count. After a fabric reset alone
+       the toggle pair is out of step and a phantom copy can land.
+     - serious
+     - The core side of the handshake is reset by the synchronized fabric
+       reset, not by ``rst_n``. It answers every request with a
+       core-in-reset bit, and the slave answers ERROR when the bit is set.
+     - ``+test=core_reset`` in each phase of the handshake, and
+       ``+test=fab_reset`` with back-to-back snapshots from the first normal
+       fabric cycle (planned)
+   * - 6
+     - Horizontal tracks in a bit band overflow. With the read trees east
+       of the registers, 96 register outputs and 8 result bits cross each
+       3 um band, 104 nets against about 101 usable M2 and M4 tracks.
+     - serious
+     - The first level of each read tree sits beside its flop and partial
+       ORs chain east, so only partial sums and result bits run along a
+       band. Vertical tracks are budgeted in the plan.
+     - Tile global route with no overflow, congestion map in runs/ (planned)
+   * - 7
+     - The tile outline does not follow from the planned structures. A count
+       in ASAP7 cells gives about 17,700 cells and 2,020 um2 at 96
+       registers, so a 126 x 50 um tile would be 32% to 40% used.
+     - serious
+     - The outline, column height and trunk lengths are derived from the
+       first synthesis at 52% and 2.5:1.
+     - Floorplan check in CI holding the placed tile to 52% and 2.5:1
+       (planned)
+   * - 8
+     - A 2 um north strip can't hold the 226 um2 of predecoders, row
+       drivers, gates and address flops, nor route the 88 address and
+       enable lines across the tile.
+     - serious
+     - The strip is sized from its contents (about 4 to 7 um), and the bit
+       bands share the rest.
+     - Tile placement and global route of the first floorplan, congestion
+       map in runs/ (planned)
+   * - 9
+     - ``res_valid`` to the row-gate enables of tile 0 misses. Gate setup
+       (about 70 ps) and the early gate clock (about 66 ps) leave 585 ps,
+       the path is about 550 ps in RVT, about -3 ps after derates. The
+       write-mux select through ``wr_en`` was about -90 ps.
+     - serious
+     - Write-mux selects come from the announcements only. ``res_valid``
+       reaches only the gate enables, merged at the predecode level, built
+       in LVT, with its pins next to the control region. Both endpoints are
+       in the budget table.
+     - Routed flat timing of this path at SS, named in the run record in
+       runs/ (planned)
+   * - 10
+     - The override latency was given as two cycles, which an asynchronous
+       synchronizer cannot promise.
+     - minor
+     - Stated as a bound, the second or third ``clk`` edge after the
+       ``fab_clk`` edge, and the tile gates one edge later.
+     - ``+test=ahb``, the bound checked with the clock phase varied
+       (planned)
+   * - 11
+     - Stitching by placement can end a chain on the first stage of a
+       synchronizer, which sign-off rejects.
+     - minor
+     - No chain ends on the first stage of a synchronizer.
+     - The project's scan check (planned)
+   * - 12
+     - Raising ``NUM_PREGS`` toward 112 to reach the cell estimate adds
+       registers for size alone.
+     - rejected
+     - No change. 80 to 112 registers are accepted and the tile is planned
+       at 26,000 cells, so the count is a functional choice in that range.
+       The planned size is corrected to the measured count at the bound.
+     - First synthesis count and ``NUM_PREGS`` setting in runs/ (planned)
+   * - 13
+     - The ``cells`` limits are twice the estimates, so the size check is
+       loose.
+     - rejected
+     - No change. ``cells`` is a ceiling, because synthesis settings alone
+       move the count by about half. The measured count is tracked against
+       the planned size in the plan.
+     - First synthesis count in runs/ (planned)
+   * - 14
+     - An operand is stale between a result's execute cycle and its
+       writeback cycle when writeback comes later than the next cycle. A
+       read issued in cycle ``N-1`` or ``N`` of an execute result in cycle
+       ``N`` then gets the old register value.
+     - serious
+     - Settled in the interface, section "Execute and writeback". A valid
+       execute result must appear on a writeback bus in the next cycle with
+       the same register, data, tag and integer flag. The block does not
+       check it.
+     - Testbench assertion on its stimulus, in all runs (planned)
+   * - 15
+     - The meaning of ``opd_valid`` was open when the selected result is
+       cancelled, so a consumer could take the bus data as an operand.
+     - minor
+     - Settled in the interface, section "Cancelled results".
+       ``opd_valid`` qualifies the operand and is low, with tag 0.
+     - ``+test=hazards`` (planned)
+   * - 16
+     - An AHB transfer that meets a fabric reset had no defined outcome.
+     - serious
+     - Settled in the interface, section "Fabric reset". The fabric reset
+       also resets the AHB master, which drives IDLE. A transfer whose data
+       phase falls in reset is abandoned, address phases in reset cycles
+       are ignored, and an address phase in the first normal cycle is
+       accepted.
+     - ``+test=fab_reset`` (planned)
