@@ -226,8 +226,9 @@ Both resets arrive synchronized to their own clocks and are registered on
 entry. A domain is in reset in every cycle that follows an edge that samples
 its reset low, through the cycle that ends with the edge that samples it
 high. The cycle after that is a normal cycle. A core reset must last at least
-one cycle and a fabric reset at least two fabric cycles. Either reset can
-come alone, at any time.
+one cycle. A fabric reset must last at least two fabric cycles and at least
+four core cycles, because the core side of the snapshot handshake takes up to
+three core edges to see it. Either reset can come alone, at any time.
 
 Core reset
 ~~~~~~~~~~
@@ -245,6 +246,8 @@ Core reset
   and ``opd_tag`` are low in every cycle that follows an edge that ends a
   reset cycle, until an accepted read reaches them.
 - A read issued in the first normal cycle is served as in normal operation.
+- ``opd_data`` of a port whose read was accepted but not delivered is
+  undefined until that port's next delivered operand.
 - The idle counters are cleared.
 - The fabric registers, the override and the AHB slave are not affected.
 
@@ -292,7 +295,9 @@ offset      name          access  reset   fields
 ``0x124``   ``COUNT9``    RO      0       to ``0x130`` (``COUNT12``): snapshots of write ports 0 to 3
 ==========  ============  ======  ======  =====================================================
 
-Bits not listed read as zero and ignore writes. ``STATUS.CORE_RESET`` is
+The reset column gives the value after a fabric reset. A core reset alone
+changes no register of the slave. Bits not listed read as zero and ignore
+writes. ``STATUS.CORE_RESET`` is
 synchronized into the fabric domain and lags the core by two or three fabric
 edges.
 
