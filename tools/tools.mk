@@ -45,3 +45,9 @@ define equivalence
 	  "hints: ['in/stages']" "budget_wall_s: 600" "threads: $(THREADS)" > $(6)/job.yaml
 	cd "$$(realpath $(6))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1
 endef
+
+# $(call simulate,files,top,plusargs,log) runs the testbench in four states
+simulate = $(POPPY) sim $(1) --top $(2) $(3) > $(4) 2>&1
+
+# $(call simulate_threads,files,top,plusargs,log) runs as simulate, on at most $(THREADS) threads
+simulate_threads = $(POPPY) sim --threads $(THREADS) $(1) --top $(2) $(3) > $(4) 2>&1
