@@ -849,6 +849,7 @@ module prf_tb;
 
     function void build_ahb();
       mix_t mix;
+      ahb_op_t other;
       int start;
       mix = quiet_mix();
       mix.rd_pct = 50;
@@ -867,6 +868,17 @@ module prf_tb;
       ahb_write(ADDR_CONTROL, 32'hffff_fffe);
       ahb_read(ADDR_CONTROL);
       ahb_read(ADDR_STATUS);
+
+      // transfers for another slave leave the registers alone
+      other = xfer(1'b1, ADDR_CONTROL, 32'h1);
+      other.sel = 1'b0;
+      ahb_queue.push_back(other);
+      ahb_read(ADDR_CONTROL);
+      other = xfer(1'b0, ADDR_SNAPSHOT, 32'h0);
+      other.sel = 1'b0;
+      ahb_queue.push_back(other);
+      ahb_read(ADDR_CONTROL);
+
       ahb_snapshot_all();
       for (int i = 0; i < 60; i++)
         ahb_queue.push_back(random_xfer());
@@ -1131,7 +1143,6 @@ module prf_tb;
   bit        ahb_done;
   bit [31:0] control;
   int        count_mode;       // 0 zero after reset, 1 from a snapshot
-  bit        count_maybe_zero;
   int        count_cycles [$];
   int        last_fabric_reset;
   int        errors_seen;
@@ -1153,7 +1164,7 @@ module prf_tb;
 
   function automatic void check_count(int f, int index, logic [31:0] value);
     int kept [$];
-    if (count_mode == 0 || (count_maybe_zero && value === 32'h0)) begin
+    if (count_mode == 0) begin
       if (value !== 32'h0)
         report_error($sformatf("fabric cycle %0d COUNT%0d expected 0 seen %h", f, index, value));
       return;
@@ -1431,7 +1442,6 @@ module prf_tb;
     ahb_done = 1'b0;
     control = 32'h0;
     count_mode = 0;
-    count_maybe_zero = 1'b0;
     count_cycles.delete();
     last_fabric_reset = 0;
     errors_seen = 0;
@@ -1546,7 +1556,7 @@ module prf_tb;
           waits_abandoned++;
         d_busy = 1'b0;
         control = 32'h0;
-        count_maybe_zero = 1'b1;
+        count_mode = 0;
         last_fabric_reset = f;
       end else if (d_busy) begin
         d_cycles++;
@@ -1571,8 +1581,7 @@ module prf_tb;
               for (int k = d_core - 1; k <= core_now; k++)
                 count_cycles.push_back(k < 0 ? 0 : k);
               count_mode = 1;
-              count_maybe_zero = 1'b0;
-              snapshots_ok++;
+                        snapshots_ok++;
               check_count(f, 0, rdata);
             end
             d_busy = 1'b0;
