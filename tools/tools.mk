@@ -29,19 +29,22 @@ unmatched_constraints = ! grep -E 'STA-036[0-9]\].* not found|does nothing' $(1)
 # EQUIVALENCE
 EQCHECK ?= eqcheck
 
-# $(call equivalence,level,rtl files,black boxes,placed netlist,liberty files,folder)
+# $(call equivalence,level,rtl files,black boxes,placed netlist,liberty files,folder,clocks)
 # The check holds scan_en at 0 and takes scan_out off both sides, since the
-# chains exist only in the layout. It runs in the real folder with its inputs
-# one folder below, as the checker refuses links and inputs beside its job.
+# chains exist only in the layout. With two clocks it can't judge the
+# crossings, so its control rule is off and the sign-off's crossing check
+# covers them. It runs in the real folder with its inputs one folder below,
+# as the checker refuses links and inputs beside its job.
 define equivalence
 	rm -rf $(6) && mkdir -p $(6)/in
 	$(GATESYN) ref --top $(1) $(foreach m,$(3),--blackbox $(m)) $(foreach l,$(5),--lib $(l)) \
 	  --remove-port scan_out --findings $(6)/in/ref.findings -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1
-	sed -e '/^module /,/);/{/^ *scan_out,$$/d}' -e 's/^ output \[\([0-9]*\):0\] scan_out;/ wire [\1:0] scan_out;/' $(4) > $(6)/in/net.v
+	$(PYTHON) scripts/strip_port.py --module $(1) --port scan_out $(4) $(6)/in/net.v
 	cp -r $(BUILD)/synth/stages $(6)/in/stages
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" "liberty_files: [$(subst $(space),$(comma) ,$(strip $(5)))]" \
-	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" "constants: {scan_en: 0}" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [$(subst $(space),$(comma) ,$(strip $(7)))]" \
+	  $(if $(word 2,$(7)),"control_rule: off") "constants: {scan_en: 0}" \
 	  "hints: ['in/stages']" "budget_wall_s: 600" "threads: $(THREADS)" > $(6)/job.yaml
 	cd "$$(realpath $(6))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1
 endef
