@@ -78,6 +78,16 @@ set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$fabric -max [expr {0.4 * 2500}] $fabric_scan_out
 set_output_delay {*}$fabric -min 0 $fabric_scan_out
 
+# Free scan_en in the flow
+if {[info exists ::env(SCAN_EN_FREE)]} {
+    # scan_en has a delay on each clock only so that the flow times it into the flops of both. A fab_clk launch through scan_en into a clk flop exists in no mode, so that pairing is cut.
+    set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks clk]
+    # A clk launch through scan_en into a fab_clk flop is cut for the same reason
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+    # scan_en is constant in func, and its setup is timed in shift at 10 ns. Setup from it is cut here so that repair does not build its tree to the 1176 ps period, and its hold stays timed.
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 # FABRIC TO CORE CROSSINGS
 # Each bound is one core period, which keeps the override within its stated latency of the second or third clk edge. Hold is cut on each because the two flops resolve the arrival.
 

@@ -124,10 +124,19 @@ Use in the flow
 
 The flow reads the ``func`` file of its level as its only SDC. With
 ``SCAN_EN_FREE`` set in the environment the file leaves ``scan_en`` free, so
-that repair after the clock tree also fixes hold on the shift paths. The flow
-reads the file again after the clock tree with ``::clock_tree_built`` set to
-1, which propagates the clocks and moves the port delays onto the mean
-arrival. Synthesis needs ``/opt/signoff`` among its SDC folders to find the
+that repair after the clock tree also fixes hold on the shift paths. At the
+top this branch adds three exceptions, and sign-off never reads them:
+
+- ``scan_en`` has a delay on both clocks, so a ``fab_clk`` launch through it
+  into a ``clk`` flop, and the reverse, would be timed at an edge pair far
+  into the common period. Both pairings are cut, because neither exists in
+  any mode.
+- Setup from ``scan_en`` is cut, because the port is constant in ``func`` and
+  its setup is judged in ``shift`` at 10 ns. Its hold stays timed.
+
+The flow reads the file again after the clock tree with
+``::clock_tree_built`` set to 1, which propagates the clocks and moves the
+port delays onto the mean arrival. Synthesis needs ``/opt/signoff`` among its SDC folders to find the
 helper.
 
 Status

@@ -74,8 +74,8 @@ modes = ["shift"]
 reason = "in shift every synchronizer flop takes its scan input, so neither reset is captured across the domains"
 
 # POWER
-# The bump array comes from flow/bumps.py with a die of 130 x 420 um, until the floorplan fixes the outline.
+# The bump array comes from flow/bumps.py with the die of the floorplan, 127.386 x 424.71 um.
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 35.000, 35.000], ["M9", 35.000, 135.000], ["M9", 35.000, 235.000], ["M9", 35.000, 335.000], ["M9", 85.000, 85.000], ["M9", 85.000, 185.000], ["M9", 85.000, 285.000], ["M9", 85.000, 385.000]]
-sources.VSS = [["M9", 45.000, 85.000], ["M9", 45.000, 185.000], ["M9", 45.000, 285.000], ["M9", 45.000, 385.000], ["M9", 95.000, 35.000], ["M9", 95.000, 135.000], ["M9", 95.000, 235.000], ["M9", 95.000, 335.000]]
+sources.VDD = [["M9", 33.693, 37.355], ["M9", 33.693, 137.355], ["M9", 33.693, 237.355], ["M9", 33.693, 337.355], ["M9", 83.693, 87.355], ["M9", 83.693, 187.355], ["M9", 83.693, 287.355], ["M9", 83.693, 387.355]]
+sources.VSS = [["M9", 43.693, 87.355], ["M9", 43.693, 187.355], ["M9", 43.693, 287.355], ["M9", 43.693, 387.355], ["M9", 93.693, 37.355], ["M9", 93.693, 137.355], ["M9", 93.693, 237.355], ["M9", 93.693, 337.355]]
