@@ -54,3 +54,6 @@ simulate = $(POPPY) sim $(1) --top $(2) $(3) > $(4) 2>&1
 
 # $(call simulate_threads,files,top,plusargs,log) runs as simulate, on at most $(THREADS) threads
 simulate_threads = $(POPPY) sim --threads $(THREADS) $(1) --top $(2) $(3) > $(4) 2>&1
+
+# $(call simulate_tops,files,tops,plusargs,log) runs as simulate_threads, with several top modules
+simulate_tops = $(POPPY) sim --threads $(THREADS) $(1) $(foreach top,$(2),--top $(top)) $(3) > $(4) 2>&1
