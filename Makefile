@@ -13,9 +13,23 @@ rtl_prf_tile := rtl/prf_clock_gate.sv rtl/prf_tile_group.sv rtl/prf_tile.sv
 rtl_prf_top := $(sort $(wildcard rtl/*.sv))
 blackboxes_prf_tile :=
 blackboxes_prf_top := prf_tile
+clocks_prf_tile := clk
+clocks_prf_top := clk fab_clk
+floorplan_script_prf_tile := flow/floorplan.py
+floorplan_script_prf_top := flow/prf_top/floorplan.py
+floorplan_inputs_prf_tile := flow/pdn.tcl flow/scan_swap.tcl
+place_inputs_prf_tile := flow/scan_stitch.tcl flow/export_place.tcl
+
+# The top reads the tile's views, which a run can point elsewhere with TILE_VIEWS.
+TILE_VIEWS ?= build/prf_tile/views
+floorplan_inputs_prf_top := flow/bumps.py flow/prf_top/pins.tcl flow/prf_top/tiles.tcl flow/prf_top/control_region.tcl flow/prf_top/port_buffers.tcl flow/prf_top/pdn.tcl flow/scan_swap.tcl \
+  $(TILE_VIEWS)/prf_tile.lef $(TILE_VIEWS)/prf_tile_slow.lib $(TILE_VIEWS)/prf_tile_fast.lib
+place_inputs_prf_top := flow/prf_top/scan_stitch.tcl flow/prf_top/control_ports.tcl flow/prf_top/trunks.tcl tools/hooks/trunk_layers.tcl flow/prf_top/place_repair.tcl \
+  flow/prf_top/report_place.tcl flow/export_place.tcl
 
 RTL := $(rtl_$(LEVEL))
 BLACKBOXES := $(blackboxes_$(LEVEL))
+FLOORPLAN_SCRIPT := $(floorplan_script_$(LEVEL))
 CONFIG := flow/$(LEVEL)/config.mk
 BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
@@ -29,7 +43,7 @@ PLACED := $(BUILD)/place/$(LEVEL).def
 flow_value = $(shell $(call run_flow,$(LEVEL),print-$(1)) | sed -n 's/^$(1): //p')
 DONT_USE = $(call flow_value,DONT_USE_CELLS)
 
-.PHONY: synth floorplan place ci-place picture clean FORCE
+.PHONY: synth floorplan place ci-place equiv-place picture clean FORCE
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(PLACED)
@@ -50,10 +64,10 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL) $(SDC) tools/synth.tcl $(CONFIG),$(LEVEL) $(BLACKBOXES))
 
 $(STAMPS)/floorplan: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC) flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl <($(call config_before,PLACEMENT)))
+	$(call stamp,$(NETLIST) $(SDC) $(FLOORPLAN_SCRIPT) $(floorplan_inputs_$(LEVEL)) <($(call config_before,PLACEMENT)))
 
 $(STAMPS)/place: $(FLOORPLAN) FORCE
-	$(call stamp,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/export_place.tcl <($(call config_section,PLACEMENT)))
+	$(call stamp,$(STAMPS)/floorplan $(place_inputs_$(LEVEL)) <($(call config_section,PLACEMENT)))
 
 SHELL := /bin/bash
 
@@ -64,12 +78,15 @@ $(NETLIST): $(STAMPS)/synth
 
 # FLOORPLAN
 $(FLOORPLAN): $(STAMPS)/floorplan
-	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --out $(BUILD)/floorplan \
+	$(PYTHON) $(FLOORPLAN_SCRIPT) --netlist $(NETLIST) --out $(BUILD)/floorplan \
 	  --lef $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	$(call run_flow,$(LEVEL),do-1_synth do-floorplan)
+# The scan swap makes each flop again under its name, and the SDC that the
+# floorplan writes after it drops the exceptions on those flops.
+	cp $(SDC) $(RESULTS)/2_floorplan.sdc
 
 # GLOBAL PLACEMENT
 $(PLACED): $(STAMPS)/place
@@ -86,6 +103,91 @@ $(BUILD)/place/$(LEVEL).png: $(PLACED) flow/picture.tcl
 	  PICTURE_LEFS="$(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl > picture.log 2>&1
 
+# TOP CLOCK TREE, ROUTING AND FINAL
+# Until the generic rules for these stages exist, the top runs them in one
+# step from its placement.
+top_final_inputs := flow/prf_top/cts_repair.tcl flow/prf_top/final_rc.tcl
+TOP_FINAL := build/prf_top/final/prf_top.def
+
+.PHONY: top-final
+top-final: $(TOP_FINAL)
+
+build/prf_top/stamps/final: build/prf_top/place/prf_top.def FORCE
+	$(call stamp,build/prf_top/stamps/place $(top_final_inputs) $(SDC) <(sed -n '/^\# CLOCK TREE$$/,$$p' flow/prf_top/config.mk),$(TILE_VIEWS))
+
+$(TOP_FINAL): build/prf_top/stamps/final
+	$(call run_flow,prf_top,do-cts do-route do-finish)
+	mkdir -p $(@D)
+	cp build/prf_top/results/asap7/prf_top/base/6_final.def $@
+	cp build/prf_top/results/asap7/prf_top/base/6_final.v $(@D)/prf_top.v
+	cp build/prf_top/results/asap7/prf_top/base/6_final.spef $(@D)/prf_top.spef
+	cd $(@D) && PICTURE_DEF=prf_top.def PICTURE_PNG=prf_top.png \
+	  PICTURE_LEFS="$(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl > picture.log 2>&1
+
+# CLOCK TREE
+CTS_DB := $(RESULTS)/4_cts.odb
+ROUTED_DB := $(RESULTS)/5_route.odb
+FINAL := $(BUILD)/final/$(LEVEL)
+VIEWS := $(BUILD)/views/$(LEVEL)
+CORNER_LIBS_slow = $(call flow_value,WC_NLDM_LIB_FILES)
+CORNER_LIBS_typical = $(call flow_value,TC_NLDM_LIB_FILES)
+CORNER_LIBS_fast = $(call flow_value,BC_NLDM_LIB_FILES)
+LEFS = $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)
+
+.PHONY: cts route final views congestion
+cts: $(CTS_DB)
+route: $(ROUTED_DB)
+final: $(FINAL).def $(FINAL).png
+views: $(VIEWS).lef $(VIEWS)_slow.lib $(VIEWS)_typical.lib $(VIEWS)_fast.lib
+
+$(STAMPS)/cts: $(PLACED) FORCE
+	$(call stamp,$(STAMPS)/place flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl <($(call config_section,CLOCK TREE)))
+
+$(STAMPS)/route: $(CTS_DB) FORCE
+	$(call stamp,$(STAMPS)/cts flow/route_layers.tcl <($(call config_section,ROUTING)))
+
+$(STAMPS)/final: $(ROUTED_DB) FORCE
+	$(call stamp,$(STAMPS)/route)
+
+$(CTS_DB): $(STAMPS)/cts
+	$(call run_flow,$(LEVEL),do-cts)
+
+# ROUTING
+$(ROUTED_DB): $(STAMPS)/route
+	$(call run_flow,$(LEVEL),do-route)
+
+# FINAL LAYOUT
+$(FINAL).def: $(STAMPS)/final
+	$(call run_flow,$(LEVEL),do-finish do-gds)
+	mkdir -p $(@D)
+	for kind in gds v spef sdc def; do cp $(RESULTS)/6_final.$$kind $(FINAL).$$kind; done
+
+$(FINAL).png: $(FINAL).def flow/picture.tcl
+	cd $(@D) && PICTURE_DEF=$(LEVEL).def PICTURE_PNG=$(LEVEL).png PICTURE_LEFS="$(LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl > picture.log 2>&1
+
+# Congestion map of the placed layout, routed globally with the routing settings
+congestion: $(BUILD)/place/$(LEVEL)_congestion.png
+$(BUILD)/place/$(LEVEL)_congestion.png: $(PLACED) flow/congestion_picture.tcl flow/route_layers.tcl
+	cd $(@D) && PICTURE_DEF=$(LEVEL).def PICTURE_PNG=$(@F) PICTURE_LEFS="$(LEFS)" \
+	  PICTURE_ROUTE_TCL=$(CURDIR)/flow/route_layers.tcl QT_QPA_PLATFORM=offscreen \
+	  PICTURE_LAYERS=$(call flow_value,MIN_ROUTING_LAYER)-$(call flow_value,MAX_ROUTING_LAYER) \
+	  openroad -gui -no_init -no_splash -threads $(THREADS) $(CURDIR)/flow/congestion_picture.tcl > congestion.log 2>&1
+
+# VIEWS
+# Each corner is written in its own session, from the SDC without its driving cells.
+$(BUILD)/views/$(LEVEL).sdc: $(FINAL).def $(SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SDC) > $@
+
+$(VIEWS)_%.lib: $(BUILD)/views/$(LEVEL).sdc
+	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$(CORNER_LIBS_$*)" VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(FINAL).spef \
+	  VIEW_SDC=$< VIEW_LIBRARY=$(LEVEL)_$* VIEW_LIB=$@ VIEW_LEF=$(if $(filter slow,$*),$(VIEWS).lef) \
+	  $(call layout_script,$(CURDIR)/flow/write_views.tcl,$(BUILD)/views/$*.log)
+
+$(VIEWS).lef: $(VIEWS)_slow.lib
+
 # CI
 ci-place: $(PLACED)
 	$(call unmatched_constraints,$(BUILD)/logs/asap7/$(LEVEL)/base/1_synth.log)
@@ -93,7 +195,47 @@ ci-place: $(PLACED)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED) --floorplan $(BUILD)/floorplan/floorplan.json \
 	  --config $(CONFIG) --chains $(BUILD)/place/scan_chains.txt --netlist $(NETLIST) \
 	  --lef $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)
-	$(call equivalence,$(LEVEL),$(RTL),$(BLACKBOXES),$(BUILD)/place/$(LEVEL).v,$(call flow_value,WC_NLDM_LIB_FILES),$(BUILD)/eqcheck)
+	$(MAKE) equiv-place LEVEL=$(LEVEL)
+
+# EQUIVALENCE OF THE PLACED NETLIST
+equiv-place:
+	$(call equivalence,$(LEVEL),$(RTL),$(BLACKBOXES),$(BUILD)/place/$(LEVEL).v,$(call flow_value,WC_NLDM_LIB_FILES),$(BUILD)/eqcheck,$(clocks_$(LEVEL)))
 
 clean:
 	rm -rf $(BUILD)
+
+# MODEL CROSS-CHECK
+# The testbench prints its port trace with +trace, and the reference model
+# replays it. A run that fails in the simulator fails here too.
+TRACE_RUNS := hazards core_reset random
+BENCH_FILES := $(sort $(wildcard rtl/*.sv)) tests/models/ICGx1_ASAP7_75t_R.v tb/prf_tb.sv
+
+trace-check:
+	rm -rf build/trace && mkdir -p build/trace
+	set -e; for run in $(TRACE_RUNS); do \
+	  $(call simulate,$(BENCH_FILES),prf_tb,+test=$$run +seed=1 +trace,build/trace/$$run.log); \
+	  tail -1 build/trace/$$run.log | grep -qx 'BENCH PASS'; \
+	  $(PYTHON) model/check_trace.py build/trace/$$run.log; \
+	done
+
+# MEASUREMENTS
+include scripts/measure.mk
+
+# CI
+# Runs on every landing: the testbench, its mutants and coverage, the model
+# cross-check, the tile through global placement with its checks and the
+# equivalence proof, and early sign-off of both levels.
+SIGNOFF ?= signoff
+CI := build/ci
+
+ci:
+	rm -rf $(CI) && mkdir -p $(CI)
+	$(PYTHON) -m unittest discover -s model
+	$(MAKE) trace-check
+	$(SIGNOFF) run signoff/prf_top.toml --only lock,design,bench,mutants,coverage --out $(CI)/prf_top
+	$(SIGNOFF) run signoff/prf_tile.toml --only lock,design,bench --out $(CI)/prf_tile
+	$(MAKE) ci-place LEVEL=prf_tile
+	$(SIGNOFF) run signoff/prf_tile.toml --early build/prf_tile/place/prf_tile.def --out $(CI)/prf_tile.early
+	$(MAKE) synth LEVEL=prf_top
+	$(SIGNOFF) run signoff/prf_top.toml --early build/prf_top/synth/prf_top.v --out $(CI)/prf_top.early
+	$(MAKE) scan-shift reset-sim

@@ -15,7 +15,7 @@ BANDS = 16
 # Pin tracks (make_tracks of the platform)
 M4_PITCH, M4_OFFSET = 0.048, 0.012
 M5_PITCH, M5_OFFSET = 0.048, 0.012
-PIN_WIDTH = {"M4": 0.024, "M5": 0.032}
+PIN_WIDTH = {"M4": 0.024, "M5": 0.024}
 PIN_LENGTH = 0.192
 
 # Scan swap: each plain flop becomes the scan flop of the same drive
@@ -37,12 +37,28 @@ def read_cell_sizes(lef_files):
 
 
 def read_netlist(path):
-    """Instances as (master, name) pairs and the top module's ports with their widths."""
+    """Leaf instances as (master, name) pairs, flattened from the top, and the top module's ports with their widths."""
     text = Path(path).read_text()
-    instances = re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M)
-    instances = [(m, n.lstrip("\\")) for m, n in instances if m not in ("module", "input", "output", "wire")]
+    modules = {}
+    for name, body in re.findall(r"^\s*module\s+(\S+?)\s*\((.*?)^\s*endmodule", text, re.M | re.S):
+        found = re.findall(r"^\s*(\S+)\s+(\\\S+|\w+)\s*\(", body, re.M)
+        modules[name] = [(m, n.lstrip("\\")) for m, n in found if m not in ("input", "output", "wire", "inout")]
+    children = {m for insts in modules.values() for m, _ in insts if m in modules}
+    tops = [m for m in modules if m not in children]
+    if len(tops) != 1:
+        sys.exit(f"error: {path} has top modules {tops}")
+
+    def flatten(module, prefix):
+        for master, name in modules[module]:
+            if master in modules:
+                yield from flatten(master, f"{prefix}{name}/")
+            else:
+                yield master, prefix + name
+
+    instances = list(flatten(tops[0], ""))
+    top_text = re.search(rf"^\s*module\s+{re.escape(tops[0])}\s*\((.*?)^\s*endmodule", text, re.M | re.S).group(1)
     ports = {}
-    for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+    for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", top_text, re.M):
         bits = 1
         if width:
             high, low = (int(v) for v in width[1:-1].split(":"))

@@ -12,7 +12,8 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # DFFHQx4 has no scan twin. The platform sets this list later, so it is overridden.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# Repair took clock inverters (CKINVDC) into the scan_en tree, so they are barred too.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* CKINVDC*
 
 # CONSTRAINTS
 # scan_en stays free in the flow, so that shift paths get hold repair too.
@@ -32,4 +33,21 @@ export MAX_ROUTING_LAYER = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY_LB_ADDON = 0.20
+# The placer spreads cells evenly over the core. Denser clusters overflowed
+# the horizontal tracks of M2 and M4 in global routing.
+export PLACE_DENSITY_LB_ADDON = 0.0
+
+# CLOCK TREE
+# The tree keeps its two gate levels, so gates are never cloned. Slew at the
+# slow corner is held to 60 ps, which leaves the typical corner well inside
+# its limit. Timing is repaired after the SDC is read again with the tree.
+export PRE_CTS_TCL = $(flow_dir)/clock_tree_setup.tcl
+export CTS_ARGS = -max_slew 60 -max_skew 20 -no_gate_clones
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow_dir)/clock_tree_repair.tcl
+export TILE_SDC_FILE := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/route_layers.tcl
