@@ -103,28 +103,6 @@ $(BUILD)/place/$(LEVEL).png: $(PLACED) flow/picture.tcl
 	  PICTURE_LEFS="$(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl > picture.log 2>&1
 
-# TOP CLOCK TREE, ROUTING AND FINAL
-# Until the generic rules for these stages exist, the top runs them in one
-# step from its placement.
-top_final_inputs := flow/prf_top/cts_repair.tcl flow/prf_top/final_rc.tcl
-TOP_FINAL := build/prf_top/final/prf_top.def
-
-.PHONY: top-final
-top-final: $(TOP_FINAL)
-
-build/prf_top/stamps/final: build/prf_top/place/prf_top.def FORCE
-	$(call stamp,build/prf_top/stamps/place $(top_final_inputs) $(SDC) <(sed -n '/^\# CLOCK TREE$$/,$$p' flow/prf_top/config.mk),$(TILE_VIEWS))
-
-$(TOP_FINAL): build/prf_top/stamps/final
-	$(call run_flow,prf_top,do-cts do-route do-finish)
-	mkdir -p $(@D)
-	cp build/prf_top/results/asap7/prf_top/base/6_final.def $@
-	cp build/prf_top/results/asap7/prf_top/base/6_final.v $(@D)/prf_top.v
-	cp build/prf_top/results/asap7/prf_top/base/6_final.spef $(@D)/prf_top.spef
-	cd $(@D) && PICTURE_DEF=prf_top.def PICTURE_PNG=prf_top.png \
-	  PICTURE_LEFS="$(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)" \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl > picture.log 2>&1
-
 # CLOCK TREE
 CTS_DB := $(RESULTS)/4_cts.odb
 ROUTED_DB := $(RESULTS)/5_route.odb
@@ -239,3 +217,4 @@ ci:
 	$(MAKE) synth LEVEL=prf_top
 	$(SIGNOFF) run signoff/prf_top.toml --early build/prf_top/synth/prf_top.v --out $(CI)/prf_top.early
 	$(MAKE) scan-shift reset-sim
+include scripts/power.mk

@@ -61,4 +61,4 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by placement after the floorplan, so the RTL ties scan_out low"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

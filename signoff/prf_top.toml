@@ -76,6 +76,6 @@ reason = "in shift every synchronizer flop takes its scan input, so neither rese
 # POWER
 # The bump array comes from flow/bumps.py with the die of the floorplan, 127.386 x 424.71 um.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 sources.VDD = [["M9", 33.693, 37.355], ["M9", 33.693, 137.355], ["M9", 33.693, 237.355], ["M9", 33.693, 337.355], ["M9", 83.693, 87.355], ["M9", 83.693, 187.355], ["M9", 83.693, 287.355], ["M9", 83.693, 387.355]]
 sources.VSS = [["M9", 43.693, 87.355], ["M9", 43.693, 187.355], ["M9", 43.693, 287.355], ["M9", 43.693, 387.355], ["M9", 93.693, 37.355], ["M9", 93.693, 137.355], ["M9", 93.693, 237.355], ["M9", 93.693, 337.355]]

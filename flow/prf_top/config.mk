@@ -12,6 +12,7 @@ export TILE_LEF = $(abspath $(TILE_VIEWS)/prf_tile.lef)
 export TILE_SLOW_LIB = $(abspath $(TILE_VIEWS)/prf_tile_slow.lib)
 export TILE_FAST_LIB = $(abspath $(TILE_VIEWS)/prf_tile_fast.lib)
 export ADDITIONAL_LEFS = $(TILE_LEF)
+export ADDITIONAL_GDS = $(abspath $(WORK_HOME)/../prf_tile/final/prf_tile.gds)
 
 # LIBRARIES AND CORNERS
 # RVT comes first, so flops, clock buffers and ties are RVT and LVT serves the late paths.

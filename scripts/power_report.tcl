@@ -1,0 +1,40 @@
+# LIBRARIES AND NETLISTS
+# The router's database needs the cells' LEF before a netlist, and keeps the
+# tile boundaries for read_spef -path only with link_design -hier. The timer
+# reads no LEF and keeps the hierarchy anyway.
+set database [info exists ::env(POWER_LEF)]
+if {$database} {
+    foreach lef $::env(POWER_LEF) {
+        read_lef $lef
+    }
+}
+foreach liberty $::env(POWER_LIBERTY) {
+    read_liberty $liberty
+}
+read_verilog $::env(POWER_TILE_NETLIST)
+read_verilog $::env(POWER_TOP_NETLIST)
+if {$database} {
+    link_design -hier prf_top
+} else {
+    link_design prf_top
+}
+
+# CONSTRAINTS
+# The routed clock tree is timed as built, so the constraints take their
+# propagated-clock branch.
+set ::clock_tree_built 1
+read_sdc $::env(POWER_SDC)
+
+# PARASITICS
+foreach tile $::env(POWER_TILES) {
+    read_spef -path $tile $::env(POWER_TILE_SPEF)
+}
+read_spef $::env(POWER_TOP_SPEF)
+report_parasitic_annotation
+
+# ACTIVITY
+read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+report_activity_annotation
+
+# POWER
+report_power -digits 6
