@@ -218,3 +218,10 @@ ci:
 	$(SIGNOFF) run signoff/prf_top.toml --early build/prf_top/synth/prf_top.v --out $(CI)/prf_top.early
 	$(MAKE) scan-shift reset-sim
 include scripts/power.mk
+
+# PICTURES FOR THE DOCUMENTS
+# The committed pictures are the final layouts' pictures, scaled down.
+pictures:
+	mkdir -p doc/images
+	for level in prf_tile prf_top; do convert build/$$level/final/$$level.png -resize 800x800 doc/images/$$level.png; done
+include scripts/flat.mk

@@ -172,3 +172,29 @@ broken chain copy                                          3 of 4 chains: FAIL
 ``tests/cases/reset_no_tag_clear.patch``                   112 of 128 tags unknown: FAIL
 a missing DEF, netlist or log                              an error naming the file, non-zero exit
 =========================================================  =========================================
+
+Flat timing
+-----------
+
+``make flat-timing`` reads every tile's routed netlist and parasitics under
+the top's (``read_spef -path`` for each of the eight tiles), with the
+functional constraints and propagated clocks, one corner a session
+(``scripts/flat_timing.tcl``). It reports the worst setup and hold slack
+and the port registers of each clock: every flop that a functional input
+reaches or that reaches an output, in the tiles and in the top. Each
+register's late clock arrival is held against the mean of them all, and
+``scripts/flat_timing.py`` passes the run when hold is met at SS and FF,
+setup at SS, and every port register lies within 5% of its clock's period
+of that mean. It fails on a missing line, and on
+``tests/cases/flat_timing_late.log``, which holds a negative setup slack and
+a register 75 ps from the mean.
+
+On the layouts built at commit 2da7a08 (the routed tile, and the top routed on
+the tile's final views):
+
+======  ===========  ==========  ============================  ===============================
+corner  setup        hold        ``clk`` port registers        ``fab_clk`` port registers
+======  ===========  ==========  ============================  ===============================
+SS      +69.6 ps     +29.6 ps    15,686 within 10.1 ps         435 within 5.0 ps
+FF      +295.5 ps    +7.4 ps     15,686 within 12.4 ps         435 within 6.2 ps
+======  ===========  ==========  ============================  ===============================

@@ -1,0 +1,19 @@
+# FLAT TIMING
+# Every tile's routed netlist and parasitics under the top's, one corner a
+# session, with the functional constraints.
+FLAT := build/flat
+flat_libs_SS = $(call tile_flow_value,WC_NLDM_LIB_FILES)
+flat_libs_FF = $(call tile_flow_value,BC_NLDM_LIB_FILES)
+
+.PHONY: flat-timing
+flat-timing: $(FLAT)/SS.log $(FLAT)/FF.log
+	$(PYTHON) scripts/flat_timing.py --slow $(FLAT)/SS.log --fast $(FLAT)/FF.log
+
+$(FLAT)/%.log: build/prf_tile/final/prf_tile.v build/prf_top/final/prf_top.v scripts/flat_timing.tcl constraints/prf_top_func.sdc
+	mkdir -p $(@D)
+	FLAT_LEF="$(call tile_flow_value,TECH_LEF) $(call tile_flow_value,SC_LEF) $(call tile_flow_value,ADDITIONAL_LEFS)" FLAT_LIBERTY="$(flat_libs_$*)" \
+	  FLAT_TILE_NETLIST=build/prf_tile/final/prf_tile.v FLAT_TOP_NETLIST=build/prf_top/final/prf_top.v \
+	  FLAT_TILE_SPEF=build/prf_tile/final/prf_tile.spef FLAT_TOP_SPEF=build/prf_top/final/prf_top.spef \
+	  FLAT_SDC=constraints/prf_top_func.sdc FLAT_SCRATCH=$(FLAT)/$*.arrival \
+	  $(call layout_script,$(CURDIR)/scripts/flat_timing.tcl,$@.new)
+	mv $@.new $@
