@@ -1,0 +1,11 @@
+run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+tile synthesis by flags at 80/96/112 registers,prf_tile,d1cb346,synthesis,+1.9,0,,,,2032.2,commit message of d1cb346
+tile first placement,prf_tile,70120cf,global placement,+28.9,0,+1.3,144,,2608.4,prf_tile_global_route.rst
+tile spread placement and layer adjustments,prf_tile,ffd787a,global route,,,,0,,,prf_tile_global_route.rst
+tile clock tree,prf_tile,ffd787a,clock tree,+4.7,0,+10.1,,,,prf_tile_clock_tree.rst
+tile route and views,prf_tile,ffd787a,final (sign-off timing),+22.3,0,+10.3,0,0,2705.7,prf_tile_route.rst
+top first placement,prf_top,97c49cf,global placement,-277.7,-8889.6,-6.4,,,1918.9,prf_top_place.rst
+top trunks on M6 and M7,prf_top,97c49cf,global placement,+80.0,0,,,,,prf_top_trunks.rst
+top route on provisional tile views,prf_top,97c49cf,final,+35.7,0,+10.6,0,0,,prf_top_route.rst
+top route on the tile's final views,prf_top,2da7a08,final (sign-off timing),+79.3,0,+7.1,0,0,1989.9,README.md
+flat timing of both levels,prf_top,2da7a08,final,+69.6,0,+7.4,,,,doc/measurements.rst

@@ -1,0 +1,18 @@
+name,figure,value
+prf_tile,bench_cycles,1400
+prf_tile,bench_operands_per_cycle,8
+prf_tile,bench_window_end_ns,1293.01
+prf_tile,bench_window_start_ns,115.836
+prf_tile,bench_writes_per_cycle,4
+prf_tile,cell_area_um2,2705.74
+prf_tile,core_area_um2,4763.94
+prf_tile,die_area_um2,5101.03
+prf_tile,excepted_endpoints,0
+prf_tile,exceptions,2
+prf_tile,hold_slack_ns,0.010342
+prf_tile,period_ns,1.176
+prf_tile,power_mw,3.59754
+prf_tile,setup_slack_ns,0.022286
+prf_tile,synth_cells,16048
+prf_tile,timed_endpoints,8426
+prf_tile,wire_length_um,185739
