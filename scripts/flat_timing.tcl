@@ -39,6 +39,12 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 
+# TIGHTEST BUDGETS
+# res_valid reaches the row-gate enables of tile 0, the far end of the
+# column, and the selects reach its bypass muxes in the same cycle.
+report_checks -path_delay max -from [get_ports res_valid*] -through [get_pins u_tile_0/wr_valid*] -digits 1
+report_checks -path_delay max -through [get_pins u_tile_0/byp_sel*] -digits 1
+
 # PORT REGISTERS
 # A register on a port path is one that a functional input reaches, or that
 # reaches an output. Each one's late clock arrival is held against the mean
