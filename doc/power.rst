@@ -43,21 +43,21 @@ steps:
 Results
 ~~~~~~~
 
-These figures come from ``make power-ratio THREADS=4`` with ``POWER_TILE``
-and ``POWER_TOP`` pointing at copies of both levels' final netlists and SPEF.
-The window is 115.836 to 1293.012 ns (1,001 clock periods). All three runs
-ended in ``BENCH PASS``, and every one of the 859,039 pins was annotated from
-its dump. The whole target took 2 minutes 10 seconds.
+These figures come from ``make power-ratio THREADS=4`` on the final netlists
+and SPEF of both levels built at commit 2da7a08 (the routed tile, and the top
+routed on the tile's final views). The window is 115.836 to 1293.012 ns
+(1,001 clock periods). All three runs ended in ``BENCH PASS``, and every pin
+was annotated from its dump.
 
 ==========  ========  ========  =========  =======  ========  ========  =====  ======
 run         total mW  internal  switching  leakage  clock mW  ratio     limit  result
 ==========  ========  ========  =========  =======  ========  ========  =====  ======
-workload    37.799    13.480    24.271     0.049    4.741     100%      --     --
-half        21.678    8.284     13.343     0.050    4.232     57.3%     60%    PASS
-idle        1.282     0.824     0.405      0.053    0.613     3.4%      15%    PASS
+workload    38.739    14.293    24.398     0.049    4.981     100%      --     --
+half        22.303    8.820     13.433     0.051    4.467     57.6%     60%    PASS
+idle        1.515     1.011     0.451      0.053    0.837     3.9%      15%    PASS
 ==========  ========  ========  =========  =======  ========  ========  =====  ======
 
-Half load keeps 89% of the full-load clock power, because a tile gate opens
+Half load keeps 90% of the full-load clock power, because a tile gate opens
 in every cycle that has any read or write, and only the row, address and
 operand gates below it follow the traffic. The half-load margin is therefore
 set by the clock tree as much as by the datapath. In the idle dump no tile
@@ -81,9 +81,6 @@ Left out
 - Parasitics of 37 nets, which are the outputs of AHB input port buffers
   (``ahb_haddr``, ``ahb_hsize``, ``ahb_htrans`` and ``ahb_hwdata`` bits) with
   no load. Their power is counted without wire capacitance.
-- The top was routed before the tile's last routing, so the two SPEF files
-  come from different runs of the flow. The tile's ports are the same in
-  both.
 
 IR drop maps
 ------------
