@@ -15,7 +15,36 @@ with no macros.
 
 ## Status
 
-**Not signed off.** FIGURES_PENDING
+**Not signed off.** The tile `prf_tile` gives SIGNOFF PASS. The top
+`prf_top` fails the static IR drop of its grid, which is being redone; the
+open item stands in [signoff/pending](signoff/pending). Figures below come
+from the layouts built at commit 2da7a08 (the tile's sign-off at 8e0b1ee);
+the runs behind them are in [runs/](runs/).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock at SS (0.63 V, 100 C) | 850 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +79.3 ps, flat +69.6 ps setup | sign-off of each level, `make flat-timing` |
+| hold at SS and FF | 8 ps uncertainty | tile +10.3 ps, top +7.1 ps, flat +7.4 ps at FF | same |
+| port budgets | results 420 ps, operands 530 ps, issue 590 ps, AHB 1,250 ps | met in every mode and corner | sign-off `sdc`, `slack` |
+| port registers | within 5% of the period of their mean | 15,686 registers within 12.4 ps (flat, FF) | `make flat-timing` |
+| throughput | 8 operands and 4 writes a cycle | 8.000 and 4.000 | `+test=workload`, sign-off `goals` |
+| SLVT share | at most 28% of cells | 0.0% of 162,821 | `make measure-slvt` on the final DEFs |
+| gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels in every tile flop | `make measure-gating` |
+| idle power | at most 15% of full load | 3.9% (1.515 of 38.739 mW, TT) | `make power-ratio` |
+| half-load power | at most 60% of full load | 57.6% (22.303 mW) | `make power-ratio` |
+| static IR drop, tile | 0.5% (its share of 3% at 1.25 times full load) | 0.339% | tile sign-off `ir` |
+| static IR drop, top | 1.9% | **7.51% VDD, 5.96% VSS: open** | top sign-off `ir` |
+| tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | `make ci-place` floorplan check |
+| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile and 16,125 in the top routed, 162,821 in all, at the largest accepted 112 registers | doc/plan.rst |
+
+The tile's whole sign-off passes every check
+([runs/prf_tile_signoff.rst](runs/prf_tile_signoff.rst)). The top's whole
+run passes timing, power, DRC, LVS, the testbench on RTL and netlists, its
+mutants and the tiles' levels check, and fails only the drop. The
+specification's targets that sign-off does not measure are covered by the
+project's scripts in [doc/measurements.rst](doc/measurements.rst) and
+[doc/power.rst](doc/power.rst). The latency of the `GATE_FORCE` override is
+not checked by any test (see [tb/README.rst](tb/README.rst)).
 
 ## Building
 
@@ -30,10 +59,15 @@ judges every level.
 | `make place LEVEL=prf_tile` | synthesis, floorplan, scan and global placement of a level |
 | `make final views LEVEL=prf_tile` | clock tree, routing, GDS, netlist, SPEF and the tile's LEF and Liberty views |
 | `make final LEVEL=prf_top` | the top on the tile's views, to a routed DEF and the merged GDS |
-| `make measure scan-shift reset-sim` | the project's own measurements |
+| `make measure scan-shift reset-sim flat-timing power-ratio` | the project's own measurements |
 | `signoff run signoff/prf_tile.toml` | sign-off of a level, after its layout |
 
-Build output goes to `build/`, which can be a link to a scratch disk.
+Build output goes to `build/`, which can be a link to a scratch disk. The
+IR maps (`make ir-maps`) need Python's matplotlib.
+
+The full-load IR maps of the tile are
+[doc/images/ir_prf_tile_VDD.png](doc/images/ir_prf_tile_VDD.png) and
+[doc/images/ir_prf_tile_VSS.png](doc/images/ir_prf_tile_VSS.png).
 
 ## Repository
 
