@@ -43,7 +43,7 @@ PLACED := $(BUILD)/place/$(LEVEL).def
 flow_value = $(shell $(call run_flow,$(LEVEL),print-$(1)) | sed -n 's/^$(1): //p')
 DONT_USE = $(call flow_value,DONT_USE_CELLS)
 
-.PHONY: synth floorplan place ci-place equiv-place picture clean FORCE
+.PHONY: synth floorplan place ci-place equiv-place picture clean ci trace-check pictures check-top-chains handoff signoff FORCE
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(PLACED)
@@ -225,3 +225,28 @@ pictures:
 	mkdir -p doc/images
 	for level in prf_tile prf_top; do convert build/$$level/final/$$level.png -resize 800x800 doc/images/$$level.png; done
 include scripts/flat.mk
+
+# CHAINS OF THE TOP
+check-top-chains:
+	$(PYTHON) scripts/check_chains.py --chains build/prf_top/place/scan_chains.txt \
+	  --group 32:35 --group 36:37 --netlist build/prf_top/place/prf_top.v
+
+# HAND-OFF
+# GDS, netlist, SPEF and SDC of both levels, and the tile's LEF and Liberty
+# views, which the top is built on.
+handoff:
+	$(MAKE) final views LEVEL=prf_tile
+	$(MAKE) final LEVEL=prf_top
+
+# SIGN-OFF
+# Rebuilds every level and runs the sign-off command on each, the tile
+# first, then the project's own checks on the final layouts. It runs
+# outside CI.
+signoff:
+	$(MAKE) handoff
+	$(SIGNOFF) run signoff/prf_tile.toml
+	$(SIGNOFF) run signoff/prf_top.toml
+	$(MAKE) flat-timing power-ratio check-top-chains scan-shift reset-sim reset-sim-placed
+	$(MAKE) scan-shift SCAN_LEVEL=prf_top
+	$(MAKE) measure-slvt SLVT_LAYOUTS="build/prf_tile/final/prf_tile.def build/prf_top/final/prf_top.def"
+	$(MAKE) measure-gating GATING_TILE=build/prf_tile/final/prf_tile.v GATING_TOP=build/prf_top/final/prf_top.v
