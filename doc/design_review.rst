@@ -10,8 +10,10 @@ was fixed where the case held. Rows 1 to 13 come from the first review. Rows
 A serious finding gives wrong data, a forged tag, a hang, an unbuildable
 layout or a missed target. A minor finding is a rule or bound stated wrongly
 without such a failure. A rejected finding is no fault, and the table gives
-the reason. Testbench runs are named by their plusargs. No test or run in the
-table exists yet, and each is marked planned until it does.
+the reason. Testbench runs are named by their plusargs and are listed in
+tb/runs.txt, and make targets by their names. Sign-off runs the testbench on
+the RTL and, from random start states, on the netlists (its ``gatesim``
+check).
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +34,8 @@ table exists yet, and each is marked planned until it does.
      - ``tile_en`` is loaded from the raw ``iss_rd_valid`` and
        ``iss_dst_valid[7:4]`` inputs, the issue-register valids and the
        override. Both new paths are in the budget table.
-     - ``+test=first_after_idle``, first read and first write after idle in
-       every tile (planned)
+     - ``+test=first_access``, first write and first read after 2, 3, 5 and
+       9 idle cycles, checked in every tile
    * - 2
      - Bypass and write disagree on priority. Buses 4 and 7 both announce
        register 17. The bypass gives a read bus 4 while the file keeps
@@ -45,7 +47,7 @@ table exists yet, and each is marked planned until it does.
        A cancelled owner writes nothing. The core must not announce one
        register twice, and the outcome is defined anyway.
      - ``+test=hazards``, two buses on one register with the owner valid and
-       cancelled, checking the read and the next read (planned)
+       cancelled, checking the read and the next read
    * - 3
      - A result lands in the first cycle of a core reset at the edge where
        tags clear, so the outcome depends on the cycle. Gating the write with
@@ -55,7 +57,7 @@ table exists yet, and each is marked planned until it does.
        cycles, the cycle ending on the first edge that samples ``rst_n`` low
        is still normal, and no write lands in a reset cycle.
      - ``+test=core_reset``, results in the last normal cycle, the first
-       reset cycle and the first cycle after reset (planned)
+       reset cycle and the first cycle after reset
    * - 4
      - Tags never clear if their rows are gated like data rows. ASAP7 scan
        flops have no reset pin, the clear needs an edge, and no row gate
@@ -64,8 +66,9 @@ table exists yet, and each is marked planned until it does.
      - serious
      - Every gate above a flop that reset clears is also enabled by the
        internal reset.
-     - Four-state reset simulation reading every tag after each reset, and
-       ``+test=core_reset`` from a random start state (planned)
+     - ``make reset-sim`` and ``make reset-sim-placed``, four-state, all
+       128 tags read as 0, and the sign-off ``gatesim`` runs from random
+       start states
    * - 5
      - A snapshot requested as the core enters reset stalls the bus for the
        whole reset or ends OKAY on a stale count. After a fabric reset alone
@@ -74,9 +77,9 @@ table exists yet, and each is marked planned until it does.
      - The core side of the handshake is reset by the synchronized fabric
        reset, not by ``rst_n``. It answers every request with a
        core-in-reset bit, and the slave answers ERROR when the bit is set.
-     - ``+test=core_reset`` in each phase of the handshake, and
-       ``+test=fab_reset`` with back-to-back snapshots from the first normal
-       fabric cycle (planned)
+     - ``+test=core_reset`` and ``+test=ahb``, snapshots before, across and
+       after core resets, and ``+test=fabric_reset`` with back-to-back
+       snapshots from the first normal fabric cycle
    * - 6
      - Horizontal tracks in a bit band overflow. With the read trees east
        of the registers, 96 register outputs and 8 result bits cross each
@@ -85,7 +88,9 @@ table exists yet, and each is marked planned until it does.
      - The first level of each read tree sits beside its flop and partial
        ORs chain east, so only partial sums and result bits run along a
        band. Vertical tracks are budgeted in the plan.
-     - Tile global route with no overflow, congestion map in runs/ (planned)
+     - Tile global route with no overflow after even spreading and layer
+       adjustments, runs/prf_tile_global_route.rst and
+       runs/prf_tile_congestion.png
    * - 7
      - The tile outline does not follow from the planned structures. A count
        in ASAP7 cells gives about 17,700 cells and 2,020 um2 at 96
@@ -93,8 +98,8 @@ table exists yet, and each is marked planned until it does.
      - serious
      - The outline, column height and trunk lengths are derived from the
        first synthesis at 52% and 2.5:1.
-     - Floorplan check in CI holding the placed tile to 52% and 2.5:1
-       (planned)
+     - ``make ci-place``, whose floorplan check holds the placed tile to
+       52% at the start and 2.5:1 (die 113.13 x 45.09 um)
    * - 8
      - A 2 um north strip can't hold the 226 um2 of predecoders, row
        drivers, gates and address flops, nor route the 88 address and
@@ -102,8 +107,9 @@ table exists yet, and each is marked planned until it does.
      - serious
      - The strip is sized from its contents (about 4 to 7 um), and the bit
        bands share the rest.
-     - Tile placement and global route of the first floorplan, congestion
-       map in runs/ (planned)
+     - Tile placement and global route, runs/prf_tile_global_route.rst and
+       runs/prf_tile_congestion.png, with a 4.86 um strip set by the 100
+       lines on M4
    * - 9
      - ``res_valid`` to the row-gate enables of tile 0 misses. Gate setup
        (about 70 ps) and the early gate clock (about 66 ps) leave 585 ps,
@@ -114,22 +120,26 @@ table exists yet, and each is marked planned until it does.
        reaches only the gate enables, merged at the predecode level, built
        in LVT, with its pins next to the control region. Both endpoints are
        in the budget table.
-     - Routed flat timing of this path at SS, named in the run record in
-       runs/ (planned)
+     - ``make flat-timing``, ``res_valid[7]`` to a row-gate enable of tile 0
+       at +81.3 ps at SS (layouts of commit 2da7a08)
    * - 10
      - The override latency was given as two cycles, which an asynchronous
        synchronizer cannot promise.
      - minor
      - Stated as a bound, the second or third ``clk`` edge after the
        ``fab_clk`` edge, and the tile gates one edge later.
-     - ``+test=ahb``, the bound checked with the clock phase varied
-       (planned)
+     - Not covered. The latency is not visible at the ports, and
+       ``+test=first_access`` and ``+test=random`` check only that the
+       override changes no operand
    * - 11
      - Stitching by placement can end a chain on the first stage of a
        synchronizer, which sign-off rejects.
      - minor
      - No chain ends on the first stage of a synchronizer.
-     - The project's scan check (planned)
+     - ``make scan-shift`` through all 38 chains, the tile's chains in the
+       floorplan check of ``make ci-place``, and the top's in
+       ``make check-top-chains``, which fails on a chain that ends on a
+       synchronizer's first stage
    * - 12
      - Raising ``NUM_PREGS`` toward 112 to reach the cell estimate adds
        registers for size alone.
@@ -137,7 +147,8 @@ table exists yet, and each is marked planned until it does.
      - No change. 80 to 112 registers are accepted and the tile is planned
        at 26,000 cells, so the count is a functional choice in that range.
        The planned size is corrected to the measured count at the bound.
-     - First synthesis count and ``NUM_PREGS`` setting in runs/ (planned)
+     - Synthesis by flags at commit d1cb346 (18,654 cells at 112), and
+       ``NUM_PREGS`` kept at 112 in the plan, section "Sizes"
    * - 13
      - The ``cells`` limits are twice the estimates, so the size check is
        loose.
@@ -145,7 +156,8 @@ table exists yet, and each is marked planned until it does.
      - No change. ``cells`` is a ceiling, because synthesis settings alone
        move the count by about half. The measured count is tracked against
        the planned size in the plan.
-     - First synthesis count in runs/ (planned)
+     - runs/runs.csv and runs/signoff.csv (16,048 synthesized cells, limit
+       52,000)
    * - 14
      - An operand is stale between a result's execute cycle and its
        writeback cycle when writeback comes later than the next cycle. A
@@ -156,14 +168,14 @@ table exists yet, and each is marked planned until it does.
        execute result must appear on a writeback bus in the next cycle with
        the same register, data, tag and integer flag. The block does not
        check it.
-     - Testbench assertion on its stimulus, in all runs (planned)
+     - Testbench assertion on its stimulus, in every run of tb/runs.txt
    * - 15
      - The meaning of ``opd_valid`` was open when the selected result is
        cancelled, so a consumer could take the bus data as an operand.
      - minor
      - Settled in the interface, section "Cancelled results".
        ``opd_valid`` qualifies the operand and is low, with tag 0.
-     - ``+test=hazards`` (planned)
+     - ``+test=hazards``
    * - 16
      - An AHB transfer that meets a fabric reset had no defined outcome.
      - serious
@@ -172,4 +184,5 @@ table exists yet, and each is marked planned until it does.
        phase falls in reset is abandoned, address phases in reset cycles
        are ignored, and an address phase in the first normal cycle is
        accepted.
-     - ``+test=fab_reset`` (planned)
+     - ``+test=fabric_reset``, two runs at fabric clock phases of 400 and
+       1,700 ps

@@ -59,6 +59,8 @@ Ports by edge
 The budgets count from the mean clock arrival at the block's registers, with
 0 ps minimum delay on all inputs and outputs. They assume a
 ``BUFx4_ASAP7_75t_R`` driver on each input and a 4 fF load on each output.
+Every port except the two clocks has a buffer of its own inside the block,
+next to its pin. The clocks drive the roots of the block's trees.
 
 The data pins follow the tiles. Tile ``t`` holds bits ``16t+15:16t`` of every
 bus and port, so bit ``i`` of any result bus enters level with tile ``i/16``
@@ -142,9 +144,10 @@ changes an operand. An idle read port holds its address and operand
 registers, and its outputs do not toggle.
 
 ``CONTROL.GATE_FORCE`` (bit 0 at offset ``0x004``) holds all tile gates
-open and changes no operand. The core sees a write of it at the second or third ``clk`` edge after the
-``fab_clk`` edge that wrote it, and the tile gates follow one edge later. A
-fabric reset clears it.
+open and changes no operand. The core sees a write of it at the second or
+third ``clk`` edge after the ``fab_clk`` edge that wrote it, and the tile
+gates follow one edge later. A fabric reset clears it. The latency is not
+visible at the ports, and no test of the block checks it.
 
 Scan
 ----
@@ -153,46 +156,76 @@ The block has full scan on 38 chains, each with one ``scan_in`` and one
 ``scan_out`` bit. ``scan_en`` high opens all clock gates and shifts each
 chain by one flop a cycle, at up to 100 MHz on both clocks.
 
-=========  =============  ==========================================
-chains     clock          flops
-=========  =============  ==========================================
-0 to 31    ``clk``        tile ``t`` on chains ``4t`` to ``4t+3``
-32 to 35   ``clk``        the top's core-clock flops
-36, 37     ``fab_clk``    the top's fabric-clock flops
-=========  =============  ==========================================
+=========  =============  =========================================  ==================
+chains     clock          flops                                      length
+=========  =============  =========================================  ==================
+0 to 31    ``clk``        tile ``t`` on chains ``4t`` to ``4t+3``    494 each
+32 to 35   ``clk``        the top's core-clock flops                 317, 317, 317, 318
+36, 37     ``fab_clk``    the top's fabric-clock flops               219, 219
+=========  =============  =========================================  ==================
 
-A tile chain is about 494 flops long (estimate, from 1,976 flops in four
-chains). The order and polarity of each chain follow from the layout and
-are given in the chain report that the flow writes. ``scan_en`` must be
-held low in functional operation.
+The lengths come from the chain reports of the placed layouts, and
+``make scan-shift`` shifts a pattern through all 38 chains
+(doc/measurements.rst). Every flop shifts ``SI`` to ``QN``, so the data
+inverts at each flop, and a chain of odd length inverts the pattern. The
+order of each chain is given in ``scan_chains.txt`` in the reports folder of
+each level. ``scan_en`` must be held low in functional operation.
 
 Hand-off views
 --------------
 
-The Makefile builds the views for each level (``prf_tile`` and ``prf_top``).
-The routed results go to ``build/<level>/final/`` and the abstracts made from
-them to ``build/<level>/views/``. Chip integration takes the views of
-``prf_top``, whose GDS already contains the tiles. None of these files is
-kept in the repository.
+The Makefile builds the views of each level. ``make final`` writes the
+routed results, and ``make views`` writes the abstract and the timing
+models of a level from them. None of these files is kept in the repository.
+Chip integration takes the results of ``prf_top``, whose GDS already
+contains the tiles' GDS.
 
-=========  ===========  ============================================
-view       folder       contents
-=========  ===========  ============================================
-GDS        ``final/``   merged layout
-netlist    ``final/``   routed Verilog netlist
-SPEF       ``final/``   parasitics of the routed layout
-LEF        ``views/``   abstract with pins, blockages and supplies
-Liberty    ``views/``   timing model, one file for each corner
-SDC        ``views/``   constraints, one file for each mode
-=========  ===========  ============================================
+===========  ==============================================  ============================================
+view         file                                            contents
+===========  ==============================================  ============================================
+layout       ``build/<level>/final/<level>.def``             routed DEF
+GDS          ``build/<level>/final/<level>.gds``             merged layout
+netlist      ``build/<level>/final/<level>.v``               routed Verilog netlist
+SPEF         ``build/<level>/final/<level>.spef``            parasitics of the routed layout
+SDC          ``build/<level>/final/<level>.sdc``             functional constraints as the flow read them
+LEF          ``build/prf_tile/views/prf_tile.lef``           abstract with pins, blockages and supplies
+Liberty      ``build/prf_tile/views/prf_tile_slow.lib``      timing model at SS (0.63 V, 100 C)
+Liberty      ``build/prf_tile/views/prf_tile_typical.lib``   timing model at TT (0.7 V, 25 C)
+Liberty      ``build/prf_tile/views/prf_tile_fast.lib``      timing model at FF (0.77 V, 0 C)
+===========  ==============================================  ============================================
 
-The Liberty corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and the
-modes are ``func`` and ``shift``. The supplies are VDD and VSS on the M8 and
-M9 mesh, which expects a bump array of 50 um pitch with VDD and VSS
-alternating over the whole block.
+The constraints of the ``shift`` mode are ``constraints/<level>_shift.sdc``
+in the repository. The tile's LEF has the M5 straps as its VDD and VSS pins.
+Each Liberty model is written in a session of its own from the final SPEF
+and the functional SDC without its driving cells. The same target with
+``LEVEL=prf_top`` writes the top's abstract and models, and it has not been
+run yet.
+
+The block's die is 127.386 x 424.71 um. The supplies are VDD and VSS on the
+M8 and M9 mesh (1.6 um lines at a 25 um pitch), which expects a bump array
+of 50 um pitch with VDD and VSS alternating over the whole block.
 
 Status
 ------
 
-No level is signed off yet. This section will be updated as each level
-passes sign-off.
+``prf_tile`` is signed off at commit 8e0b1ee (SIGNOFF PASS, 26 checks
+passed, runs/prf_tile_signoff.rst). For the top's whole sign-off, see the
+README. The layout groups of the top's sign-off passed in a partial run on
+the layout of commit 2da7a08.
+
+============================  ========================  ========================
+figure                        ``prf_tile``              ``prf_top``, partial run
+============================  ========================  ========================
+setup slack, SS               +22.3 ps                  +79.3 ps
+hold slack, FF                +10.3 ps                  +7.1 ps
+clock latency                 264.1 ps                  470.8 ps
+clock skew                    11.2 ps                   13.9 ps
+port-register skew            6.4 ps                    7.3 ps
+static IR drop                0.339%, limit 0.5%
+full-load power, TT           3.598 mW
+============================  ========================  ========================
+
+Flat timing of the top with every tile's routed netlist and parasitics
+(``make flat-timing``, layouts of commit 2da7a08) gives +69.6 ps of setup at
+SS and +7.4 ps of hold at FF. The block's full-load power at TT is 37.799 mW,
+with 57.3% of it at half load and 3.4% when idle (doc/power.rst).
