@@ -216,7 +216,7 @@ ci:
 	$(SIGNOFF) run signoff/prf_tile.toml --early build/prf_tile/place/prf_tile.def --out $(CI)/prf_tile.early
 	$(MAKE) synth LEVEL=prf_top
 	$(SIGNOFF) run signoff/prf_top.toml --early build/prf_top/synth/prf_top.v --out $(CI)/prf_top.early
-	$(MAKE) scan-shift reset-sim
+	$(MAKE) scan-shift reset-sim gate-force
 include scripts/power.mk
 
 # PICTURES FOR THE DOCUMENTS
@@ -250,3 +250,4 @@ signoff:
 	$(MAKE) scan-shift SCAN_LEVEL=prf_top
 	$(MAKE) measure-slvt SLVT_LAYOUTS="build/prf_tile/final/prf_tile.def build/prf_top/final/prf_top.def"
 	$(MAKE) measure-gating GATING_TILE=build/prf_tile/final/prf_tile.v GATING_TOP=build/prf_top/final/prf_top.v
+include scripts/gate_force.mk

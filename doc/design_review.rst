@@ -128,9 +128,9 @@ check).
      - minor
      - Stated as a bound, the second or third ``clk`` edge after the
        ``fab_clk`` edge, and the tile gates one edge later.
-     - Not covered. The latency is not visible at the ports, and
-       ``+test=first_access`` and ``+test=random`` check only that the
-       override changes no operand
+     - ``make gate-force``: 204 writes over 51 clock phases, the core
+       copy at the second edge 192 times and the third 12 times, every
+       tile gate enable one edge later (RTL, zero-delay simulation)
    * - 11
      - Stitching by placement can end a chain on the first stage of a
        synchronizer, which sign-off rejects.

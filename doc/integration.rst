@@ -147,7 +147,8 @@ registers, and its outputs do not toggle.
 open and changes no operand. The core sees a write of it at the second or
 third ``clk`` edge after the ``fab_clk`` edge that wrote it, and the tile
 gates follow one edge later. A fabric reset clears it. The latency is not
-visible at the ports, and no test of the block checks it.
+visible at the ports. A bench of its own checks it in RTL simulation over 51
+clock phases (``make gate-force``).
 
 Scan
 ----

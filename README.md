@@ -44,7 +44,8 @@ mutants and the tiles' levels check, and fails only the drop. The
 specification's targets that sign-off does not measure are covered by the
 project's scripts in [doc/measurements.rst](doc/measurements.rst) and
 [doc/power.rst](doc/power.rst). The latency of the `GATE_FORCE` override is
-not checked by any test (see [tb/README.rst](tb/README.rst)).
+checked by a bench of its own, in zero-delay RTL simulation only
+(`make gate-force`, see [tb/README.rst](tb/README.rst)).
 
 ## Building
 
