@@ -1,8 +1,16 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 
-STRAP_OFFSET = 5.0     # from a bump column to the M9 strap of each net, um
+PAD = 24.0             # bump pad, um
+STRAP_WIDTH = 2.0      # M9 straps, um; the deck allows no wider M9
+PAIRS_PER_PITCH = 8    # VDD and VSS pairs of M9 straps in one bump pitch
+POINT_STEP = 4.0       # largest gap between source points along a strap, um
+
+# The grid script draws its M9 straps from mesh_pitch() and first_strap(), and
+# sources() puts the feed points on exactly those straps under each pad, so the
+# pad, the grid and the sign-off sources all follow from the numbers above.
 
 
 def bump_sites(length, pitch):
@@ -22,34 +30,53 @@ def bump_array(width, height, pitch):
     return bumps
 
 
-def strap_x(net, bump_x, offset=STRAP_OFFSET):
-    """VDD is fed on the strap west of a bump column and VSS on the strap east of it."""
-    return bump_x - offset if net == "VDD" else bump_x + offset
+def mesh_pitch(pitch):
+    """Pitch of the VDD and VSS pairs of M9 straps, um."""
+    return pitch / PAIRS_PER_PITCH
 
 
-def sources(width, height, pitch, pad=0.0, step=4.0, offset=STRAP_OFFSET):
-    """Source points on the M9 straps, one a bump or a row of them along the strap under its pad."""
+def strap_offsets(pitch, pad=PAD, width=STRAP_WIDTH):
+    """(net, x offset from the bump) of every M9 strap that lies wholly under a pad."""
+    slot = mesh_pitch(pitch) / 2
+    count = int(pad // slot) + 2
+    straps = []
+    for index in range(-count, count):
+        offset = (index + 0.5) * slot
+        if abs(offset) + width / 2 <= pad / 2:
+            straps.append(("VDD" if index % 2 == 0 else "VSS", offset))
+    if not straps:
+        raise SystemExit(f"a pad of {pad} um covers no M9 strap at a pitch of {mesh_pitch(pitch)} um")
+    return straps
+
+
+def first_strap(bump_x, pitch, pad=PAD, width=STRAP_WIDTH):
+    """Centre of the westmost VDD strap under the pads of the bump column at bump_x."""
+    return bump_x + min(offset for net, offset in strap_offsets(pitch, pad, width) if net == "VDD")
+
+
+def sources(width, height, pitch, pad=PAD, strap_width=STRAP_WIDTH, step=POINT_STEP):
+    """Source points along every M9 strap of a pad's own net under that pad."""
+    length = pad - strap_width
+    count = math.ceil(length / step) + 1
+    along = [-length / 2 + index * length / (count - 1) for index in range(count)]
     points = {"VDD": [], "VSS": []}
-    count = int(pad // step) + 1 if pad > 0 else 1
     for net, x, y in bump_array(width, height, pitch):
-        for index in range(count):
-            points[net].append((strap_x(net, x, offset), y + (index - (count - 1) / 2) * step))
+        for strap_net, offset in strap_offsets(pitch, pad, strap_width):
+            if strap_net == net:
+                points[net].extend((x + offset, y + dy) for dy in along)
     return points
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Print the bump array as power.sources lines.")
+    parser = argparse.ArgumentParser(description="Print the bump pads' source points as power.sources lines.")
     parser.add_argument("--width", type=float, required=True, help="die width in um")
     parser.add_argument("--height", type=float, required=True, help="die height in um")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch in um")
-    parser.add_argument("--strap-offset", type=float, default=STRAP_OFFSET,
-                        help="distance in um from a bump column to the M9 strap of each net")
-    parser.add_argument("--pad", type=float, default=0.0,
-                        help="pad size in um; points every 4 um along the strap under it, or one a bump if 0")
+    parser.add_argument("--pad", type=float, default=PAD, help="pad size in um")
     parser.add_argument("--layer", default="M9")
     args = parser.parse_args()
 
-    points = sources(args.width, args.height, args.pitch, args.pad, offset=args.strap_offset)
+    points = sources(args.width, args.height, args.pitch, args.pad)
     for net, net_points in points.items():
         listed = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in net_points)
         print(f"sources.{net} = [{listed}]")

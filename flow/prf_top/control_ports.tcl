@@ -13,12 +13,27 @@ set half_width [expr {[$buffer_master getWidth] / 2}]
 set half_height [expr {[$buffer_master getHeight] / 2}]
 
 set count 0
+set unread 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set port_net [$bterm getNet]
   if {[string match res_data* $name] || [string match opd_data* $name] ||
       [$bterm getSigType] != "SIGNAL" || $name == "clk" || $name == "fab_clk" || $port_net == "NULL"} {
     continue
+  }
+
+  # An input that no cell reads is left without a buffer, which would drive nothing
+  if {[$bterm getIoType] == "INPUT"} {
+    set loads 0
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      incr unread
+      continue
+    }
   }
 
   # Split the port net as the data ports are split: the port keeps its net
@@ -50,4 +65,4 @@ foreach bterm [$block getBTerms] {
   $buffer setDoNotTouch 1
   incr count
 }
-utl::info FLW 792 "placed $count buffers at control ports"
+utl::info FLW 792 "placed $count buffers at control ports, none at $unread unread inputs"

@@ -138,7 +138,9 @@ def main():
         f"export CONTROL_REGION = {core_x0:.3f} {control_y0:.3f} {core_x1:.3f} {core_y1:.3f}\n"
         f"export BUMP_PITCH = {args.bump_pitch:.3f}\n"
         f"export BUMP_FIRST_COLUMN = {bump_columns[0]:.3f}\n"
-        f"export BUMP_STRAP_OFFSET = {bumps.STRAP_OFFSET:.3f}\n")
+        f"export MESH_WIDTH = {bumps.STRAP_WIDTH:.3f}\n"
+        f"export MESH_PITCH = {bumps.mesh_pitch(args.bump_pitch):.4f}\n"
+        f"export MESH_FIRST_VDD = {bumps.first_strap(bump_columns[0], args.bump_pitch):.4f}\n")
 
     figures = {
         "own_cell_area_um2": round(cell_area, 3),

@@ -37,20 +37,21 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # MESH UNDER THE BUMPS
-# Each bump column has a VDD strap on M9 to its west and a VSS strap to its
-# east, and the pairs repeat at half the bump pitch. Stripe offsets count from
-# the core's edge to the first strap's centre line.
+# M9 is cut into 2 um straps, the widest that the deck allows, with VDD and
+# VSS alternating at a pitch that divides the bump pitch. Every pad then
+# covers four straps of each net, and the sources lie along its own net's four.
+# M8 links them at a coarser pitch down to M7. Both layers carry only the grid.
 set block [ord::get_db_block]
 set core_x0 [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
-set mesh_width 1.6
-set mesh_pitch [expr {$::env(BUMP_PITCH) / 2}]
-set first_vdd [expr {$::env(BUMP_FIRST_COLUMN) - $::env(BUMP_STRAP_OFFSET) - $core_x0}]
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing 3.4 -pitch $mesh_pitch -offset 2.0
+set mesh_width $::env(MESH_WIDTH)
+set mesh_pitch $::env(MESH_PITCH)
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch - $mesh_width}] \
+  -pitch [expr {2 * $mesh_pitch}] -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -starts_with POWER \
-  -spacing [expr {2 * $::env(BUMP_STRAP_OFFSET) - $mesh_width}] -pitch $mesh_pitch \
-  -offset [expr {fmod($first_vdd, $mesh_pitch)}]
+  -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
+  -offset [expr {fmod($::env(MESH_FIRST_VDD) - $core_x0, $mesh_pitch)}]
 add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # TILES
 # The tiles' supply pins are their M5 straps, reached by vias from the M6
