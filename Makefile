@@ -108,9 +108,11 @@ CTS_DB := $(RESULTS)/4_cts.odb
 ROUTED_DB := $(RESULTS)/5_route.odb
 FINAL := $(BUILD)/final/$(LEVEL)
 VIEWS := $(BUILD)/views/$(LEVEL)
-CORNER_LIBS_slow = $(call flow_value,WC_NLDM_LIB_FILES)
-CORNER_LIBS_typical = $(call flow_value,TC_NLDM_LIB_FILES)
-CORNER_LIBS_fast = $(call flow_value,BC_NLDM_LIB_FILES)
+# The top's views also need the tile's own model of the same corner.
+block_libs_prf_top = $(CURDIR)/build/prf_tile/views/prf_tile_$(1).lib
+CORNER_LIBS_slow = $(call flow_value,WC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),slow)
+CORNER_LIBS_typical = $(call flow_value,TC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),typical)
+CORNER_LIBS_fast = $(call flow_value,BC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),fast)
 LEFS = $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)
 
 .PHONY: cts route final views congestion
@@ -232,11 +234,11 @@ check-top-chains:
 	  --group 32:35 --group 36:37 --netlist build/prf_top/place/prf_top.v
 
 # HAND-OFF
-# GDS, netlist, SPEF and SDC of both levels, and the tile's LEF and Liberty
-# views, which the top is built on.
+# GDS, netlist, SPEF, SDC, LEF and Liberty of both levels. The top is built
+# on the tile's views.
 handoff:
 	$(MAKE) final views LEVEL=prf_tile
-	$(MAKE) final LEVEL=prf_top
+	$(MAKE) final views LEVEL=prf_top
 
 # SIGN-OFF
 # Rebuilds every level and runs the sign-off command on each, the tile

@@ -199,12 +199,15 @@ The constraints of the ``shift`` mode are ``constraints/<level>_shift.sdc``
 in the repository. The tile's LEF has the M5 straps as its VDD and VSS pins.
 Each Liberty model is written in a session of its own from the final SPEF
 and the functional SDC without its driving cells. The same target with
-``LEVEL=prf_top`` writes the top's abstract and models, and it has not been
-run yet.
+``LEVEL=prf_top`` writes the top's abstract and models
+(``build/prf_top/views/``), which take each tile's arcs from the tile's
+model of the same corner. ``make handoff`` builds every view of both levels.
 
 The block's die is 127.386 x 424.71 um. The supplies are VDD and VSS on the
-M8 and M9 mesh (1.6 um lines at a 25 um pitch), which expects a bump array
-of 50 um pitch with VDD and VSS alternating over the whole block.
+M8 and M9 straps (2 um lines, VDD and VSS pairs every 12.5 um on M8 and
+every 6.25 um on M9), which expect a bump array of 50 um pitch with VDD and
+VSS alternating over the whole block, each bump a 24 um pad over four M9
+straps of its net.
 
 Status
 ------

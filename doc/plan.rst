@@ -370,7 +370,10 @@ takes about 7 of every 225 M5 tracks (3%) and leaves the row lines their
 share. The
 top adds M6 and M7 straps over the tiles down to those pins and an M8 and M9
 mesh. The mesh is fed by a bump array of 50 um pitch over the whole block,
-with VDD and VSS alternating, and the bumps are the sources for sign-off.
+with VDD and VSS alternating. Each bump is a 24 um pad over the M9 straps of
+its own net, and sign-off feeds the grid at 7 points along each of them. M9
+has 0.4 ohm a square in sign-off's resistances, so the pads and the dense
+straps carry the drop budget (runs/prf_top_grid.rst).
 
 =========  =========  ======================================================
 layers     pitch      use
@@ -378,7 +381,8 @@ layers     pitch      use
 M5         10.8 um    tile straps, VDD and VSS pairs, the tile's supply pins
 M6         5.568 um   a ninth of the tile pitch, one pair mid-channel per tile
 M7         10.8 um    top straps
-M8, M9     25 um      mesh of 1.6 um lines under the bumps
+M8         12.5 um    2 um VDD and VSS pairs
+M9         6.25 um    2 um VDD and VSS pairs, four of each net under every pad
 =========  =========  ======================================================
 
 The M6 pitch was first 5.4 um. It drifted against the tile pitch until a
