@@ -212,24 +212,25 @@ straps of its net.
 Status
 ------
 
-``prf_tile`` is signed off at commit 8e0b1ee (SIGNOFF PASS, 26 checks
-passed, runs/prf_tile_signoff.rst). For the top's whole sign-off, see the
-README. The layout groups of the top's sign-off passed in a partial run on
-the layout of commit 2da7a08.
+Both levels are signed off: ``prf_tile`` at commit 8e0b1ee (SIGNOFF PASS,
+26 checks passed, runs/prf_tile_signoff.rst) and ``prf_top`` on the layout
+built at commit 9a5fdab (SIGNOFF PASS, 29 checks passed,
+runs/prf_top_signoff.rst).
 
 ============================  ========================  ========================
-figure                        ``prf_tile``              ``prf_top``, partial run
+figure                        ``prf_tile``              ``prf_top``
 ============================  ========================  ========================
-setup slack, SS               +22.3 ps                  +79.3 ps
-hold slack, FF                +10.3 ps                  +7.1 ps
-clock latency                 264.1 ps                  470.8 ps
-clock skew                    11.2 ps                   13.9 ps
-port-register skew            6.4 ps                    7.3 ps
-static IR drop                0.339%, limit 0.5%
-full-load power, TT           3.598 mW
+setup slack, SS               +22.3 ps                  +78.2 ps
+hold slack, FF                +10.3 ps                  +8.6 ps
+clock latency                 264.1 ps                  500.9 ps
+clock skew                    11.2 ps                   12.3 ps
+port-register skew            6.4 ps                    6.9 ps
+static IR drop                0.339%, limit 0.5%        0.846%, limit 1.9%
+full-load power, TT           3.598 mW                  33.434 mW
 ============================  ========================  ========================
 
 Flat timing of the top with every tile's routed netlist and parasitics
-(``make flat-timing``, layouts of commit 2da7a08) gives +69.6 ps of setup at
-SS and +7.4 ps of hold at FF. The block's full-load power at TT is 37.799 mW,
-with 57.3% of it at half load and 3.4% when idle (doc/power.rst).
+(``make flat-timing``, layouts of commit 9a5fdab) gives +68.9 ps of setup at
+SS and +1.9 ps of hold at FF. The block's full-load standard-cell power at
+TT is 38.594 mW in our own run, with 57.5% of it at half load and 3.8% when
+idle (doc/power.rst).

@@ -189,12 +189,17 @@ of that mean. It fails on a missing line, and on
 ``tests/cases/flat_timing_late.log``, which holds a negative setup slack and
 a register 75 ps from the mean.
 
-On the layouts built at commit 2da7a08 (the routed tile, and the top routed on
-the tile's final views):
+On the layouts built at commit 9a5fdab (the routed tile, and the top routed
+on the tile's final views with its final grid):
 
 ======  ===========  ==========  ============================  ===============================
 corner  setup        hold        ``clk`` port registers        ``fab_clk`` port registers
 ======  ===========  ==========  ============================  ===============================
-SS      +69.6 ps     +29.6 ps    15,686 within 10.1 ps         435 within 5.0 ps
-FF      +295.5 ps    +7.4 ps     15,686 within 12.4 ps         435 within 6.2 ps
+SS      +68.9 ps     +28.9 ps    15,686 within 9.7 ps          435 within 2.7 ps
+FF      +294.3 ps    +1.9 ps     15,686 within 9.0 ps          435 within 4.7 ps
 ======  ===========  ==========  ============================  ===============================
+
+At SS the tightest budgets of the column hold: ``res_valid[5]`` to a
+row-gate enable of tile 0 has +82.9 ps, and a select flop to an operand
+register of tile 0 through ``byp_sel`` has +158.3 ps. Hold at FF has only
+1.9 ps of margin flat, against 10.3 ps in the tile alone.

@@ -43,18 +43,18 @@ steps:
 Results
 ~~~~~~~
 
-These figures come from ``make power-ratio THREADS=4`` on the final netlists
-and SPEF of both levels built at commit 2da7a08 (the routed tile, and the top
-routed on the tile's final views). The window is 115.836 to 1293.012 ns
-(1,001 clock periods). All three runs ended in ``BENCH PASS``, and every pin
-was annotated from its dump.
+These figures come from ``make power-ratio THREADS=6`` on the final netlists
+and SPEF of both levels built at commit 9a5fdab (the routed tile, and the top
+routed on the tile's final views with its final grid). The window is 115.836
+to 1293.012 ns (1,001 clock periods). All three runs ended in
+``BENCH PASS``, and every pin was annotated from its dump.
 
 ==========  ========  ========  =========  =======  ========  ========  =====  ======
 run         total mW  internal  switching  leakage  clock mW  ratio     limit  result
 ==========  ========  ========  =========  =======  ========  ========  =====  ======
-workload    38.739    14.293    24.398     0.049    4.981     100%      --     --
-half        22.303    8.820     13.433     0.051    4.467     57.6%     60%    PASS
-idle        1.515     1.011     0.451      0.053    0.837     3.9%      15%    PASS
+workload    38.594    14.129    24.416     0.049    4.923     100%      --     --
+half        22.177    8.688     13.437     0.051    4.408     57.5%     60%    PASS
+idle        1.456     0.965     0.438      0.053    0.783     3.8%      15%    PASS
 ==========  ========  ========  =========  =======  ========  ========  =====  ======
 
 Half load keeps 90% of the full-load clock power, because a tile gate opens
@@ -78,9 +78,6 @@ Left out
 
 - Glitch power, because the cells have no delay in simulation.
 - Power at the slow and fast corners. The ratios are taken at TT only.
-- Parasitics of 37 nets, which are the outputs of AHB input port buffers
-  (``ahb_haddr``, ``ahb_hsize``, ``ahb_htrans`` and ``ahb_hwdata`` bits) with
-  no load. Their power is counted without wire capacitance.
 
 IR drop maps
 ------------
@@ -110,5 +107,23 @@ VSS   0.339%       2.37     (52.8, 42.1)        0.5%
 .. image:: images/ir_prf_tile_VSS.png
 
 The worst drop on both nets is in the north strip near the middle of the
-tile, where the tile gate and the first clock buffers sit. The top's maps
-will come from the top's own sign-off run and have not been drawn yet.
+tile, where the tile gate and the first clock buffers sit. The top's maps come from its whole sign-off run on the layouts built at
+commit 9a5fdab (``build/signoff/prf_top``, 33.434 mW with every tile counted
+at its own run's power):
+
+====  ===========  =======  ==================  ==========
+net   worst drop   mV       at (um)             limit
+====  ===========  =======  ==================  ==========
+VDD   0.787%       5.51     tile 0, centre      1.9%
+VSS   0.846%       5.92     tile 0, centre      1.9%
+====  ===========  =======  ==================  ==========
+
+.. image:: images/ir_prf_top_VDD.png
+
+.. image:: images/ir_prf_top_VSS.png
+
+Sign-off puts each tile's whole current on the tile's M5 pin nearest its
+centre, so the worst node sits there. The grid's own drop from the bumps to
+the control region is about 0.6% on VDD (runs/prf_top_grid.rst). The drops
+of the two levels add to 1.12% on VDD and 1.19% on VSS at full load,
+against 2.4% (3% at 1.25 times full load).

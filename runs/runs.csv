@@ -7,5 +7,9 @@ tile route and views,prf_tile,ffd787a,final (sign-off timing),+22.3,0,+10.3,0,0,
 top first placement,prf_top,97c49cf,global placement,-277.7,-8889.6,-6.4,,,1918.9,prf_top_place.rst
 top trunks on M6 and M7,prf_top,97c49cf,global placement,+80.0,0,,,,,prf_top_trunks.rst
 top route on provisional tile views,prf_top,97c49cf,final,+35.7,0,+10.6,0,0,,prf_top_route.rst
-top route on the tile's final views,prf_top,2da7a08,final (sign-off timing),+79.3,0,+7.1,0,0,1989.9,README.md
+top route on the tile's final views,prf_top,2da7a08,whole sign-off (FAIL on ir and structure and crossings),+79.3,0,+7.1,0,0,1989.9,prf_top_signoff.rst
 flat timing of both levels,prf_top,2da7a08,final,+69.6,0,+7.4,,,,doc/measurements.rst
+tile whole sign-off,prf_tile,8e0b1ee,whole sign-off (PASS),+22.3,0,+10.3,0,0,2705.7,prf_tile_signoff.rst
+top grid with pads and dense M8 and M9,prf_top,9a5fdab,final (power and ir),+78.2,0,+8.6,0,0,1923.1,prf_top_grid.rst
+top whole sign-off,prf_top,9a5fdab,whole sign-off (PASS),+78.2,0,+8.6,0,0,1923.1,prf_top_signoff.rst
+flat timing of both levels,prf_top,9a5fdab,final,+68.9,0,+1.9,,,,doc/measurements.rst

@@ -15,37 +15,41 @@ with no macros.
 
 ## Status
 
-**Not signed off.** The tile `prf_tile` gives SIGNOFF PASS. The top
-`prf_top` fails the static IR drop of its grid, which is being redone; the
-open item stands in [signoff/pending](signoff/pending). Figures below come
-from the layouts built at commit 2da7a08 (the tile's sign-off at 8e0b1ee);
-the runs behind them are in [runs/](runs/).
+**Both levels give SIGNOFF PASS** in their whole sign-off runs: the tile
+`prf_tile` on the layout built at commit 8e0b1ee
+([runs/prf_tile_signoff.rst](runs/prf_tile_signoff.rst)) and the top
+`prf_top` on the layout built at commit 9a5fdab, with the tile's run passing
+under it ([runs/prf_top_signoff.rst](runs/prf_top_signoff.rst)). The
+project's own checks pass on the same layouts. No item is pending. The two
+levels were signed off in separate runs on the working build, not yet by one
+`make signoff` from a clean checkout. The figures below come from those
+runs; the runs behind every figure are in [runs/](runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 850 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +79.3 ps, flat +69.6 ps setup | sign-off of each level, `make flat-timing` |
-| hold at SS and FF | 8 ps uncertainty | tile +10.3 ps, top +7.1 ps, flat +7.4 ps at FF | same |
+| core clock at SS (0.63 V, 100 C) | 850 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +78.2 ps, flat +68.9 ps setup | sign-off of each level, `make flat-timing` |
+| hold at SS and FF | 8 ps uncertainty | tile +10.3 ps, top +8.6 ps, flat +1.9 ps at FF | same |
 | port budgets | results 420 ps, operands 530 ps, issue 590 ps, AHB 1,250 ps | met in every mode and corner | sign-off `sdc`, `slack` |
-| port registers | within 5% of the period of their mean | 15,686 registers within 12.4 ps (flat, FF) | `make flat-timing` |
+| port registers | within 5% of the period of their mean | 15,686 registers within 9.7 ps (flat) | `make flat-timing` |
+| one-cycle bypass into tile 0 | `res_valid` to a row gate, select to an operand register | +82.9 ps and +158.3 ps at SS (flat) | `make flat-timing` |
 | throughput | 8 operands and 4 writes a cycle | 8.000 and 4.000 | `+test=workload`, sign-off `goals` |
-| SLVT share | at most 28% of cells | 0.0% of 162,821 | `make measure-slvt` on the final DEFs |
-| gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels in every tile flop | `make measure-gating` |
-| idle power | at most 15% of full load | 3.9% (1.515 of 38.739 mW, TT) | `make power-ratio` |
-| half-load power | at most 60% of full load | 57.6% (22.303 mW) | `make power-ratio` |
-| static IR drop, tile | 0.5% (its share of 3% at 1.25 times full load) | 0.339% | tile sign-off `ir` |
-| static IR drop, top | 1.9% | **7.51% VDD, 5.96% VSS: open** | top sign-off `ir` |
+| SLVT share | at most 28% of cells | 0.0% | `make measure-slvt` on the final DEFs |
+| gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels above every tile flop | `make measure-gating` |
+| idle power | at most 15% of full load | 3.8% (1.456 of 38.594 mW, TT) | `make power-ratio` |
+| half-load power | at most 60% of full load | 57.5% (22.177 mW) | `make power-ratio` |
+| static IR drop, tile | 0.5% (its share of 3% at 1.25 times full load) | 0.331% VDD, 0.339% VSS | tile sign-off `ir` |
+| static IR drop, top | 1.9% (the top's share) | 0.787% VDD, 0.846% VSS | top sign-off `ir` |
 | tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | `make ci-place` floorplan check |
-| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile and 16,125 in the top routed, 162,821 in all, at the largest accepted 112 registers | doc/plan.rst |
+| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile and 15,895 in the top routed, 162,591 in all, at the largest accepted 112 registers | doc/plan.rst |
 
-The tile's whole sign-off passes every check
-([runs/prf_tile_signoff.rst](runs/prf_tile_signoff.rst)). The top's whole
-run passes timing, power, DRC, LVS, the testbench on RTL and netlists, its
-mutants and the tiles' levels check, and fails only the drop. The
-specification's targets that sign-off does not measure are covered by the
-project's scripts in [doc/measurements.rst](doc/measurements.rst) and
+The specification's targets that sign-off does not measure are covered by
+the project's scripts in [doc/measurements.rst](doc/measurements.rst) and
 [doc/power.rst](doc/power.rst). The latency of the `GATE_FORCE` override is
 checked by a bench of its own, in zero-delay RTL simulation only
-(`make gate-force`, see [tb/README.rst](tb/README.rst)).
+(`make gate-force`, see [tb/README.rst](tb/README.rst)). Known weaknesses:
+three mutants survive that no short run can show (listed in the test plan),
+the DRC deck runs on a sample of the die's windows as sign-off draws them,
+and flat hold at FF has 1.9 ps of margin.
 
 ## Building
 
@@ -66,9 +70,8 @@ judges every level.
 Build output goes to `build/`, which can be a link to a scratch disk. The
 IR maps (`make ir-maps`) need Python's matplotlib.
 
-The full-load IR maps of the tile are
-[doc/images/ir_prf_tile_VDD.png](doc/images/ir_prf_tile_VDD.png) and
-[doc/images/ir_prf_tile_VSS.png](doc/images/ir_prf_tile_VSS.png).
+The full-load IR maps are in [doc/images/](doc/images/) (`ir_prf_tile_*.png`,
+`ir_prf_top_*.png`), and [doc/power.rst](doc/power.rst) shows them.
 
 ## Repository
 
