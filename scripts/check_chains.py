@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a chain report to its chains: numbering, balance, every flop once, no chain ending on a synchronizer."""
 import argparse
 import re
 import sys

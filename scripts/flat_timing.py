@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Verdict of the flat timing runs: slack at each corner and port-register skew."""
 import argparse
 import re
 import sys

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Take an output port off a module of a flat netlist, keeping it as a wire."""
 import argparse
 import re
 import sys
