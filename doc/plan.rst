@@ -212,6 +212,13 @@ global placement, and no chain ends on the first stage of a synchronizer.
 The lengths are those of the placed layouts, and ``make scan-shift`` shifts
 through all 38 chains (doc/measurements.rst).
 
+No chain carries a lockup latch. A chain runs from one gated branch of its
+clock to another, but in shift every gate is open and the tree holds the
+branches within 12.3 ps of each other at the top and 11.2 ps in the tile.
+Hold in shift mode is met at FF with sign-off's parasitics (+8.6 ps at the
+top, +10.3 ps in the tile, runs/prf_top_signoff.rst and
+runs/prf_tile_signoff.rst), so a latch would only add area.
+
 Floorplan
 ---------
 
