@@ -13,3 +13,4 @@ tile whole sign-off,prf_tile,8e0b1ee,whole sign-off (PASS),+22.3,0,+10.3,0,0,270
 top grid with pads and dense M8 and M9,prf_top,9a5fdab,final (power and ir),+78.2,0,+8.6,0,0,1923.1,prf_top_grid.rst
 top whole sign-off,prf_top,9a5fdab,whole sign-off (PASS),+78.2,0,+8.6,0,0,1923.1,prf_top_signoff.rst
 flat timing of both levels,prf_top,9a5fdab,final,+68.9,0,+1.9,,,,doc/measurements.rst
+make signoff from a clean checkout,prf_top,7f1c73a,whole sign-off of both levels (PASS),+78.2,0,+8.6,0,0,1923.1,release_signoff.rst

@@ -20,10 +20,12 @@ with no macros.
 ([runs/prf_tile_signoff.rst](runs/prf_tile_signoff.rst)) and the top
 `prf_top` on the layout built at commit 9a5fdab, with the tile's run passing
 under it ([runs/prf_top_signoff.rst](runs/prf_top_signoff.rst)). The
-project's own checks pass on the same layouts. No item is pending. The two
-levels were signed off in separate runs on the working build, not yet by one
-`make signoff` from a clean checkout. The figures below come from those
-runs; the runs behind every figure are in [runs/](runs/).
+project's own checks pass on the same layouts. No item is pending. `make signoff`
+from a clean checkout of commit 7f1c73a rebuilt both levels to the same
+layouts, gave SIGNOFF PASS at both and passed every check of the project's
+own ([runs/release_signoff.rst](runs/release_signoff.rst)). The figures
+below come from those runs; the runs behind every figure are in
+[runs/](runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
