@@ -179,7 +179,7 @@ ci-place: $(PLACED)
 
 # EQUIVALENCE OF THE PLACED NETLIST
 equiv-place:
-	$(call equivalence,$(LEVEL),$(RTL),$(BLACKBOXES),$(BUILD)/place/$(LEVEL).v,$(call flow_value,WC_NLDM_LIB_FILES),$(BUILD)/eqcheck,$(clocks_$(LEVEL)))
+	$(call equivalence,$(LEVEL),$(RTL),$(BLACKBOXES),$(BUILD)/place/$(LEVEL).v,$(call flow_value,WC_NLDM_LIB_FILES),$(BUILD)/equivalence,$(clocks_$(LEVEL)))
 
 clean:
 	rm -rf $(BUILD)

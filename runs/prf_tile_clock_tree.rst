@@ -11,10 +11,9 @@ delays count from the propagated mean arrival, and only then is timing
 repaired (``SKIP_CTS_REPAIR_TIMING = 1``, ``POST_CTS_TCL``). Hold is repaired
 with a margin of 10 ps at the fast corner.
 
-From the tree step of the final run::
-
-   [INFO CTS-0018]     Created 166 clock buffers.
-   [INFO CTS-0901]  Latency 277.1 - 286.2 ps, skew 9.1 ps, largest slew at a register 57.6 ps, wire 4239 um
+The tree step of the final run created 166 clock buffers, with a latency
+of 277.1 to 286.2 ps, 9.1 ps of skew, at most 57.6 ps of slew at a register
+and 4,239 um of clock wire (the log lines are in tools/log-excerpts.rst).
 
 Barring the clock inverters (``CKINVDC``) from repair, which the final run
 does to keep them out of the ``scan_en`` tree, bars them from the tree too,

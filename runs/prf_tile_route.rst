@@ -1,13 +1,10 @@
 Tile detailed route and views
 =============================
 
-The first detailed route of the tile left 200 markers, all of one kind on
-the north pins::
-
-   [WARNING DRT-9910] 200 violations are left after 13 rounds; this layout does not close.
-   violation type: Width Table
-       srcs: net:wr_valid[0]
-       bbox = (4.8440, 44.8980) - (4.8760, 45.0900) on Layer M5
+The first detailed route of the tile left 200 markers after 13 rounds, all
+of one kind on the north pins: an M5 width-table violation on each pin, the
+first on ``wr_valid[0]`` at (4.844, 44.898) to (4.876, 45.090) um (the log
+lines are in tools/log-excerpts.rst).
 
 Cause and fix
 -------------
@@ -25,8 +22,10 @@ overflow, also after the incremental reroute that follows the repair at
 global route::
 
    Total           640507        319026           49.81%             0 /  0 /  0
-   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 31. Rerouting them with the nets around the congestion, in up to 3 passes.
-   [INFO DRT-0199]   Number of violations = 0.
+
+The incremental reroute first left an overflow of 31 and cleared it in its
+own passes, and the detailed router ended with no violation
+(tools/log-excerpts.rst).
 
 =============================  ==============  ==============
 figure                         first route     final route
