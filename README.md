@@ -68,6 +68,8 @@ judges every level.
 | `make final LEVEL=prf_top` | the top on the tile's views, to a routed DEF and the merged GDS |
 | `make measure scan-shift reset-sim flat-timing power-ratio` | the project's own measurements |
 | `signoff run signoff/prf_tile.toml` | sign-off of a level, after its layout |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels |
+| `make signoff` | rebuilds both levels, signs off the tile then the top, and runs the project's own checks |
 
 Build output goes to `build/`, which can be a link to a scratch disk. The
 IR maps (`make ir-maps`) need Python's matplotlib.
