@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]                       # the outline that 52% starting utilization gives at 112 registers (113.13 x 45.09 um), held from RTL freeze
+figure = "die_area_um2"
+max = 5150.0

@@ -72,3 +72,7 @@ min = 8.0
 [[goal]]                       # four writes every cycle in the full-load workload
 figure = "bench_writes_per_cycle"
 min = 4.0
+
+[[goal]]                       # the column of eight tiles, 5 um channels, the control region and the port-buffer strips (127.386 x 424.71 um), held from RTL freeze
+figure = "die_area_um2"
+max = 54650.0
