@@ -239,6 +239,7 @@ check-top-chains:
 handoff:
 	$(MAKE) final views LEVEL=prf_tile
 	$(MAKE) final views LEVEL=prf_top
+include scripts/handoff.mk
 
 # SIGN-OFF
 # Rebuilds every level and runs the sign-off command on each, the tile

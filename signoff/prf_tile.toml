@@ -62,3 +62,32 @@ reason = "scan flops are swapped in and stitched by placement after the floorpla
 
 [power]
 workload = "test=workload,seed=1"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "handoff/prf_tile.lef"
+built = "build/handoff/prf_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/prf_tile.v"
+built = "build/handoff/prf_tile.v"
+
+[[rebuilt]]
+committed = "handoff/prf_tile_slow.lib"
+built = "build/handoff/prf_tile_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/prf_tile_typical.lib"
+built = "build/handoff/prf_tile_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/prf_tile_fast.lib"
+built = "build/handoff/prf_tile_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/prf_tile_func.sdc"
+built = "build/handoff/prf_tile_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/prf_tile_shift.sdc"
+built = "build/handoff/prf_tile_shift.sdc"
