@@ -4,13 +4,76 @@ import re
 import sys
 from collections import defaultdict
 
+BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_")
+
+
+def net_name(text):
+    text = text.strip()
+    return text[1:].strip() if text.startswith("\\") else text
+
+
+def read_netlist(path, text):
+    aliases = {}
+    instances = {}
+    for statement in re.sub(r"//[^\n]*", "", text).split(";"):
+        words = statement.split()
+        if not words or words[0] in ("module", "input", "output", "wire", "endmodule"):
+            continue
+        if words[0] == "assign":
+            left, right = statement.split("=", 1)
+            aliases[net_name(left.split(None, 1)[1])] = net_name(right)
+            continue
+        match = re.fullmatch(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*", statement, re.S)
+        if not match:
+            sys.exit(f"chain check: {path}: unparsed statement {statement.strip()[:60]!r}")
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(3)))
+        instances[net_name(match.group(2))] = (match.group(1), {pin: net_name(net) for pin, net in pins.items()})
+    return aliases, instances
+
+
+def check_stitching(path, text, chains):
+    """Each flop must shift in from the QN of the one before it, through buffers only."""
+    aliases, instances = read_netlist(path, text)
+    drivers = {}
+    for instance, (master, pins) in instances.items():
+        for pin in ("Y", "QN"):
+            if pin in pins:
+                drivers[pins[pin]] = (instance, pin)
+
+    def source(net):
+        while True:
+            net = aliases.get(net, net)
+            if net not in drivers:
+                return net
+            instance, pin = drivers[net]
+            master, pins = instances[instance]
+            if not BUFFER.match(master):
+                return f"{instance}/{pin}"
+            net = pins["A"]
+
+    failures = []
+    for index, chain in sorted(chains.items()):
+        expected = f"scan_in[{index}]"
+        for position, flop in chain:
+            if flop not in instances or "SI" not in instances[flop][1]:
+                failures.append(f"chain {index}: {flop} has no SI pin in {path}")
+                break
+            found = source(instances[flop][1]["SI"])
+            if found != expected:
+                failures.append(f"chain {index} breaks at position {position}: {flop} shifts in from {found}, not {expected}")
+            expected = f"{flop}/QN"
+        found = source(f"scan_out[{index}]")
+        if found != expected:
+            failures.append(f"chain {index} ends on {found} at scan_out[{index}], not on {expected}")
+    return failures
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chains", required=True, help="chain report: chain, position, instance a line")
     parser.add_argument("--group", action="append", required=True,
                         help="FIRST:LAST, chains that must be balanced together (one clock domain)")
-    parser.add_argument("--netlist", help="netlist whose scan flops must all stand in a chain")
+    parser.add_argument("--netlist", help="netlist whose scan flops must all stand in a chain, stitched in its order")
     args = parser.parse_args()
 
     failures = []
@@ -55,6 +118,7 @@ def main():
         missing = flops - set(listed)
         if missing:
             failures.append(f"{len(missing)} scan flops in no chain, e.g. {sorted(missing)[0]}")
+        failures += check_stitching(args.netlist, text, chains)
 
     lengths = {index: len(chain) for index, chain in sorted(chains.items())}
     for failure in failures:
