@@ -9,7 +9,8 @@ flat_libs_FF = $(call tile_flow_value,BC_NLDM_LIB_FILES)
 flat-timing: $(FLAT)/SS.log $(FLAT)/FF.log
 	$(PYTHON) scripts/flat_timing.py --slow $(FLAT)/SS.log --fast $(FLAT)/FF.log
 
-$(FLAT)/%.log: build/prf_tile/final/prf_tile.v build/prf_top/final/prf_top.v scripts/flat_timing.tcl constraints/prf_top_func.sdc
+$(FLAT)/%.log: build/prf_tile/final/prf_tile.v build/prf_top/final/prf_top.v build/prf_tile/final/prf_tile.spef \
+  build/prf_top/final/prf_top.spef scripts/flat_timing.tcl constraints/prf_top_func.sdc
 	mkdir -p $(@D)
 	FLAT_LEF="$(call tile_flow_value,TECH_LEF) $(call tile_flow_value,SC_LEF) $(call tile_flow_value,ADDITIONAL_LEFS)" FLAT_LIBERTY="$(flat_libs_$*)" \
 	  FLAT_TILE_NETLIST=build/prf_tile/final/prf_tile.v FLAT_TOP_NETLIST=build/prf_top/final/prf_top.v \
