@@ -19,6 +19,7 @@ floorplan_script_prf_tile := flow/floorplan.py
 floorplan_script_prf_top := flow/prf_top/floorplan.py
 floorplan_inputs_prf_tile := flow/pdn.tcl flow/scan_swap.tcl
 place_inputs_prf_tile := flow/scan_stitch.tcl flow/export_place.tcl
+cts_inputs_prf_tile := flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl
 
 # The top reads the tile's views, which a run can point elsewhere with TILE_VIEWS.
 TILE_VIEWS ?= build/prf_tile/views
@@ -26,6 +27,8 @@ floorplan_inputs_prf_top := flow/bumps.py flow/prf_top/pins.tcl flow/prf_top/til
   $(TILE_VIEWS)/prf_tile.lef $(TILE_VIEWS)/prf_tile_slow.lib $(TILE_VIEWS)/prf_tile_fast.lib
 place_inputs_prf_top := flow/prf_top/scan_stitch.tcl flow/prf_top/control_ports.tcl flow/prf_top/trunks.tcl tools/hooks/trunk_layers.tcl flow/prf_top/place_repair.tcl \
   flow/prf_top/report_place.tcl flow/export_place.tcl
+cts_inputs_prf_top := flow/prf_top/cts_repair.tcl flow/prf_top/report_place.tcl
+final_inputs_prf_top := flow/prf_top/final_rc.tcl
 
 RTL := $(rtl_$(LEVEL))
 BLACKBOXES := $(blackboxes_$(LEVEL))
@@ -122,13 +125,13 @@ final: $(FINAL).def $(FINAL).png
 views: $(VIEWS).lef $(VIEWS)_slow.lib $(VIEWS)_typical.lib $(VIEWS)_fast.lib
 
 $(STAMPS)/cts: $(PLACED) FORCE
-	$(call stamp,$(STAMPS)/place flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl <($(call config_section,CLOCK TREE)))
+	$(call stamp,$(STAMPS)/place $(cts_inputs_$(LEVEL)) <($(call config_section,CLOCK TREE)))
 
 $(STAMPS)/route: $(CTS_DB) FORCE
 	$(call stamp,$(STAMPS)/cts flow/route_layers.tcl <($(call config_section,ROUTING)))
 
 $(STAMPS)/final: $(ROUTED_DB) FORCE
-	$(call stamp,$(STAMPS)/route)
+	$(call stamp,$(STAMPS)/route $(final_inputs_$(LEVEL)))
 
 $(CTS_DB): $(STAMPS)/cts
 	$(call run_flow,$(LEVEL),do-cts)

@@ -81,6 +81,9 @@ export POST_CTS_TCL = $(level_dir)/cts_repair.tcl
 export TOP_SDC = $(abspath $(flow_dir)/../constraints/prf_top_func.sdc)
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
+# The block's mean clock arrival at FF lies 5.8 ps before the top's own. With
+# the margin above, 12 ps leaves the block's inputs the tile's own hold margin.
+export PORT_HOLD_OFFSET = 12
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(level_dir)/final_rc.tcl
