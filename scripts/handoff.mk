@@ -107,3 +107,33 @@ $(HANDOFF)/prf_top_bumps.txt: build/prf_top/results/asap7/prf_top/base/6_final.o
   signoff/prf_top.toml flow/bumps.py scripts/handoff_bumps.py
 	$(PYTHON) scripts/handoff_bumps.py --def build/prf_top/final/prf_top.def --floorplan build/prf_top/floorplan/floorplan.mk \
 	  --config signoff/prf_top.toml --out $@
+
+# LIBERTY ARCS OF THE TOP
+# A few ports of each group are timed flat, every tile's routed netlist and
+# parasitics under the top's, and held against the arcs of the top's views.
+ARCS := build/handoff_arcs
+ARCS_SLEW ?= 20
+ARCS_LOAD ?= 4
+ARCS_SAMPLES := iss_rd_preg[0] clk iss_rd_preg[55] clk iss_dst_preg[5] clk iss_rd_valid[3] clk \
+  res_data[0] clk res_data[600] clk res_data[1023] clk res_valid[0] clk res_tag[4] clk \
+  opd_data[0] clk opd_data[600] clk opd_data[1023] clk opd_valid[5] clk opd_tag[2] clk \
+  ahb_hsel fab_clk ahb_haddr[2] fab_clk ahb_hwdata[0] fab_clk ahb_hrdata[0] fab_clk ahb_hreadyout fab_clk
+arcs_libs_SS = $(call tile_flow_value,WC_NLDM_LIB_FILES)
+arcs_libs_FF = $(call tile_flow_value,BC_NLDM_LIB_FILES)
+
+handoff-arcs: $(ARCS)/SS.log $(ARCS)/FF.log
+	$(PYTHON) scripts/handoff_arcs.py --slew $(ARCS_SLEW) --load $(ARCS_LOAD) --sdc $(ARCS)/func.sdc \
+	  --corner SS:$(HANDOFF)/prf_top_slow.lib:$(ARCS)/SS.log --corner FF:$(HANDOFF)/prf_top_fast.lib:$(ARCS)/FF.log
+
+$(ARCS)/func.sdc: constraints/prf_top_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ARCS)/%.log: $(ARCS)/func.sdc build/prf_tile/final/prf_tile.v build/prf_top/final/prf_top.v \
+  build/prf_tile/final/prf_tile.spef build/prf_top/final/prf_top.spef scripts/handoff_arcs.tcl
+	ARCS_LEF="$(call tile_flow_value,TECH_LEF) $(call tile_flow_value,SC_LEF) $(call tile_flow_value,ADDITIONAL_LEFS)" \
+	  ARCS_LIBERTY="$(arcs_libs_$*)" ARCS_SDC=$< ARCS_SLEW=$(ARCS_SLEW) ARCS_LOAD=$(ARCS_LOAD) ARCS_SAMPLES='$(ARCS_SAMPLES)' \
+	  ARCS_TILE_NETLIST=build/prf_tile/final/prf_tile.v ARCS_TOP_NETLIST=build/prf_top/final/prf_top.v \
+	  ARCS_TILE_SPEF=build/prf_tile/final/prf_tile.spef ARCS_TOP_SPEF=build/prf_top/final/prf_top.spef ARCS_SCRATCH=$@.net \
+	  $(call layout_script,$(CURDIR)/scripts/handoff_arcs.tcl,$@.new)
+	mv $@.new $@
