@@ -53,6 +53,15 @@ three mutants survive that no short run can show (listed in the test plan),
 the DRC deck runs on a sample of the die's windows as sign-off draws them,
 and flat hold at FF has 1.9 ps of margin.
 
+## RTL freeze
+
+The RTL is frozen at commit 29494db, and `rtl/` is as commit 0788acd left
+it. From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message and in
+[runs/](runs/). Closure is done inside the outlines that the
+specification's limits hold as goals: a die of at most 5,150 um2 for the
+tile and 54,650 um2 for the top.
+
 ## Building
 
 The project needs the tools listed in [tools/README.rst](tools/README.rst),
