@@ -203,3 +203,69 @@ At SS the tightest budgets of the column hold: ``res_valid[5]`` to a
 row-gate enable of tile 0 has +82.9 ps, and a select flop to an operand
 register of tile 0 through ``byp_sel`` has +158.3 ps. Hold at FF has only
 1.9 ps of margin flat, against 10.3 ps in the tile alone.
+
+Planted faults
+--------------
+
+Each of the checks above is also a ``[[fault]]`` of the sign-off
+configuration of the level that it judges, so that every run of the
+``faults`` check shows it failing again. Sign-off copies the project and its
+build, runs the fault's command on a clean copy, where it must pass, and
+then on a copy that the fault has damaged, where it must fail and print the
+expected text. The faults are these:
+
+===============================  ========  =======================  ==========================================================
+fault                            level     check                    planted in the copy
+===============================  ========  =======================  ==========================================================
+``flat_late_path``               top       ``flat-timing``          the top's SPEF, ground capacitance of ``iss_dst_preg[5]``
+                                                                    times 30 (87.6 fF)
+``power_reports_swapped``        top       ``power-ratio``          the idle and full-load power reports swapped
+``top_chain_inputs_swapped``     top       ``check-top-chains``     scan inputs of positions 100 and 101 of chain 32 swapped
+                                                                    in the top's placed netlist
+``top_scan_inputs_swapped``      top       ``scan-shift``           the same swap, shifted with ``SCAN_LEVEL=prf_top``
+``reset_tags_not_cleared``       top       ``reset-sim``            RTL patch: a core reset no longer clears the tag rows
+``placed_reset_output_unknown``  top       ``reset-sim-placed``     the flop behind ``opd_valid[0]`` loads its own output
+``force_sync_third_stage``       top       ``gate-force``           RTL patch: a third stage in the synchronizer
+``tile_flop_one_gate``           tile      ``measure-gating``       one flop of the final tile netlist clocked from above its
+                                                                    address gate, so only the tile gate stands above it
+``tile_third_slvt``              tile      ``measure-slvt``         every third logic cell of the final tile DEF made SLVT
+``tile_scan_inputs_swapped``     tile      ``scan-shift``           scan inputs of positions 100 and 101 of chain 0 swapped
+                                                                    in the tile's placed netlist
+===============================  ========  =======================  ==========================================================
+
+The damage is done by the patches and scripts in ``tests/faults/``, which
+use paths relative to the copy. Every command calls its make target with the
+inputs that ``make signoff`` gives it, and marks the layout files that it
+reads as old (``make -o``). A target can then run only its own steps (the
+cell models, the simulation, or the two timing sessions of flat timing), and
+never synthesis, placement or routing, even where the copy gives its sources
+newer times than the build. The build is larger than 3 GB, so sign-off
+copies a built file of over 1 MB only when the fault lists it under
+``needs``, and each fault lists the netlists, DEFs and SPEFs that its check
+reads.
+
+Sign-off caught every fault for its own reason, as the run record "Planted
+faults in the own checks" shows, except ``power_reports_swapped``. That one
+was caught by hand, and at sign-off the clean copy still fails, because the
+half-load power report of the rebuilt top lacks parasitics for 80 drivers.
+Two of them showed weaknesses of the checks, which were fixed:
+
+- ``check-top-chains`` read only the chain report and the names of the scan
+  flops, and passed the swapped scan inputs. It now traces the ``SI`` pin of
+  every flop back through buffers to the ``QN`` of the flop before it, and
+  the first flop to ``scan_in`` and ``scan_out`` to the last.
+- The flat timing sessions did not depend on the SPEF files, so a new
+  extraction of the same netlists was judged on the old logs. They do now.
+
+``flat_late_path`` takes about two and a half minutes, because both timing
+sessions run again, so it is planted only at a release. ``--only faults``
+leaves it out, and the sign-off command refuses ``--release`` with
+``--only``, so it runs only in a whole release run.
+
+Note that the scan shift, the placed reset run and the top chain check read
+the placed netlists (``build/prf_*/place``), as ``make signoff`` runs them,
+not the final ones. The final netlists have repeaters on the scan input of
+765 top flops and 245 tile flops, against 314 and 30 placed, and these are
+not simulated at sign-off. Run by hand on the final netlists, the tile's
+scan shift and the reset run passed, and the top chain check passed on the
+final top netlist.

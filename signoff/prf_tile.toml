@@ -63,6 +63,31 @@ reason = "scan flops are swapped in and stitched by placement after the floorpla
 [power]
 workload = "test=workload,seed=1"
 
+# FAULTS
+# The tile's own checks, each planted with a fault in a copy of the build.
+# The make calls mark the layout files that they read as old (-o), so that
+# no stage of the flow can run in the copy.
+[[fault]]
+name = "tile_flop_one_gate"
+build = "python3 tests/faults/skip_row_gate.py --netlist build/prf_tile/final/prf_tile.v"
+command = "make measure-gating THREADS=4 GATING_TILE=build/prf_tile/final/prf_tile.v GATING_TOP=build/prf_top/final/prf_top.v"
+says = "flops with other than 2 gate levels: 1"
+needs = ["build/prf_tile/final/prf_tile.v", "build/prf_top/final/prf_top.v"]
+
+[[fault]]
+name = "tile_third_slvt"
+build = "python3 tests/faults/slvt_cells.py --def build/prf_tile/final/prf_tile.def"
+command = "make measure-slvt THREADS=4 SLVT_LAYOUTS='build/prf_tile/final/prf_tile.def build/prf_top/final/prf_top.def'"
+says = "limit 28% at every level: FAIL"
+needs = ["build/prf_tile/final/prf_tile.def", "build/prf_top/final/prf_top.def"]
+
+[[fault]]
+name = "tile_scan_inputs_swapped"
+build = "sh tests/faults/swap_scan_inputs.sh prf_tile 0"
+command = "make scan-shift THREADS=4 -o build/prf_tile/place/prf_tile.v"
+says = "FAIL chain 0 has"
+needs = ["build/prf_tile/place/prf_tile.v"]
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "handoff/prf_tile.lef"

@@ -81,6 +81,58 @@ workload = "test=workload,seed=1"
 sources.VDD = [["M9", 27.755, 26.355], ["M9", 27.755, 30.022], ["M9", 27.755, 33.688], ["M9", 27.755, 37.355], ["M9", 27.755, 41.022], ["M9", 27.755, 44.688], ["M9", 27.755, 48.355], ["M9", 34.005, 26.355], ["M9", 34.005, 30.022], ["M9", 34.005, 33.688], ["M9", 34.005, 37.355], ["M9", 34.005, 41.022], ["M9", 34.005, 44.688], ["M9", 34.005, 48.355], ["M9", 40.255, 26.355], ["M9", 40.255, 30.022], ["M9", 40.255, 33.688], ["M9", 40.255, 37.355], ["M9", 40.255, 41.022], ["M9", 40.255, 44.688], ["M9", 40.255, 48.355], ["M9", 46.505, 26.355], ["M9", 46.505, 30.022], ["M9", 46.505, 33.688], ["M9", 46.505, 37.355], ["M9", 46.505, 41.022], ["M9", 46.505, 44.688], ["M9", 46.505, 48.355], ["M9", 27.755, 126.355], ["M9", 27.755, 130.022], ["M9", 27.755, 133.688], ["M9", 27.755, 137.355], ["M9", 27.755, 141.022], ["M9", 27.755, 144.688], ["M9", 27.755, 148.355], ["M9", 34.005, 126.355], ["M9", 34.005, 130.022], ["M9", 34.005, 133.688], ["M9", 34.005, 137.355], ["M9", 34.005, 141.022], ["M9", 34.005, 144.688], ["M9", 34.005, 148.355], ["M9", 40.255, 126.355], ["M9", 40.255, 130.022], ["M9", 40.255, 133.688], ["M9", 40.255, 137.355], ["M9", 40.255, 141.022], ["M9", 40.255, 144.688], ["M9", 40.255, 148.355], ["M9", 46.505, 126.355], ["M9", 46.505, 130.022], ["M9", 46.505, 133.688], ["M9", 46.505, 137.355], ["M9", 46.505, 141.022], ["M9", 46.505, 144.688], ["M9", 46.505, 148.355], ["M9", 27.755, 226.355], ["M9", 27.755, 230.022], ["M9", 27.755, 233.688], ["M9", 27.755, 237.355], ["M9", 27.755, 241.022], ["M9", 27.755, 244.688], ["M9", 27.755, 248.355], ["M9", 34.005, 226.355], ["M9", 34.005, 230.022], ["M9", 34.005, 233.688], ["M9", 34.005, 237.355], ["M9", 34.005, 241.022], ["M9", 34.005, 244.688], ["M9", 34.005, 248.355], ["M9", 40.255, 226.355], ["M9", 40.255, 230.022], ["M9", 40.255, 233.688], ["M9", 40.255, 237.355], ["M9", 40.255, 241.022], ["M9", 40.255, 244.688], ["M9", 40.255, 248.355], ["M9", 46.505, 226.355], ["M9", 46.505, 230.022], ["M9", 46.505, 233.688], ["M9", 46.505, 237.355], ["M9", 46.505, 241.022], ["M9", 46.505, 244.688], ["M9", 46.505, 248.355], ["M9", 27.755, 326.355], ["M9", 27.755, 330.022], ["M9", 27.755, 333.688], ["M9", 27.755, 337.355], ["M9", 27.755, 341.022], ["M9", 27.755, 344.688], ["M9", 27.755, 348.355], ["M9", 34.005, 326.355], ["M9", 34.005, 330.022], ["M9", 34.005, 333.688], ["M9", 34.005, 337.355], ["M9", 34.005, 341.022], ["M9", 34.005, 344.688], ["M9", 34.005, 348.355], ["M9", 40.255, 326.355], ["M9", 40.255, 330.022], ["M9", 40.255, 333.688], ["M9", 40.255, 337.355], ["M9", 40.255, 341.022], ["M9", 40.255, 344.688], ["M9", 40.255, 348.355], ["M9", 46.505, 326.355], ["M9", 46.505, 330.022], ["M9", 46.505, 333.688], ["M9", 46.505, 337.355], ["M9", 46.505, 341.022], ["M9", 46.505, 344.688], ["M9", 46.505, 348.355], ["M9", 77.755, 76.355], ["M9", 77.755, 80.022], ["M9", 77.755, 83.688], ["M9", 77.755, 87.355], ["M9", 77.755, 91.022], ["M9", 77.755, 94.688], ["M9", 77.755, 98.355], ["M9", 84.005, 76.355], ["M9", 84.005, 80.022], ["M9", 84.005, 83.688], ["M9", 84.005, 87.355], ["M9", 84.005, 91.022], ["M9", 84.005, 94.688], ["M9", 84.005, 98.355], ["M9", 90.255, 76.355], ["M9", 90.255, 80.022], ["M9", 90.255, 83.688], ["M9", 90.255, 87.355], ["M9", 90.255, 91.022], ["M9", 90.255, 94.688], ["M9", 90.255, 98.355], ["M9", 96.505, 76.355], ["M9", 96.505, 80.022], ["M9", 96.505, 83.688], ["M9", 96.505, 87.355], ["M9", 96.505, 91.022], ["M9", 96.505, 94.688], ["M9", 96.505, 98.355], ["M9", 77.755, 176.355], ["M9", 77.755, 180.022], ["M9", 77.755, 183.688], ["M9", 77.755, 187.355], ["M9", 77.755, 191.022], ["M9", 77.755, 194.688], ["M9", 77.755, 198.355], ["M9", 84.005, 176.355], ["M9", 84.005, 180.022], ["M9", 84.005, 183.688], ["M9", 84.005, 187.355], ["M9", 84.005, 191.022], ["M9", 84.005, 194.688], ["M9", 84.005, 198.355], ["M9", 90.255, 176.355], ["M9", 90.255, 180.022], ["M9", 90.255, 183.688], ["M9", 90.255, 187.355], ["M9", 90.255, 191.022], ["M9", 90.255, 194.688], ["M9", 90.255, 198.355], ["M9", 96.505, 176.355], ["M9", 96.505, 180.022], ["M9", 96.505, 183.688], ["M9", 96.505, 187.355], ["M9", 96.505, 191.022], ["M9", 96.505, 194.688], ["M9", 96.505, 198.355], ["M9", 77.755, 276.355], ["M9", 77.755, 280.022], ["M9", 77.755, 283.688], ["M9", 77.755, 287.355], ["M9", 77.755, 291.022], ["M9", 77.755, 294.688], ["M9", 77.755, 298.355], ["M9", 84.005, 276.355], ["M9", 84.005, 280.022], ["M9", 84.005, 283.688], ["M9", 84.005, 287.355], ["M9", 84.005, 291.022], ["M9", 84.005, 294.688], ["M9", 84.005, 298.355], ["M9", 90.255, 276.355], ["M9", 90.255, 280.022], ["M9", 90.255, 283.688], ["M9", 90.255, 287.355], ["M9", 90.255, 291.022], ["M9", 90.255, 294.688], ["M9", 90.255, 298.355], ["M9", 96.505, 276.355], ["M9", 96.505, 280.022], ["M9", 96.505, 283.688], ["M9", 96.505, 287.355], ["M9", 96.505, 291.022], ["M9", 96.505, 294.688], ["M9", 96.505, 298.355], ["M9", 77.755, 376.355], ["M9", 77.755, 380.022], ["M9", 77.755, 383.688], ["M9", 77.755, 387.355], ["M9", 77.755, 391.022], ["M9", 77.755, 394.688], ["M9", 77.755, 398.355], ["M9", 84.005, 376.355], ["M9", 84.005, 380.022], ["M9", 84.005, 383.688], ["M9", 84.005, 387.355], ["M9", 84.005, 391.022], ["M9", 84.005, 394.688], ["M9", 84.005, 398.355], ["M9", 90.255, 376.355], ["M9", 90.255, 380.022], ["M9", 90.255, 383.688], ["M9", 90.255, 387.355], ["M9", 90.255, 391.022], ["M9", 90.255, 394.688], ["M9", 90.255, 398.355], ["M9", 96.505, 376.355], ["M9", 96.505, 380.022], ["M9", 96.505, 383.688], ["M9", 96.505, 387.355], ["M9", 96.505, 391.022], ["M9", 96.505, 394.688], ["M9", 96.505, 398.355]]
 sources.VSS = [["M9", 30.880, 76.355], ["M9", 30.880, 80.022], ["M9", 30.880, 83.688], ["M9", 30.880, 87.355], ["M9", 30.880, 91.022], ["M9", 30.880, 94.688], ["M9", 30.880, 98.355], ["M9", 37.130, 76.355], ["M9", 37.130, 80.022], ["M9", 37.130, 83.688], ["M9", 37.130, 87.355], ["M9", 37.130, 91.022], ["M9", 37.130, 94.688], ["M9", 37.130, 98.355], ["M9", 43.380, 76.355], ["M9", 43.380, 80.022], ["M9", 43.380, 83.688], ["M9", 43.380, 87.355], ["M9", 43.380, 91.022], ["M9", 43.380, 94.688], ["M9", 43.380, 98.355], ["M9", 49.630, 76.355], ["M9", 49.630, 80.022], ["M9", 49.630, 83.688], ["M9", 49.630, 87.355], ["M9", 49.630, 91.022], ["M9", 49.630, 94.688], ["M9", 49.630, 98.355], ["M9", 30.880, 176.355], ["M9", 30.880, 180.022], ["M9", 30.880, 183.688], ["M9", 30.880, 187.355], ["M9", 30.880, 191.022], ["M9", 30.880, 194.688], ["M9", 30.880, 198.355], ["M9", 37.130, 176.355], ["M9", 37.130, 180.022], ["M9", 37.130, 183.688], ["M9", 37.130, 187.355], ["M9", 37.130, 191.022], ["M9", 37.130, 194.688], ["M9", 37.130, 198.355], ["M9", 43.380, 176.355], ["M9", 43.380, 180.022], ["M9", 43.380, 183.688], ["M9", 43.380, 187.355], ["M9", 43.380, 191.022], ["M9", 43.380, 194.688], ["M9", 43.380, 198.355], ["M9", 49.630, 176.355], ["M9", 49.630, 180.022], ["M9", 49.630, 183.688], ["M9", 49.630, 187.355], ["M9", 49.630, 191.022], ["M9", 49.630, 194.688], ["M9", 49.630, 198.355], ["M9", 30.880, 276.355], ["M9", 30.880, 280.022], ["M9", 30.880, 283.688], ["M9", 30.880, 287.355], ["M9", 30.880, 291.022], ["M9", 30.880, 294.688], ["M9", 30.880, 298.355], ["M9", 37.130, 276.355], ["M9", 37.130, 280.022], ["M9", 37.130, 283.688], ["M9", 37.130, 287.355], ["M9", 37.130, 291.022], ["M9", 37.130, 294.688], ["M9", 37.130, 298.355], ["M9", 43.380, 276.355], ["M9", 43.380, 280.022], ["M9", 43.380, 283.688], ["M9", 43.380, 287.355], ["M9", 43.380, 291.022], ["M9", 43.380, 294.688], ["M9", 43.380, 298.355], ["M9", 49.630, 276.355], ["M9", 49.630, 280.022], ["M9", 49.630, 283.688], ["M9", 49.630, 287.355], ["M9", 49.630, 291.022], ["M9", 49.630, 294.688], ["M9", 49.630, 298.355], ["M9", 30.880, 376.355], ["M9", 30.880, 380.022], ["M9", 30.880, 383.688], ["M9", 30.880, 387.355], ["M9", 30.880, 391.022], ["M9", 30.880, 394.688], ["M9", 30.880, 398.355], ["M9", 37.130, 376.355], ["M9", 37.130, 380.022], ["M9", 37.130, 383.688], ["M9", 37.130, 387.355], ["M9", 37.130, 391.022], ["M9", 37.130, 394.688], ["M9", 37.130, 398.355], ["M9", 43.380, 376.355], ["M9", 43.380, 380.022], ["M9", 43.380, 383.688], ["M9", 43.380, 387.355], ["M9", 43.380, 391.022], ["M9", 43.380, 394.688], ["M9", 43.380, 398.355], ["M9", 49.630, 376.355], ["M9", 49.630, 380.022], ["M9", 49.630, 383.688], ["M9", 49.630, 387.355], ["M9", 49.630, 391.022], ["M9", 49.630, 394.688], ["M9", 49.630, 398.355], ["M9", 80.880, 26.355], ["M9", 80.880, 30.022], ["M9", 80.880, 33.688], ["M9", 80.880, 37.355], ["M9", 80.880, 41.022], ["M9", 80.880, 44.688], ["M9", 80.880, 48.355], ["M9", 87.130, 26.355], ["M9", 87.130, 30.022], ["M9", 87.130, 33.688], ["M9", 87.130, 37.355], ["M9", 87.130, 41.022], ["M9", 87.130, 44.688], ["M9", 87.130, 48.355], ["M9", 93.380, 26.355], ["M9", 93.380, 30.022], ["M9", 93.380, 33.688], ["M9", 93.380, 37.355], ["M9", 93.380, 41.022], ["M9", 93.380, 44.688], ["M9", 93.380, 48.355], ["M9", 99.630, 26.355], ["M9", 99.630, 30.022], ["M9", 99.630, 33.688], ["M9", 99.630, 37.355], ["M9", 99.630, 41.022], ["M9", 99.630, 44.688], ["M9", 99.630, 48.355], ["M9", 80.880, 126.355], ["M9", 80.880, 130.022], ["M9", 80.880, 133.688], ["M9", 80.880, 137.355], ["M9", 80.880, 141.022], ["M9", 80.880, 144.688], ["M9", 80.880, 148.355], ["M9", 87.130, 126.355], ["M9", 87.130, 130.022], ["M9", 87.130, 133.688], ["M9", 87.130, 137.355], ["M9", 87.130, 141.022], ["M9", 87.130, 144.688], ["M9", 87.130, 148.355], ["M9", 93.380, 126.355], ["M9", 93.380, 130.022], ["M9", 93.380, 133.688], ["M9", 93.380, 137.355], ["M9", 93.380, 141.022], ["M9", 93.380, 144.688], ["M9", 93.380, 148.355], ["M9", 99.630, 126.355], ["M9", 99.630, 130.022], ["M9", 99.630, 133.688], ["M9", 99.630, 137.355], ["M9", 99.630, 141.022], ["M9", 99.630, 144.688], ["M9", 99.630, 148.355], ["M9", 80.880, 226.355], ["M9", 80.880, 230.022], ["M9", 80.880, 233.688], ["M9", 80.880, 237.355], ["M9", 80.880, 241.022], ["M9", 80.880, 244.688], ["M9", 80.880, 248.355], ["M9", 87.130, 226.355], ["M9", 87.130, 230.022], ["M9", 87.130, 233.688], ["M9", 87.130, 237.355], ["M9", 87.130, 241.022], ["M9", 87.130, 244.688], ["M9", 87.130, 248.355], ["M9", 93.380, 226.355], ["M9", 93.380, 230.022], ["M9", 93.380, 233.688], ["M9", 93.380, 237.355], ["M9", 93.380, 241.022], ["M9", 93.380, 244.688], ["M9", 93.380, 248.355], ["M9", 99.630, 226.355], ["M9", 99.630, 230.022], ["M9", 99.630, 233.688], ["M9", 99.630, 237.355], ["M9", 99.630, 241.022], ["M9", 99.630, 244.688], ["M9", 99.630, 248.355], ["M9", 80.880, 326.355], ["M9", 80.880, 330.022], ["M9", 80.880, 333.688], ["M9", 80.880, 337.355], ["M9", 80.880, 341.022], ["M9", 80.880, 344.688], ["M9", 80.880, 348.355], ["M9", 87.130, 326.355], ["M9", 87.130, 330.022], ["M9", 87.130, 333.688], ["M9", 87.130, 337.355], ["M9", 87.130, 341.022], ["M9", 87.130, 344.688], ["M9", 87.130, 348.355], ["M9", 93.380, 326.355], ["M9", 93.380, 330.022], ["M9", 93.380, 333.688], ["M9", 93.380, 337.355], ["M9", 93.380, 341.022], ["M9", 93.380, 344.688], ["M9", 93.380, 348.355], ["M9", 99.630, 326.355], ["M9", 99.630, 330.022], ["M9", 99.630, 333.688], ["M9", 99.630, 337.355], ["M9", 99.630, 341.022], ["M9", 99.630, 344.688], ["M9", 99.630, 348.355]]
 
+# FAULTS
+# The block's own checks, each planted with a fault in a copy of the build.
+# The make calls mark the layout files that they read as old (-o), so that
+# no stage of the flow can run in the copy.
+[[fault]]
+name = "flat_late_path"
+build = "python3 tests/faults/heavy_net.py build/prf_top/final/prf_top.spef 'iss_dst_preg[5]' 30"
+command = "make flat-timing THREADS=4 -o build/prf_tile/final/prf_tile.v -o build/prf_top/final/prf_top.v"
+says = "flat SS: setup -"
+needs = ["build/prf_tile/final/prf_tile.v", "build/prf_top/final/prf_top.v", "build/prf_tile/final/prf_tile.spef", "build/prf_top/final/prf_top.spef"]
+release = true
+
+[[fault]]
+name = "power_reports_swapped"
+build = "sh tests/faults/swap_power_reports.sh build/power/TT-flow"
+command = "make power-ratio THREADS=4 -o build/power/TT-flow/workload.power.log -o build/power/TT-flow/half.power.log -o build/power/TT-flow/idle.power.log"
+says = "FAIL TT idle / workload"
+needs = ["build/power/TT-flow/workload.power.log", "build/power/TT-flow/half.power.log", "build/power/TT-flow/idle.power.log"]
+
+[[fault]]
+name = "top_chain_inputs_swapped"
+build = "sh tests/faults/swap_scan_inputs.sh prf_top 32"
+command = "make check-top-chains THREADS=4"
+says = "chain 32 breaks at position 100"
+needs = ["build/prf_top/place/prf_top.v"]
+
+[[fault]]
+name = "top_scan_inputs_swapped"
+build = "sh tests/faults/swap_scan_inputs.sh prf_top 32"
+command = "make scan-shift SCAN_LEVEL=prf_top THREADS=4 -o build/prf_tile/place/prf_tile.v -o build/prf_top/place/prf_top.v"
+says = "FAIL chain 32 has"
+needs = ["build/prf_tile/place/prf_tile.v", "build/prf_top/place/prf_top.v"]
+
+[[fault]]
+name = "reset_tags_not_cleared"
+patch = "tests/faults/reset_no_tag_clear.patch"
+command = "make reset-sim THREADS=4"
+says = "FAIL register_tag unknown or wrong"
+
+[[fault]]
+name = "placed_reset_output_unknown"
+build = "python3 tests/faults/hold_unknown.py --netlist build/prf_top/place/prf_top.v --port 'opd_valid[0]'"
+command = "make reset-sim-placed THREADS=4 -o build/prf_tile/place/prf_tile.v -o build/prf_top/place/prf_top.v"
+says = "FAIL opd_valid unknown or wrong"
+needs = ["build/prf_tile/place/prf_tile.v", "build/prf_top/place/prf_top.v"]
+
+[[fault]]
+name = "force_sync_third_stage"
+patch = "tests/faults/force_sync_third_stage.patch"
+command = "make gate-force THREADS=4"
+says = "sync at edge 4"
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "handoff/prf_top.lef"
