@@ -47,15 +47,17 @@ handoff_text = sed '1{/generated-by:/d}' $(1) > $(2) || exit 1
 # Files of the repository that each layout is built from, for the commit
 # that the manifest names
 handoff_inputs_prf_tile := $(rtl_prf_tile) constraints/prf_tile_func.sdc flow/prf_tile $(floorplan_script_prf_tile) \
-  $(floorplan_inputs_prf_tile) $(place_inputs_prf_tile) flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl \
+  $(floorplan_inputs_prf_tile) $(place_inputs_prf_tile) $(cts_inputs_prf_tile) $(final_inputs_prf_tile) \
   flow/route_layers.tcl flow/write_views.tcl tools/synth.tcl tools/tools.mk
 handoff_inputs_prf_top := $(sort $(handoff_inputs_prf_tile) $(rtl_prf_top) constraints/prf_top_func.sdc flow/prf_top \
-  $(filter-out build/%,$(floorplan_inputs_prf_top)) $(place_inputs_prf_top))
+  $(filter-out build/%,$(floorplan_inputs_prf_top)) $(place_inputs_prf_top) $(cts_inputs_prf_top) $(final_inputs_prf_top))
 
 # CURRENT LAYOUT
 # Each stamp is hashed again as its stage would hash it, and each product
 # must be newer than its stamp. The views' SDC is compared by content, since
-# a checkout leaves the sources newer than any build.
+# a checkout leaves the sources newer than any build. The stamps' inputs are
+# repeated from the stage rules above, so a change there must be made here
+# too, or every gathering stops.
 stamp_current = test "$$({ sha256sum $(2); printf '%s\n' $(3); } | sha256sum)" = "$$(cat $(STAMPS)/$(1))" \
   || { echo "$(LEVEL): the $(1) stage is older than its inputs, run make handoff"; exit 1; }
 newer = test ! $(2) -nt $(1) || { echo "$(LEVEL): $(1) is older than $(2), run make handoff"; exit 1; }
@@ -64,9 +66,9 @@ handoff-current:
 	$(call stamp_current,synth,$(RTL) $(SDC) tools/synth.tcl $(CONFIG),$(LEVEL) $(BLACKBOXES))
 	$(call stamp_current,floorplan,$(NETLIST) $(SDC) $(FLOORPLAN_SCRIPT) $(floorplan_inputs_$(LEVEL)) <($(call config_before,PLACEMENT)))
 	$(call stamp_current,place,$(STAMPS)/floorplan $(place_inputs_$(LEVEL)) <($(call config_section,PLACEMENT)))
-	$(call stamp_current,cts,$(STAMPS)/place flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl <($(call config_section,CLOCK TREE)))
+	$(call stamp_current,cts,$(STAMPS)/place $(cts_inputs_$(LEVEL)) <($(call config_section,CLOCK TREE)))
 	$(call stamp_current,route,$(STAMPS)/cts flow/route_layers.tcl <($(call config_section,ROUTING)))
-	$(call stamp_current,final,$(STAMPS)/route)
+	$(call stamp_current,final,$(STAMPS)/route $(final_inputs_$(LEVEL)))
 	$(call newer,$(NETLIST),$(STAMPS)/synth)
 	$(call newer,$(FLOORPLAN),$(STAMPS)/floorplan)
 	$(call newer,$(PLACED),$(STAMPS)/place)
@@ -80,10 +82,26 @@ handoff-current:
 	$(call newer,$(VIEWS).lef,$(FINAL).def)
 	mkdir -p $(HANDOFF)
 
+# STAMPS OF THE GATHERED FILES
+# A rebuilt layout can arrive with its files' old dates (a copy from another
+# checkout keeps them), so what is made here from a layout follows the hash
+# of what it reads, as the flow's own stages do.
+HANDOFF_STAMPS := $(HANDOFF)/stamps
+
+$(HANDOFF_STAMPS)/$(LEVEL)_spef: FORCE
+	$(call stamp,$(HANDOFF_DB) scripts/handoff_spef.tcl,$(CORNER_LIBS_slow) $(CORNER_LIBS_typical) $(CORNER_LIBS_fast))
+
+$(HANDOFF_STAMPS)/$(LEVEL)_sdc: $(call HANDOFF_SPEF,slow) FORCE
+	$(call stamp,$(call HANDOFF_SPEF,slow) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc scripts/handoff_sdc.tcl)
+
+$(HANDOFF_STAMPS)/prf_top_bumps: FORCE
+	$(call stamp,build/prf_top/final/prf_top.def build/prf_top/floorplan/floorplan.mk signoff/prf_top.toml flow/bumps.py \
+	  scripts/handoff_bumps.py)
+
 # PARASITICS
 # One extraction for each corner that sign-off times, each in a session with
 # that corner's cells.
-$(HANDOFF)/$(LEVEL)_%.spef: $(HANDOFF_DB) scripts/handoff_spef.tcl
+$(HANDOFF)/$(LEVEL)_%.spef: $(HANDOFF_STAMPS)/$(LEVEL)_spef
 	mkdir -p $(@D)
 	HANDOFF_LIBS="$(CORNER_LIBS_$*)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SET_RC=$(call flow_value,SET_RC_TCL) \
 	  HANDOFF_RULES=$(call flow_value,RCX_RULES) HANDOFF_SPEF=$@.new \
@@ -93,18 +111,17 @@ $(HANDOFF)/$(LEVEL)_%.spef: $(HANDOFF_DB) scripts/handoff_spef.tcl
 # CONSTRAINTS
 # Each mode's SDC as the timer reads it on the final layout at SS, so that
 # the port delays name their reference registers and the file stands alone.
-$(HANDOFF)/$(LEVEL)_%.sdc: constraints/$(LEVEL)_%.sdc $(HANDOFF_DB) $(call HANDOFF_SPEF,slow) scripts/handoff_sdc.tcl
+$(HANDOFF)/$(LEVEL)_%.sdc: $(HANDOFF_STAMPS)/$(LEVEL)_sdc
 	unset SCAN_EN_FREE; HANDOFF_LIBS="$(CORNER_LIBS_slow)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(call HANDOFF_SPEF,slow) \
-	  HANDOFF_MODE_SDC=$< HANDOFF_OUT=$@.new \
+	  HANDOFF_MODE_SDC=constraints/$(LEVEL)_$*.sdc HANDOFF_OUT=$@.new \
 	  $(call layout_script,$(CURDIR)/scripts/handoff_sdc.tcl,$(HANDOFF)/$(LEVEL)_$*_sdc.log)
 	sed '1{/generated-by:/d}' $@.new > $@
 	rm $@.new
 
 # BUMPS AND SUPPLY PINS
-# The DEF is named in the recipe alone, since as a prerequisite it would
-# bring in the stages that make it.
-$(HANDOFF)/prf_top_bumps.txt: build/prf_top/results/asap7/prf_top/base/6_final.odb build/prf_top/floorplan/floorplan.mk \
-  signoff/prf_top.toml flow/bumps.py scripts/handoff_bumps.py
+# The DEF is hashed by the stamp but is no prerequisite, since as one it
+# would bring in the stages that make it.
+$(HANDOFF)/prf_top_bumps.txt: $(HANDOFF_STAMPS)/prf_top_bumps
 	$(PYTHON) scripts/handoff_bumps.py --def build/prf_top/final/prf_top.def --floorplan build/prf_top/floorplan/floorplan.mk \
 	  --config signoff/prf_top.toml --out $@
 
@@ -125,12 +142,14 @@ handoff-arcs: $(ARCS)/SS.log $(ARCS)/FF.log
 	$(PYTHON) scripts/handoff_arcs.py --slew $(ARCS_SLEW) --load $(ARCS_LOAD) --sdc $(ARCS)/func.sdc \
 	  --corner SS:$(HANDOFF)/prf_top_slow.lib:$(ARCS)/SS.log --corner FF:$(HANDOFF)/prf_top_fast.lib:$(ARCS)/FF.log
 
-$(ARCS)/func.sdc: constraints/prf_top_func.sdc
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+$(ARCS)/func.sdc: $(ARCS)/stamps/flat
+	grep -v '^set_driving_cell' constraints/prf_top_func.sdc > $@
 
-$(ARCS)/%.log: $(ARCS)/func.sdc build/prf_tile/final/prf_tile.v build/prf_top/final/prf_top.v \
-  build/prf_tile/final/prf_tile.spef build/prf_top/final/prf_top.spef scripts/handoff_arcs.tcl
+$(ARCS)/stamps/flat: FORCE
+	$(call stamp,constraints/prf_top_func.sdc build/prf_tile/final/prf_tile.v build/prf_top/final/prf_top.v \
+	  build/prf_tile/final/prf_tile.spef build/prf_top/final/prf_top.spef scripts/handoff_arcs.tcl,$(ARCS_SLEW) $(ARCS_LOAD) $(ARCS_SAMPLES))
+
+$(ARCS)/%.log: $(ARCS)/func.sdc $(ARCS)/stamps/flat
 	ARCS_LEF="$(call tile_flow_value,TECH_LEF) $(call tile_flow_value,SC_LEF) $(call tile_flow_value,ADDITIONAL_LEFS)" \
 	  ARCS_LIBERTY="$(arcs_libs_$*)" ARCS_SDC=$< ARCS_SLEW=$(ARCS_SLEW) ARCS_LOAD=$(ARCS_LOAD) ARCS_SAMPLES='$(ARCS_SAMPLES)' \
 	  ARCS_TILE_NETLIST=build/prf_tile/final/prf_tile.v ARCS_TOP_NETLIST=build/prf_top/final/prf_top.v \
