@@ -2,9 +2,12 @@ Hand-off views
 ==============
 
 The block goes to chip integration as the views of both levels, gathered
-from the final layouts of ``prf_tile`` (built at commit ffd787a, DEF MD5
-413b73c4...) and ``prf_top`` (built at commit 9a5fdab, DEF MD5 78f1371f...).
-The layouts were only read. No stage of the flow ran for this record.
+from the final layouts. The figures below are from the layouts of
+``prf_tile`` at commit ffd787a (DEF MD5 413b73c4...) and ``prf_top`` at
+commit 29494db (DEF MD5 6bd83265...). The views were first gathered from the
+top of commit 9a5fdab (DEF MD5 78f1371f...), and gathered again once the top
+had been rebuilt. The layouts were only read. No stage of the flow ran for
+this record.
 
 What make builds
 ----------------
@@ -48,7 +51,7 @@ The SPEF files are extracted by the router from each level's
 ``6_final.odb`` with the platform's rules, in one session for each corner
 with that corner's cells loaded. The platform's rules hold a single model,
 so the three files of a level are equal, and they are equal byte for byte to
-the flow's own ``build/<level>/final/<level>.spef``. Without the cells'
+the flow's own ``build/<level>/final/<level>.spef`` (for both tops as well). Without the cells'
 Liberty in the session, the same extraction cut the tile's wires into
 505,216 pieces instead of 382,782, for the same total capacitance
 (39.183 pF), so the script reads the corner's Liberty first.
@@ -63,6 +66,30 @@ The first line of the netlists, LEF, Liberty and SDC files names the program
 that wrote them. It is dropped in the gathered copies, which are otherwise
 as written.
 
+The top's rebuild at commit 29494db found two faults in the target:
+
+- The same commit made the stamps of the clock tree and final stages hash
+  the top's own hook scripts. The current-layout check still hashed the old
+  inputs, so it stopped the gathering of the new top with "the cts stage is
+  older than its inputs". It now takes the same input lists as the stage
+  rules (``cts_inputs_<level>``, ``final_inputs_<level>``).
+- The rebuilt layout arrived with dates older than the flat timing logs
+  made a few minutes before from the old one, so make kept those logs. The
+  comparison below then held the new Liberty against the old flat figures,
+  and showed differences of up to 40 ps on the issue inputs and
+  ``res_valid``, whose paths had gained hold buffers. Every file that the
+  targets make from a layout (SPEF, SDC, bump map, flat logs) now follows a
+  stamp of the content it reads, as the flow's own stages do, and is remade
+  when that content changes whatever its date.
+
+=================================  ==============  ==============  ==============
+``iss_rd_preg[55]`` setup at SS    Liberty         flat            difference
+=================================  ==============  ==============  ==============
+Liberty and flat of 9a5fdab        -254.3 ps       -254.0 ps       -0.3 ps
+Liberty of 29494db, stale flat     -223.5 ps       -254.0 ps       +30.5 ps
+Liberty and flat of 29494db        -223.5 ps       -223.0 ps       -0.5 ps
+=================================  ==============  ==============  ==============
+
 Manifest
 --------
 
@@ -70,17 +97,21 @@ The manifest lists every gathered file with its size, MD5, level, view,
 corner or mode, the commit of its layout and the run that made it. It names
 a layout's commit as the last commit that changed the files it is built
 from, and marks it ``+changes`` where those files differ from the commit.
-After a rebuild, ``make handoff-copy`` refreshes the manifest with the new
-DEF and commit. An excerpt:
+After the top's rebuild, ``make handoff-copy`` refreshed the manifest with
+the new DEF and commit, and the top's netlist, Liberty and SDC copies (its
+LEF and the bump map were unchanged). An excerpt:
 
 .. code-block:: text
 
    prf_tile: layout of commit ffd787a with its inputs as committed, DEF MD5 413b73c4762d6da558c6ec0216ad26a9
-   prf_top: layout of commit 9a5fdab with its inputs as committed, DEF MD5 78f1371f727248673b3a608cf71b2609
+   prf_top: layout of commit 29494db with its inputs as committed, DEF MD5 6bd83265f756c4d07e4df048f6289679
    ...
-   prf_top.gds            59956070  7e7564dd3349e2d44dce77b7052c0ab9  prf_top   GDS                   9a5fdab  make final views LEVEL=prf_top
-   prf_top_slow.spef      15940229  0c507ce9c3da934769b058b93bb58bb2  prf_top   SPEF     SS           9a5fdab  make handoff-views
-   prf_top_func.sdc       1120342   3a57b92bced8ab6c06dcb9f6fb749588  prf_top   SDC      func         9a5fdab  make handoff-views
+   prf_top.gds            60111552  e9943bc94c02bc9dfb9f50f5b86c2b56  prf_top   GDS                   29494db  make final views LEVEL=prf_top
+   prf_top_func.sdc       1120342   6d0cd28f963415c834f715513da696fc  prf_top   SDC      func         29494db  make handoff-views
+   prf_top_slow.spef      15924617  8de336e1acc728c98c759c7abd2953cb  prf_top   SPEF     SS           29494db  make handoff-views
+
+The first gathering named the top's layout as commit 9a5fdab with DEF MD5
+78f1371f727248673b3a608cf71b2609.
 
 Of the 25 files, the GDS, DEF and SPEF (six SPEF, two GDS and two DEF,
 about 320 MB) stay in ``build/handoff/``. The other 15 are committed with the
@@ -113,7 +144,7 @@ Committed views under sign-off
 Each committed file is named under ``[[rebuilt]]`` in the configuration of
 its level, the tile's seven views in ``signoff/prf_tile.toml`` and the top's
 seven with the bump map and the manifest in ``signoff/prf_top.toml``. Both
-checks pass:
+checks pass, on the first views and again on those of the rebuilt top:
 
 .. code-block:: text
 
@@ -123,8 +154,9 @@ checks pass:
    PASS  rebuilt      9 of 9 items passed, 9 s
 
 With one setup value of ``iss_dst_int[7]`` changed in the committed SS
-Liberty (-253.4 to -203.4 ps) and the module renamed in the committed
-netlist, the top's check failed, and the files were then restored:
+Liberty of the first views (-253.4 to -203.4 ps) and the module renamed in
+the committed netlist, the top's check failed, and the files were then
+restored:
 
 .. code-block:: text
 
@@ -155,44 +187,44 @@ setup and hold arcs as written and the delay arcs derated.
 ================  ======  ========  ========  ======  ========  ========  ======
 port              check     SS arc   SS flat    diff    FF arc   FF flat    diff
 ================  ======  ========  ========  ======  ========  ========  ======
-iss_rd_preg[0]    setup     -238.8    -238.5    -0.3    -151.8    -151.4    -0.4
-iss_rd_preg[0]    hold       358.8     358.8    +0.0     216.4     216.4    +0.0
-iss_rd_preg[55]   setup     -254.3    -254.0    -0.3    -156.3    -155.9    -0.4
-iss_rd_preg[55]   hold       369.9     369.9    +0.0     220.8     220.8    +0.0
-iss_dst_preg[5]   setup      -41.0     -40.8    -0.2     -30.6     -30.4    -0.3
-iss_dst_preg[5]   hold       335.8     335.8    +0.0     190.8     190.8    +0.0
-iss_rd_valid[3]   setup     -126.6    -126.3    -0.2     -87.9     -87.6    -0.3
-iss_rd_valid[3]   hold       390.6     390.6    +0.0     229.9     229.9    +0.0
-res_data[0]       setup      -66.5     -66.1    -0.4     -59.1     -58.8    -0.3
-res_data[0]       hold       312.4     311.9    +0.5     188.5     188.1    +0.5
-res_data[600]     setup       91.3      91.8    -0.5      45.9      46.3    -0.4
-res_data[600]     hold       354.0     353.4    +0.7     211.7     211.1    +0.6
-res_data[1023]    setup       88.1      88.3    -0.3      40.9      41.1    -0.2
-res_data[1023]    hold       356.3     356.0    +0.3     215.3     214.9    +0.4
-res_valid[0]      setup       27.9      27.9    -0.0     -15.1     -15.1    -0.0
-res_valid[0]      hold       266.8     266.8    +0.0     171.8     171.8    +0.0
-res_tag[4]        setup      120.3     120.5    -0.2      54.5      54.6    -0.2
-res_tag[4]        hold       278.1     278.1    +0.0     165.1     165.1    +0.0
-opd_data[0]       late       790.5     790.8    -0.2     416.3     416.0    +0.4
-opd_data[0]       early      669.8     671.4    -1.6     358.7     359.4    -0.7
-opd_data[600]     late       825.5     825.4    +0.1     430.2     429.4    +0.8
-opd_data[600]     early      703.5     704.2    -0.7     372.6     372.7    -0.2
-opd_data[1023]    late       804.0     803.6    +0.4     427.5     427.0    +0.5
-opd_data[1023]    early      686.5     687.2    -0.7     369.8     370.3    -0.4
-opd_valid[5]      late       759.8     764.1    -4.3     405.2     407.3    -2.1
-opd_valid[5]      early      653.5     658.3    -4.8     352.3     354.9    -2.6
-opd_tag[2]        late       696.9     698.3    -1.5     375.0     375.9    -0.8
-opd_tag[2]        early      595.5     597.8    -2.3     325.0     326.2    -1.2
-ahb_hsel          setup      197.8     198.0    -0.3      85.1      85.4    -0.3
-ahb_hsel          hold        78.6      78.6    +0.0      45.7      45.7    +0.0
-ahb_haddr[2]      setup      201.4     201.7    -0.3      83.1      83.3    -0.2
-ahb_haddr[2]      hold       109.9     109.9    +0.0      60.0      60.0    +0.0
-ahb_hwdata[0]     setup      -45.5     -45.1    -0.3     -25.3     -24.9    -0.4
-ahb_hwdata[0]     hold       113.8     113.8    +0.0      61.9      61.9    +0.0
-ahb_hrdata[0]     late       794.9     802.4    -7.5     392.1     396.2    -4.0
-ahb_hrdata[0]     early      364.1     371.7    -7.6     185.7     189.6    -3.9
-ahb_hreadyout     late       482.9     489.2    -6.3     241.9     244.9    -3.0
-ahb_hreadyout     early      389.1     395.0    -5.9     195.3     198.3    -3.0
+iss_rd_preg[0]    setup     -223.7    -223.3    -0.4    -145.3    -144.9    -0.4
+iss_rd_preg[0]    hold       346.5     346.5    +0.0     210.8     210.8    +0.0
+iss_rd_preg[55]   setup     -223.5    -223.0    -0.5    -142.8    -142.3    -0.5
+iss_rd_preg[55]   hold       346.1     346.1    +0.0     208.4     208.4    +0.0
+iss_dst_preg[5]   setup      -41.8     -41.5    -0.3     -32.3     -32.0    -0.3
+iss_dst_preg[5]   hold       337.9     337.9    +0.0     192.7     192.7    +0.0
+iss_rd_valid[3]   setup     -130.6    -130.4    -0.2     -90.8     -90.5    -0.3
+iss_rd_valid[3]   hold       358.5     358.5    +0.0     217.7     217.7    +0.0
+res_data[0]       setup      -68.8     -68.5    -0.4     -60.9     -60.6    -0.3
+res_data[0]       hold       315.0     314.5    +0.5     190.4     190.0    +0.5
+res_data[600]     setup       89.4      89.8    -0.5      44.5      44.9    -0.4
+res_data[600]     hold       356.1     355.5    +0.7     213.0     212.4    +0.6
+res_data[1023]    setup       86.4      86.7    -0.3      39.7      39.9    -0.2
+res_data[1023]    hold       358.2     357.9    +0.3     216.5     216.1    +0.4
+res_valid[0]      setup       57.3      57.1    +0.1      -6.8      -6.9    +0.0
+res_valid[0]      hold       241.8     241.8    +0.0     160.7     160.7    +0.0
+res_tag[4]        setup      112.7     112.9    -0.2      49.7      49.9    -0.2
+res_tag[4]        hold       273.5     273.5    +0.0     165.0     165.0    +0.0
+opd_data[0]       late       793.2     793.4    -0.2     418.2     417.9    +0.4
+opd_data[0]       early      672.2     673.8    -1.6     360.5     361.2    -0.7
+opd_data[600]     late       827.4     827.2    +0.1     431.4     430.6    +0.8
+opd_data[600]     early      705.2     705.9    -0.7     373.8     374.0    -0.1
+opd_data[1023]    late       805.8     805.5    +0.3     428.6     428.2    +0.5
+opd_data[1023]    early      688.1     688.9    -0.7     371.1     371.5    -0.4
+opd_valid[5]      late       759.5     761.9    -2.4     406.2     407.4    -1.2
+opd_valid[5]      early      652.1     655.2    -3.1     353.3     355.0    -1.7
+opd_tag[2]        late       700.0     701.6    -1.6     377.9     378.6    -0.7
+opd_tag[2]        early      598.0     600.4    -2.4     327.4     328.7    -1.2
+ahb_hsel          setup      199.2     199.5    -0.2      85.7      86.0    -0.2
+ahb_hsel          hold        76.9      76.9    +0.0      44.9      44.9    +0.0
+ahb_haddr[2]      setup      199.8     200.1    -0.3      82.3      82.5    -0.2
+ahb_haddr[2]      hold       112.1     112.1    +0.0      60.8      60.8    +0.0
+ahb_hwdata[0]     setup      -46.0     -45.6    -0.4     -25.6     -25.2    -0.4
+ahb_hwdata[0]     hold       114.3     114.3    +0.0      62.1      62.1    +0.0
+ahb_hrdata[0]     late       796.9     802.7    -5.8     392.8     395.8    -3.0
+ahb_hrdata[0]     early      364.8     370.8    -6.0     186.2     189.3    -3.0
+ahb_hreadyout     late       482.9     491.4    -8.5     241.8     245.9    -4.1
+ahb_hreadyout     early      388.8     396.2    -7.5     195.0     198.9    -3.9
 ================  ======  ========  ========  ======  ========  ========  ======
 
 The setup and hold arcs of every input group agree within 0.7 ps at both
@@ -201,32 +233,35 @@ and are modelled there by the tile's own Liberty.
 
 Differences above 5 ps:
 
-- As written, the clock-to-output arcs lie 12 to 46 ps inside the flat
-  figures at SS and 6 to 23 ps at FF, the late arc shorter and the early arc
+- As written, the clock-to-output arcs lie 13 to 44 ps inside the flat
+  figures at SS and 6 to 22 ps at FF, the late arc shorter and the early arc
   longer. They hold no derate, as delay arcs should, and the derate that
   every timing run applies (the project's SDC, and the 5% that sign-off
   requires) brings them to the table's figures.
-- ``ahb_hrdata[0]`` and ``ahb_hreadyout`` remain 5.9 to 7.6 ps short at SS
-  (8.4 ps on the other edge of ``ahb_hrdata[0]``), and ``opd_valid[5]``
-  5.1 ps on the other edge of its early arc. Their port buffers sit far from
-  their pins (``ahb_hrdata[0]``: buffer at y = 402 um, pin at y = 425 um,
-  3.85 fF of wire). Looked up at the external load plus that wire's
-  capacitance, the AHB arcs agree with the flat figures within 0.4 ps at
-  both corners and those of ``opd_valid[5]`` (2.29 fF) within 1.1 ps
-  (``diff_wire_ps`` in the script's output). The model thus counts most of
-  the block's own wire between port buffer and pin as load rather than as
-  part of the arc, and given only the external load it is early by that
-  wire's share. On the operand data outputs, whose port wires are about
-  0.6 fF, the arcs lie within 1.6 ps of the flat figures at the external
-  load and within 2.7 ps with the wire added, so the model's treatment of the
+- ``ahb_hrdata[0]`` and ``ahb_hreadyout`` remain 5.8 to 8.5 ps short at SS
+  on either edge (2.8 to 4.1 ps at FF). Their port buffers sit far from their pins
+  (``ahb_hreadyout``: buffer at y = 401.5 um, pin at y = 424.6 um, 3.84 fF
+  of wire). Looked up at the external load plus that wire's capacitance, the
+  same arcs agree with the flat figures within 0.4 ps at both corners
+  (``diff_wire_ps`` in the script's output). The model thus counts the
+  block's own wire between port buffer and pin as load rather than as part
+  of the arc, and given only the external load it is early by that wire's
+  share. On the operand outputs, whose port wires hold 0.6 to 1.5 fF, the
+  arcs lie within 3.3 ps of the flat figures at the external load and
+  within 3.0 ps with the wire added, so the model's treatment of a short
   port wire is not exact either way. The late arc is optimistic by up to
-  8.4 ps at SS on the AHB outputs, against their 1,250 ps budget, and by up
-  to 4.3 ps on the operand outputs. The early arc errs on the safe side for
+  8.5 ps at SS on the AHB outputs, against their 1,250 ps budget, and by up
+  to 2.4 ps on the operand outputs. The early arc errs on the safe side for
   hold.
 
+On the first top (9a5fdab) the same comparison gave the same picture: the
+inputs within 0.7 ps, the AHB outputs 5.9 to 8.4 ps short at SS and within
+0.4 ps with their port wire, and ``opd_valid[5]`` 5.1 ps short on one edge
+(2.29 fF of port wire, within 1.1 ps with it).
+
 Runs at 0 ps and 40 ps of slew, the first two points of the tables' slew
-index, moved the differences of the output samples at SS by at most 0.7 ps,
-so table interpolation plays no part.
+index, moved the differences of the output samples at SS by at most 0.7 ps
+(on the first top), so table interpolation plays no part.
 
 The comparison script stops on a missing arc, a missing wire capacitance or
 an unread line. With the wire line of ``opd_valid[5]`` removed from the SS
@@ -243,10 +278,11 @@ What was not checked
 - The arc check samples 19 of the top's 2,383 signal ports, at one slew and one
   load, at SS and FF. The TT views, the shift mode and the tile's own
   Liberty on its own ports were not compared.
-- The current-layout check follows the Makefile's stamps, which hash the
-  flow's configuration but not every script that the configuration names
-  (``flow/prf_top/cts_repair.tcl``, for example). A change to such a script
-  alone is not seen, as make itself does not see it.
+- The current-layout check repeats the Makefile's stamp inputs, so it must
+  follow any change to them, or it stops every gathering. The stamps hash
+  the flow's configuration but not every script that the configuration
+  names, and a change to such a script alone is not seen, as make itself
+  does not see it.
 - ``[[rebuilt]]`` holds the committed copies equal to ``build/handoff/``,
   and the copy from the flow's own views into that folder (the stamp line
   dropped) is checked only by the manifest's MD5.
