@@ -242,16 +242,17 @@ check-top-chains:
 handoff:
 	$(MAKE) final views LEVEL=prf_tile
 	$(MAKE) final views LEVEL=prf_top
+	$(MAKE) handoff-views
 include scripts/handoff.mk
 
 # SIGN-OFF
-# Rebuilds every level and runs the sign-off command on each, the tile
-# first, then the project's own checks on the final layouts. It runs
-# outside CI.
+# Rebuilds every level and its hand-off views, runs the sign-off command on
+# each with the release bars, the tile first, then the project's own checks
+# on the final layouts. It runs outside CI.
 signoff:
 	$(MAKE) handoff
-	$(SIGNOFF) run signoff/prf_tile.toml
-	$(SIGNOFF) run signoff/prf_top.toml
+	$(SIGNOFF) run signoff/prf_tile.toml --release
+	$(SIGNOFF) run signoff/prf_top.toml --release
 	$(MAKE) flat-timing power-ratio check-top-chains scan-shift reset-sim reset-sim-placed
 	$(MAKE) scan-shift SCAN_LEVEL=prf_top
 	$(MAKE) measure-slvt SLVT_LAYOUTS="build/prf_tile/final/prf_tile.def build/prf_top/final/prf_top.def"
