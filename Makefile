@@ -232,9 +232,11 @@ pictures:
 include scripts/flat.mk
 
 # CHAINS OF THE TOP
+CHAINS_NETLIST ?= build/prf_top/place/prf_top.v
+
 check-top-chains:
 	$(PYTHON) scripts/check_chains.py --chains build/prf_top/place/scan_chains.txt \
-	  --group 32:35 --group 36:37 --netlist build/prf_top/place/prf_top.v
+	  --group 32:35 --group 36:37 --netlist $(CHAINS_NETLIST)
 
 # HAND-OFF
 # GDS, netlist, SPEF, SDC, LEF and Liberty of both levels. The top is built
@@ -246,15 +248,22 @@ handoff:
 include scripts/handoff.mk
 
 # SIGN-OFF
-# Rebuilds every level and its hand-off views, runs the sign-off command on
-# each with the release bars, the tile first, then the project's own checks
-# on the final layouts. It runs outside CI.
+# Rebuilds every level and its hand-off views, runs the project's own checks
+# on the final layouts, and then the sign-off command on each level with the
+# release bars, the tile first. It runs outside CI.
+# The own checks come first, since the planted faults read their reports.
+FINAL_TILE := build/prf_tile/final/prf_tile
+FINAL_TOP := build/prf_top/final/prf_top
+
 signoff:
 	$(MAKE) handoff
+	$(MAKE) flat-timing power-ratio reset-sim
+	$(MAKE) check-top-chains CHAINS_NETLIST=$(FINAL_TOP).v
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_TILE).v
+	$(MAKE) scan-shift SCAN_LEVEL=prf_top SCAN_NETLIST=$(FINAL_TOP).v SCAN_TILE_NETLIST=$(FINAL_TILE).v
+	$(MAKE) reset-sim-placed RESET_TILE_NETLIST=$(FINAL_TILE).v RESET_TOP_NETLIST=$(FINAL_TOP).v RESET_NAME="final prf_top"
+	$(MAKE) measure-slvt SLVT_LAYOUTS="$(FINAL_TILE).def $(FINAL_TOP).def"
+	$(MAKE) measure-gating GATING_TILE=$(FINAL_TILE).v GATING_TOP=$(FINAL_TOP).v
 	$(SIGNOFF) run signoff/prf_tile.toml --release
 	$(SIGNOFF) run signoff/prf_top.toml --release
-	$(MAKE) flat-timing power-ratio check-top-chains scan-shift reset-sim reset-sim-placed
-	$(MAKE) scan-shift SCAN_LEVEL=prf_top
-	$(MAKE) measure-slvt SLVT_LAYOUTS="build/prf_tile/final/prf_tile.def build/prf_top/final/prf_top.def"
-	$(MAKE) measure-gating GATING_TILE=build/prf_tile/final/prf_tile.v GATING_TOP=build/prf_top/final/prf_top.v
 include scripts/gate_force.mk

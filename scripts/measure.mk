@@ -37,9 +37,10 @@ measure-utilization:
 # run that stops early fails even where its printed lines pass.
 SCAN_LEVEL ?= prf_tile
 SCAN_NETLIST ?= build/$(SCAN_LEVEL)/place/$(SCAN_LEVEL).v
+SCAN_TILE_NETLIST ?= $(TILE_PLACED)/prf_tile.v
 SCAN_DIR := $(MEASURE)/scan_$(SCAN_LEVEL)
 scan_files_prf_tile = $(SCAN_NETLIST) tests/scan/scan_dut_tile.sv
-scan_files_prf_top = $(TILE_PLACED)/prf_tile.v $(SCAN_NETLIST) tests/scan/scan_dut_top.sv
+scan_files_prf_top = $(SCAN_TILE_NETLIST) $(SCAN_NETLIST) tests/scan/scan_dut_top.sv
 scan_chains_prf_top = --tile-chains $(TILE_PLACED)/scan_chains.txt
 
 scan-shift: $(MEASURE)/asap7_cells.v
@@ -66,11 +67,15 @@ reset-sim:
 	$(PYTHON) scripts/reset_verdict.py --name RTL --log $(MEASURE)/reset_rtl/sim.log || status=1; \
 	exit $$status
 
+RESET_TILE_NETLIST ?= $(TILE_PLACED)/prf_tile.v
+RESET_TOP_NETLIST ?= $(TOP_PLACED)/prf_top.v
+RESET_NAME ?= placed prf_top
+
 reset-sim-placed: $(MEASURE)/asap7_cells.v
 	rm -rf $(MEASURE)/reset_placed && mkdir -p $(MEASURE)/reset_placed
 	status=0; \
-	$(call simulate_threads,$(CELL_MODELS) $(TILE_PLACED)/prf_tile.v $(TOP_PLACED)/prf_top.v tb/reset_tb.sv,reset_tb,,$(MEASURE)/reset_placed/sim.log) || status=$$?; \
-	$(PYTHON) scripts/reset_verdict.py --name "placed prf_top" --log $(MEASURE)/reset_placed/sim.log || status=1; \
+	$(call simulate_threads,$(CELL_MODELS) $(RESET_TILE_NETLIST) $(RESET_TOP_NETLIST) tb/reset_tb.sv,reset_tb,,$(MEASURE)/reset_placed/sim.log) || status=$$?; \
+	$(PYTHON) scripts/reset_verdict.py --name "$(RESET_NAME)" --log $(MEASURE)/reset_placed/sim.log || status=1; \
 	exit $$status
 
 reset-bad-rtl:
@@ -79,10 +84,11 @@ reset-bad-rtl:
 	patch -s -d $(MEASURE)/reset_bad -p1 < tests/cases/reset_no_tag_clear.patch
 
 # CELL MODELS
-# Written from the Liberty functions of the cells that the netlists use, so
-# they follow each new layout.
+# Written from the Liberty functions of the cells that the placed and final
+# netlists use, so they follow each new layout.
+MODEL_NETLISTS = $(wildcard $(TILE_PLACED)/prf_tile.v $(TOP_PLACED)/prf_top.v build/prf_tile/final/prf_tile.v build/prf_top/final/prf_top.v)
 cell-models: $(MEASURE)/asap7_cells.v
-$(MEASURE)/asap7_cells.v: $(wildcard $(TILE_PLACED)/prf_tile.v $(TOP_PLACED)/prf_top.v) scripts/cell_models.py
+$(MEASURE)/asap7_cells.v: $(MODEL_NETLISTS) scripts/cell_models.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/cell_models.py --liberty $(call tile_flow_value,WC_NLDM_LIB_FILES) \
-	  --netlist $(wildcard $(TILE_PLACED)/prf_tile.v $(TOP_PLACED)/prf_top.v) --skip ICGx1_ASAP7_75t_R --out $@
+	  --netlist $(MODEL_NETLISTS) --skip ICGx1_ASAP7_75t_R --out $@
