@@ -5,68 +5,136 @@ Integration notes
 and the execution cluster on its west and east sides. Results from execute
 and writeback enter on the west edge, operands leave on the east edge, and
 issue, the AHB-Lite slave, the clocks, the resets and scan sit on the north
-edge. The behaviour at the ports is specified in doc/interface.rst. These
-notes cover what the core and the chip need to know to connect it.
+edge. The die is 127.386 x 424.71 um, with the eight tiles in one column
+(tile 0 at the south) and the control region north of tile 7. The behaviour
+at the ports is specified in the Interface of the capability register file.
+These notes give what the core and the chip must provide to connect the
+block.
 
-Ports by edge
--------------
+The measured figures below come from the final layouts of ``prf_tile``
+(commit ffd787a, DEF MD5 413b73c4...) and ``prf_top`` (commit 29494db, DEF
+MD5 6bd83265...), the layouts that the hand-off views were gathered from,
+unless a figure names another.
+
+Pins
+----
+
+Every signal pin sits on the die edge, on the routing track grid of its
+layer (pitch 0.048 um, offset 0.012 um on both M4 and M5). The pins on the
+west and east edges are on M4 and measure 0.192 um into the die by 0.024 um.
+The pins on the north edge are on M5 and measure 0.024 um by 0.192 um into
+the die. The positions below are pin centres read from the top's LEF in the
+hand-off views.
+
+============================================  =====  =====  =====  =================================================
+ports                                         bits   edge   layer  position along the edge (um)
+============================================  =====  =====  =====  =================================================
+``res_data``                                  1,024  west   M4     level with its tile, y = 2.316 to 390.876
+``res_valid``, ``res_tag``                    16     west   M4     beside the control region, y = 402.684 to 422.940
+``opd_data``                                  1,024  east   M4     level with its tile, y = 2.316 to 390.876
+``opd_valid``, ``opd_tag``                    16     east   M4     beside the control region, y = 402.684 to 422.940
+``fab_clk``, ``fab_rst_n``, ``ahb_*``         88     north  M5     x = 3.996 to 35.484
+``iss_dst_int``, ``_preg``, ``_valid``        72     north  M5     x = 38.412 to 63.036
+``clk``                                       1      north  M5     x = 63.708, the middle of the edge
+``iss_rd_preg``, ``iss_rd_valid``, ``rst_n``  65     north  M5     x = 64.380 to 88.956
+``scan_en``, ``scan_in``, ``scan_out``        77     north  M5     x = 91.932 to 123.372
+============================================  =====  =====  =====  =================================================
+
+The data pins follow the tiles. Tile ``t`` holds bits ``16t+15:16t`` of
+every bus and port, and its south edge lies at y = 1.104 + 50.112t um. Its
+128 result pins lie from 1.212 to 38.988 um above that edge (tile 0 from
+2.316 to 40.092 um, tile 7 from 353.100 to 390.876 um), and its operand pins
+at the same heights on the east edge. Within a tile the pins run from south
+to north by bit, and within a bit by bus: bit ``16t`` of buses 0 to 7, then
+bit ``16t+1`` of buses 0 to 7, and so on. Adjacent data pins are 0.288 or
+0.336 um apart (six or seven tracks). Routing the execution cluster's buses
+in this order keeps the wires across the edges straight.
+
+``res_valid[b]`` and ``res_tag[b]`` alternate, bus 0 at the south, spread
+evenly over the 21.63 um of the control region (about 1.35 um apart),
+and ``opd_valid`` and ``opd_tag`` mirror them on the east edge. On the north
+edge each group is spread evenly over its span, in the order of the table
+and by bit within a port. The ports reach the block's own buffers first:
+every data bit has one in the strip beside the column, level with its pin,
+and every other port has one placed near its pin. The two clocks drive the
+roots of the block's trees, and the 37 AHB input bits that no cell reads
+(listed under `AHB-Lite registers`_) have no buffer.
+
+Port budgets
+------------
+
+The budgets hold at SS (0.63 V, 100 C) and count from the block's mean clock
+arrival, which is the mean arrival of the port's clock at the block's
+registers. They are the specification's port budgets, set in the functional
+constraints of the top and held by sign-off. The block is timed with 35 ps
+of setup uncertainty, a ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF
+on every output. The core's drivers must be at least that strong, and its
+loads no heavier.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-     - bits
+   * - ports
+     - from or to
      - clock
-     - budget
-   * - west
-     - ``res_data``
-     - 1,024
+     - the core must
+     - the block keeps
+   * - ``res_valid``, ``res_tag``, ``res_data``
+     - execute
      - ``clk``
-     - input 420 ps
-   * - west, north end
-     - ``res_valid``, ``res_tag``
-     - 16
+     - deliver by 420 ps
+     - 1176 - 420 - 35 = 721 ps
+   * - ``iss_*``, ``rst_n``
+     - issue
      - ``clk``
-     - input 420 ps
-   * - east
-     - ``opd_data``
-     - 1,024
+     - deliver by 590 ps
+     - 1176 - 590 - 35 = 551 ps
+   * - ``opd_valid``, ``opd_tag``, ``opd_data``
+     - execute
      - ``clk``
-     - output 530 ps
-   * - east, north end
-     - ``opd_valid``, ``opd_tag``
-     - 16
-     - ``clk``
-     - output 530 ps
-   * - north
-     - ``clk``, ``rst_n``, ``iss_rd_valid``, ``iss_rd_preg``,
-       ``iss_dst_valid``, ``iss_dst_preg``, ``iss_dst_int``
-     - 138
-     - ``clk``
-     - input 590 ps
-   * - north
-     - ``fab_clk``, ``fab_rst_n``, ``ahb_*``
-     - 88
+     - capture within 530 ps
+     - delivers by 1176 - 530 - 35 = 611 ps
+   * - ``ahb_*`` inputs, ``fab_rst_n``
+     - fabric
      - ``fab_clk``
-     - 1,250 ps each way
-   * - north
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - 77
-     - both
-     - 40% of the shift period
+     - deliver by 1,250 ps
+     - 2500 - 1250 - 35 = 1,215 ps
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - fabric
+     - ``fab_clk``
+     - capture within 1,250 ps
+     - delivers by 2500 - 1250 - 35 = 1,215 ps
 
-The budgets count from the mean clock arrival at the block's registers, with
-0 ps minimum delay on all inputs and outputs. They assume a
-``BUFx4_ASAP7_75t_R`` driver on each input and a 4 fF load on each output.
-Every port except the two clocks has a buffer of its own inside the block,
-next to its pin. The clocks drive the roots of the block's trees.
+An input budget is the time from the mean clock arrival until the core's
+value is stable at the pin, after the core's own clock-to-output and wire.
+An output budget is what the core may spend from the pin to its capturing
+register, setup included. The block presents every operand by 611 ps, so
+the consumer has the rest of the 1,176 ps period less the 35 ps of
+uncertainty, which is 530 ps. The AHB-Lite ports split the 2,500 ps
+fabric period (400 MHz) the same way, 1,250 ps each way.
 
-The data pins follow the tiles. Tile ``t`` holds bits ``16t+15:16t`` of every
-bus and port, so bit ``i`` of any result bus enters level with tile ``i/16``
-(rounded down), and bit ``i`` of any operand leaves level with the same
-tile. Tile 0 is at the south. Routing the execution cluster's buses in this
-bit order keeps the wires across the edges straight.
+Every minimum delay is 0 ps, which sets two rules for the core:
+
+- No input may change before the block's mean clock arrival of the edge
+  that samples it. Hold inside the block is closed against a new value that
+  arrives at that instant at the earliest.
+- An output does not change until 8 ps (the hold uncertainty) after that
+  arrival. A register that captures an output must be clocked early enough
+  for its hold time to fit in that, or its wire must cover the rest.
+
+The scan ports are timed at 40% of the period each way: 470.4 ps on ``clk``
+and 1,000 ps on ``fab_clk`` in the functional mode, and 4,000 ps of the
+10 ns shift clock in the shift mode.
+
+The block's trees take each clock from its pin to the registers. In flat
+timing of both layouts (``make flat-timing``), the 15,686 port registers on
+``clk`` are clocked at a mean of 537.8 ps after the pin's edge at SS and
+296.9 ps at FF, all within 9.9 ps of that mean. The 435 on ``fab_clk`` are
+at 199.1 ps (SS) and 101.8 ps (FF), within 4.6 ps. The budgets assume that
+the core's registers on these ports are clocked at the block's mean
+arrival, so the chip's clock tree must balance them against these figures.
+Chip timing should use the top's Liberty views, whose arcs count from the
+clock pins and so include the insertion.
 
 Results and operands
 --------------------
@@ -82,10 +150,11 @@ Execute results must be written back in the next cycle
 The file is written only from buses 4 to 7. A valid result on an execute bus
 (0 to 3) in data cycle ``N`` must appear on a writeback bus in data cycle
 ``N+1``, valid, with the same register number, data, tag and integer flag.
-A core that writes back later leaves a window in which reads get the old
-value of the register. The block does not check this rule. The testbench
-asserts it on its stimulus, and the core team must hold to it in the
-core's pipeline (interface, section "Execute and writeback").
+A core that writes back later gets the old value of the register for a read
+issued in cycle ``N-1`` or ``N``. The block does not check this rule. The
+testbench asserts it on its own stimulus, and the core's pipeline must hold
+to it (Interface of the capability register file, section "Execute and
+writeback").
 
 The core must also never announce one register on two buses for one cycle.
 The block still gives a defined result (the lowest-numbered bus owns the
@@ -95,44 +164,87 @@ register), but the core then loses the other result.
 ~~~~~~~~~~~~~
 
 ``opd_valid[p]`` qualifies the operand on port ``p``. It is high three
-cycles after an accepted read, and it is low in these cases:
+cycles after an accepted read, and low in these cases:
 
-- No read was issued on the port. The outputs hold their last values.
+- No read was issued on the port. ``opd_data`` and ``opd_tag`` hold their
+  last values.
 - The operand was selected from a cancelled result (its ``res_valid`` was
   low). ``opd_data`` carries the bus data and ``opd_tag`` is 0.
-- The read, or a cycle of its pipeline, fell into a core reset.
+- The read fell into a core reset. A read issued in cycle ``A`` is
+  delivered only when cycles ``A`` to ``A+2`` are all normal. ``opd_tag`` is
+  0, and where an accepted read was not delivered, ``opd_data`` is undefined
+  until the port's next delivered operand.
 
 The consumer must treat a low ``opd_valid`` as "no operand", just as a
 low ``res_valid`` means "no result".
 
-Clocks and resets
------------------
+Clocks and crossings
+--------------------
 
-``clk`` runs at 850 MHz and ``fab_clk`` at 400 MHz. The two are asynchronous,
-and the block contains the synchronizers between them. The chip's
-constraints must keep them in asynchronous groups.
+``clk`` runs at 850 MHz (1,176 ps) and ``fab_clk`` at 400 MHz (2,500 ps).
+The two are asynchronous, and every crossing between them lies inside the
+block. Each port group belongs to one clock, so the chip must drive and
+capture the core's ports from ``clk`` and the AHB-Lite ports and
+``fab_rst_n`` from ``fab_clk``.
 
-Both resets must arrive already synchronized to their clock. The block
-registers them on entry and contains no reset synchronizer, so an
-asynchronous reset must be synchronized at chip level before it reaches
-``rst_n`` or ``fab_rst_n``.
+===================================  ===============  =============  ==========================================
+crossing                             direction        scheme         receiving flops
+===================================  ===============  =============  ==========================================
+``CONTROL.GATE_FORCE``               fabric to core   two flops      ``u_gate_control.u_force_sync``
+snapshot request toggle              fabric to core   two flops      ``u_snapshot_core.u_request_sync``
+registered fabric reset              fabric to core   reset, two     ``u_snapshot_core.u_reset_sync``
+                                                      flops
+snapshot acknowledge toggle          core to fabric   two flops      ``u_ahb_slave.u_ack_sync``
+registered core reset                core to fabric   reset, two     ``u_ahb_slave.u_status_sync``
+                                                      flops
+counter copy, core-in-reset bit      core to fabric   qualified      count registers, enabled once the
+                                                                     synchronized acknowledge matches
+===================================  ===============  =============  ==========================================
 
-=============  ===========  ================  =====================================
-reset          clock        minimum length    clears
-=============  ===========  ================  =====================================
-``rst_n``      ``clk``      1 cycle           tags, valid bits, selects, counters
-``fab_rst_n``  ``fab_clk``  2 cycles          ``CONTROL``, the AHB slave
-=============  ===========  ================  =====================================
+Each crossing is bounded to one ``clk`` period (``set_max_delay 1176
+-ignore_clock_latency``) with its hold cut, which keeps the override within
+its stated latency. The chip must keep these bounds. A flat chip timing run
+should read the block's exceptions, not declare the two clocks as
+asynchronous clock groups, which would drop the bounds.
 
-Either reset can come alone at any time. A core reset keeps register data
-but clears all tags. A fabric reset alone leaves core traffic running.
+Resets
+------
 
-``fab_rst_n`` must be the same reset that resets the AHB master on the
-fabric. The master then drives IDLE from the first reset cycle. A transfer
-whose data phase falls in the reset is abandoned, an address phase in a
-reset cycle is ignored, and an address phase in the first normal cycle is
-accepted (interface, section "Fabric reset"). A fabric whose master keeps
-running through the block's fabric reset gets no defined answer.
+Both resets must arrive synchronized to their own clock, active low, and
+each clock must run while its reset is asserted. The block registers them on
+entry and contains no reset synchronizer, so an asynchronous chip reset must
+be synchronized before it reaches ``rst_n`` or ``fab_rst_n``.
+
+=============  ===========  ============================================  ==============================================
+reset          clock        minimum length                                resets
+=============  ===========  ============================================  ==============================================
+``rst_n``      ``clk``      1 ``clk`` cycle                               tags, operand valid and tag, reads in flight,
+                                                                          idle counters
+``fab_rst_n``  ``fab_clk``  2 ``fab_clk`` cycles and 4 ``clk`` cycles     ``CONTROL``, the AHB-Lite slave, the core side
+                                                                          of the snapshot handshake
+=============  ===========  ============================================  ==============================================
+
+The fabric reset must also last four core cycles because the core side of
+the snapshot handshake takes up to three ``clk`` edges to see it. Either
+reset can come alone at any time, and the resets need no order between
+them:
+
+- At power-up both clocks are started and both resets asserted. Every tag
+  reads 0 after the first core reset cycle, and a register's data is
+  undefined until it is written.
+- A core reset keeps register data but clears every tag. A read or an
+  announcement is accepted from the first normal cycle on. The fabric side
+  keeps running, and ``STATUS.CORE_RESET`` shows the core reset two or three
+  fabric edges late.
+- A fabric reset alone leaves core traffic running and releases the
+  override. ``fab_rst_n`` must be the reset of the AHB master too, which
+  then drives IDLE from the first reset cycle. A transfer whose data phase
+  falls in the reset is abandoned, an address phase in a reset cycle is
+  ignored, and one in the first normal cycle is accepted.
+
+A fabric whose master keeps running through the block's fabric reset gets
+no defined answer (Interface of the capability register file, section
+"Fabric reset").
 
 Clock gating
 ------------
@@ -143,94 +255,238 @@ themselves, so the core needs no warm-up cycle after idle and gating never
 changes an operand. An idle read port holds its address and operand
 registers, and its outputs do not toggle.
 
-``CONTROL.GATE_FORCE`` (bit 0 at offset ``0x004``) holds all tile gates
-open and changes no operand. The core sees a write of it at the second or
-third ``clk`` edge after the ``fab_clk`` edge that wrote it, and the tile
-gates follow one edge later. A fabric reset clears it. The latency is not
-visible at the ports. A bench of its own checks it in RTL simulation over 51
-clock phases (``make gate-force``).
+``CONTROL.GATE_FORCE`` holds all tile gates open and changes no operand. The
+core sees a write of it at the second or third ``clk`` edge after the
+``fab_clk`` edge that wrote it, and the tile gates follow one edge later. A
+fabric reset clears it. The latency is not visible at the ports. A bench of
+its own checks it in zero-delay RTL simulation over 51 clock phases
+(``make gate-force``).
+
+AHB-Lite registers
+------------------
+
+The slave answers with zero wait states except on a read of ``SNAPSHOT``,
+which waits for the core domain and ends within 12 fabric cycles. Every
+access is a word access, so ``ahb_haddr[1:0]`` and ``ahb_hsize`` are not
+decoded, ``ahb_htrans[0]`` is not read, and only ``ahb_hwdata[0]`` is
+written. Unmapped addresses read as zero, ignore writes and answer OKAY.
+
+==========  ============  ======  ======  =========================================================
+offset      name          access  reset   fields
+==========  ============  ======  ======  =========================================================
+``0x000``   ``ID``        RO      const   [31:16] ``0x5052``, [15:8] ``NUM_PREGS`` (112), [7:0] version 1
+``0x004``   ``CONTROL``   RW      0       [0] ``GATE_FORCE``, hold every tile clock gate open
+``0x008``   ``STATUS``    RO      none    [0] ``CORE_RESET``, the core domain is in reset
+``0x010``   ``SNAPSHOT``  RO      none    a read copies the thirteen idle counters, ERROR in reset
+``0x100``   ``COUNT0``    RO      0       copy of the block idle counter
+``0x104``   ``COUNT1``    RO      0       to ``0x120`` (``COUNT8``), copies of read ports 0 to 7
+``0x124``   ``COUNT9``    RO      0       to ``0x130`` (``COUNT12``), copies of write ports 0 to 3
+==========  ============  ======  ======  =========================================================
+
+The reset column gives the value after a fabric reset. A core reset alone
+changes no register of the slave. The counters, their snapshot and its
+ERROR response are specified in the Interface of the capability register
+file, section "AHB-Lite slave".
 
 Scan
 ----
 
 The block has full scan on 38 chains, each with one ``scan_in`` and one
-``scan_out`` bit. ``scan_en`` high opens all clock gates and shifts each
-chain by one flop a cycle, at up to 100 MHz on both clocks.
+``scan_out`` bit. ``scan_en`` high opens every clock gate and shifts each
+chain by one flop a cycle from ``scan_in[c]`` to ``scan_out[c]``, at up to
+100 MHz on both clocks. ``scan_en`` must be held low in functional
+operation.
 
 =========  =============  =========================================  ==================
-chains     clock          flops                                      length
+chains     shift clock    flops                                      length
 =========  =============  =========================================  ==================
 0 to 31    ``clk``        tile ``t`` on chains ``4t`` to ``4t+3``    494 each
 32 to 35   ``clk``        the top's core-clock flops                 317, 317, 317, 318
 36, 37     ``fab_clk``    the top's fabric-clock flops               219, 219
 =========  =============  =========================================  ==================
 
-The lengths come from the chain reports of the placed layouts, and
-``make scan-shift`` shifts a pattern through all 38 chains
-(doc/measurements.rst). Every flop shifts ``SI`` to ``QN``, so the data
-inverts at each flop, and a chain of odd length inverts the pattern. The
-order of each chain is given in ``scan_chains.txt`` in the reports folder of
-each level. ``scan_en`` must be held low in functional operation.
+The lengths come from the chain reports of the placed layouts. The top's
+placement is that of commit 9a5fdab, which the rebuild at commit 29494db
+kept, and ``make scan-shift SCAN_LEVEL=prf_top`` shifted a pattern through
+all 38 chains of those placed netlists (Measurements, section "Scan
+shift"). Every flop shifts ``SI`` to
+``QN``, so the data inverts at each flop, and a chain of odd length inverts
+the pattern. The order of each chain is in ``scan_chains.txt`` in the
+placement folder of each level's build (``build/<level>/place/``). It is not
+among the hand-off views, so a test generator must take it from there.
+
+Bumps and power grid
+--------------------
+
+The block's supplies are VDD and VSS on its own grid up to M9, and the chip
+provides the bumps above it. M8 and M9 carry only the block's grid, so the
+chip routes no signal over the block below its bumps.
+
+=====  ============  ==================  ================================================
+layer  width         pitch               use
+=====  ============  ==================  ================================================
+M9     2 um          a pair every 6.25   20 VDD and 20 VSS straps over the whole height,
+                     um                  the block's supply pins
+M8     2 um          a pair every 12.5   links M9 down to the M7 straps
+                     um
+=====  ============  ==================  ================================================
+
+The M9 straps run over the whole height of the core (422.568 um, centred at
+y = 212.355 um). VDD straps are centred at x = 2.755 + 6.25k um and VSS straps
+at x = 5.880 + 6.25k um, for k = 0 to 19. They are the VDD and VSS pins of
+the top's LEF.
+
+The chip must place a bump array of 50 um pitch over the block, VDD and VSS
+alternating, with a pad of 24 um on each bump. The array is two columns by
+eight rows, centred on the die:
+
+===========  ========================  ========================
+y (um)       column at x = 38.693 um   column at x = 88.693 um
+===========  ========================  ========================
+37.355       VDD                       VSS
+87.355       VSS                       VDD
+137.355      VDD                       VSS
+187.355      VSS                       VDD
+237.355      VDD                       VSS
+287.355      VSS                       VDD
+337.355      VDD                       VSS
+387.355      VSS                       VDD
+===========  ========================  ========================
+
+Each pad lies over eight M9 straps and must connect to the four of its own
+net only. The same 16 bumps and the 40 straps are listed with their sizes in
+``handoff/prf_top_bumps.txt``, which ``make handoff-views`` writes from the
+final DEF and checks against the sign-off configuration. ``flow/bumps.py``
+derives the sites, the pad coverage and the strap pitch from the die and the
+bump pitch, and the top's grid script draws the straps from the same
+numbers.
+
+Sign-off judges the static drop with the supplies held ideal at seven points
+along each covered strap under every pad, 224 points a net. The drop of the
+package, the bumps and the chip's own grid is therefore outside the block's
+figures, and the chip must hold the pads at the nominal supply. The drop
+budget of 3% at 1.25 times full load is shared between the levels of the
+block: 0.5% for each tile and 1.9% for the top, at full load. Why the pads
+and the dense straps are needed is recorded in the run record Top grid and
+bump pads for static IR drop.
+
+Power
+-----
+
+Power is the block's standard-cell power in the testbench's three runs
+(``+test=workload``, ``half`` and ``idle``, each with ``+seed=1``), over the
+same window of 1,001 clock periods, on the final netlists and routed
+parasitics of both levels. Glitch power is left out, because the cells
+have no delay in the simulation (Power, section "Power ratios").
+
+======  ==============  ================  ================  ========================================
+corner  full load (mW)  half load (mW)    idle (mW)         run
+======  ==============  ================  ================  ========================================
+TT      38.594          22.177 (57.5%)    1.456 (3.8%)      ``make power-ratio``, layouts of 9a5fdab
+======  ==============  ================  ================  ========================================
+
+The specification's limits are 60% of full load at half load and 15% when
+idle. At full load the block draws about 55 mA from each rail at TT
+(38.594 mW at 0.7 V).
+
+IR drop
+-------
+
+The maps show the worst node in each 1 um square as a drop in percent of the
+typical supply (0.7 V), at full load. For VSS the drop is the rise above
+0 V. ``make ir-maps`` draws them from the node voltages of a sign-off ``ir``
+run.
+
+The tile maps come from ``signoff run signoff/prf_tile.toml --only power,ir
+-j 4`` on the tile's layout, with 3.598 mW of tile power in its workload run:
+
+====  ===========  =======  ==================  ==========
+net   worst drop   mV       at (um)             tile limit
+====  ===========  =======  ==================  ==========
+VDD   0.331%       2.32     (52.0, 42.4)        0.5%
+VSS   0.339%       2.37     (52.8, 42.1)        0.5%
+====  ===========  =======  ==================  ==========
+
+.. image:: images/ir_prf_tile_VDD.png
+   :width: 45%
+
+.. image:: images/ir_prf_tile_VSS.png
+   :width: 45%
+
+The top maps come from the whole sign-off of the top's layout built at
+commit 9a5fdab, with 33.434 mW and every tile at its own run's power. The
+rebuild at commit 29494db redid the top from its clock tree on, with the
+same placement and grid, so the maps show its grid, but their figures are
+not its sign-off figures:
+
+====  ===========  =======  ==================  ==========
+net   worst drop   mV       at                  top limit
+====  ===========  =======  ==================  ==========
+VDD   0.787%       5.51     tile 0, centre      1.9%
+VSS   0.846%       5.92     tile 0, centre      1.9%
+====  ===========  =======  ==================  ==========
+
+.. image:: images/ir_prf_top_VDD.png
+   :width: 45%
+
+.. image:: images/ir_prf_top_VSS.png
+   :width: 45%
+
+Sign-off puts each tile's whole current on the tile's M5 pin nearest its
+centre, so the worst node of the top sits there. The drops of the two
+levels add to 1.12% on VDD and 1.19% on VSS at full load, against 2.4%.
 
 Hand-off views
 --------------
 
-The Makefile builds the views of each level. ``make final`` writes the
-routed results, and ``make views`` writes the abstract and the timing
-models of a level from them. None of these files is kept in the repository.
-Chip integration takes the results of ``prf_top``, whose GDS already
-contains the tiles' GDS.
+``make handoff`` builds the layouts of both levels where they are not
+current and gathers their views into ``build/handoff/`` with a manifest.
+``make handoff-copy`` copies the text views and the manifest into
+``handoff/``, where they are committed, and sign-off holds the committed
+copies equal to the gathered ones. The GDS, DEF and SPEF stay
+in ``build/handoff/``, and the manifest gives the size, MD5, layout commit
+and producing run of every file. Chip integration takes the views of
+``prf_top``, whose GDS already contains the tiles' GDS.
 
-===========  ==============================================  ============================================
-view         file                                            contents
-===========  ==============================================  ============================================
-layout       ``build/<level>/final/<level>.def``             routed DEF
-GDS          ``build/<level>/final/<level>.gds``             merged layout
-netlist      ``build/<level>/final/<level>.v``               routed Verilog netlist
-SPEF         ``build/<level>/final/<level>.spef``            parasitics of the routed layout
-SDC          ``build/<level>/final/<level>.sdc``             functional constraints as the flow read them
-LEF          ``build/prf_tile/views/prf_tile.lef``           abstract with pins, blockages and supplies
-Liberty      ``build/prf_tile/views/prf_tile_slow.lib``      timing model at SS (0.63 V, 100 C)
-Liberty      ``build/prf_tile/views/prf_tile_typical.lib``   timing model at TT (0.7 V, 25 C)
-Liberty      ``build/prf_tile/views/prf_tile_fast.lib``      timing model at FF (0.77 V, 0 C)
-===========  ==============================================  ============================================
+===========  ==========================================  ===================================================
+view         file                                        contents
+===========  ==========================================  ===================================================
+LEF          ``handoff/<level>.lef``                     abstract with pins, blockages and the M9 (top) or
+                                                         M5 (tile) supply pins
+Liberty      ``handoff/<level>_slow.lib``                timing model at SS (0.63 V, 100 C)
+Liberty      ``handoff/<level>_typical.lib``             timing model at TT (0.7 V, 25 C)
+Liberty      ``handoff/<level>_fast.lib``                timing model at FF (0.77 V, 0 C)
+netlist      ``handoff/<level>.v``                       routed gate-level netlist
+SDC          ``handoff/<level>_func.sdc``                functional constraints as read on the final layout
+SDC          ``handoff/<level>_shift.sdc``               scan shift constraints as read on the final layout
+bumps        ``handoff/prf_top_bumps.txt``               bumps and M9 supply pins of the top
+manifest     ``handoff/manifest.txt``                    every gathered file with size, MD5, commit and run
+GDS          ``build/handoff/<level>.gds``               merged layout
+DEF          ``build/handoff/<level>.def``               routed layout
+SPEF         ``build/handoff/<level>_<corner>.spef``     parasitics for ``slow``, ``typical`` and ``fast``
+===========  ==========================================  ===================================================
 
-The constraints of the ``shift`` mode are ``constraints/<level>_shift.sdc``
-in the repository. The tile's LEF has the M5 straps as its VDD and VSS pins.
-Each Liberty model is written in a session of its own from the final SPEF
-and the functional SDC without its driving cells. The same target with
-``LEVEL=prf_top`` writes the top's abstract and models
-(``build/prf_top/views/``), which take each tile's arcs from the tile's
-model of the same corner. ``make handoff`` builds every view of both levels.
+The SDC files write every port delay against the register clock pin that
+stands for the mean clock arrival, so they need no helper, but they carry
+no comments. The reasons for the exceptions are in ``constraints/`` and in
+Timing constraints, section "Exceptions". The platform's extraction rules hold a single model, so
+the three SPEF files of a level are equal, and the corners differ only by
+their Liberty.
 
-The block's die is 127.386 x 424.71 um. The supplies are VDD and VSS on the
-M8 and M9 straps (2 um lines, VDD and VSS pairs every 12.5 um on M8 and
-every 6.25 um on M9), which expect a bump array of 50 um pitch with VDD and
-VSS alternating over the whole block, each bump a 24 um pad over four M9
-straps of its net.
+The top's Liberty arcs were held against flat timing of 19 sample ports at
+SS and FF (``make handoff-arcs``, run record Hand-off views, section
+"Liberty arcs of the top against flat timing"). The input arcs agree within
+0.7 ps. The clock-to-output arcs of the AHB-Lite outputs ``ahb_hrdata`` and
+``ahb_hreadyout`` are up to 8.5 ps optimistic at SS (4.1 ps at FF), because
+the model takes the block's own wire between port buffer and pin (3.84 fF
+on ``ahb_hreadyout``) as load rather than as part of the arc. The chip
+should keep about 9 ps of margin on those outputs, or add that wire's
+capacitance to the load when it looks the arcs up. On the operand outputs
+the late arcs are at most 2.4 ps optimistic.
 
 Status
 ------
 
-Both levels are signed off: ``prf_tile`` at commit 8e0b1ee (SIGNOFF PASS,
-26 checks passed, runs/prf_tile_signoff.rst) and ``prf_top`` on the layout
-built at commit 9a5fdab (SIGNOFF PASS, 29 checks passed,
-runs/prf_top_signoff.rst).
-
-============================  ========================  ========================
-figure                        ``prf_tile``              ``prf_top``
-============================  ========================  ========================
-setup slack, SS               +22.3 ps                  +78.2 ps
-hold slack, FF                +10.3 ps                  +8.6 ps
-clock latency                 264.1 ps                  500.9 ps
-clock skew                    11.2 ps                   12.3 ps
-port-register skew            6.4 ps                    6.9 ps
-static IR drop                0.339%, limit 0.5%        0.846%, limit 1.9%
-full-load power, TT           3.598 mW                  33.434 mW
-============================  ========================  ========================
-
-Flat timing of the top with every tile's routed netlist and parasitics
-(``make flat-timing``, layouts of commit 9a5fdab) gives +68.9 ps of setup at
-SS and +1.9 ps of hold at FF. The block's full-load standard-cell power at
-TT is 38.594 mW in our own run, with 57.5% of it at half load and 3.8% when
-idle (doc/power.rst).
+The sign-off state of both levels and the measured figures against every
+target are kept in the status table of the README, with the run behind each
+figure. They are not repeated here.
