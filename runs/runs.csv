@@ -14,3 +14,8 @@ top grid with pads and dense M8 and M9,prf_top,9a5fdab,final (power and ir),+78.
 top whole sign-off,prf_top,9a5fdab,whole sign-off (PASS),+78.2,0,+8.6,0,0,1923.1,prf_top_signoff.rst
 flat timing of both levels,prf_top,9a5fdab,final,+68.9,0,+1.9,,,,doc/measurements.rst
 make signoff from a clean checkout,prf_top,7f1c73a,whole sign-off of both levels (PASS),+78.2,0,+8.6,0,0,1923.1,release_signoff.rst
+tile sign-off with the release bars,prf_tile,8e0b1ee,release sign-off (PASS),+22.3,0,+10.3,0,0,2705.7,prf_tile_release.rst
+top port hold offset 10 ps,prf_top,29494db (draft),flat timing,+67.5,0,+8.9,,,,flat_hold.rst
+top port hold offset 12 ps,prf_top,29494db (draft),flat timing,+42.4,0,+8.3,,,,flat_hold.rst
+top port hold offset 12 ps kept after the tree,prf_top,29494db,flat timing,+61.8,0,+11.0,,,,flat_hold.rst
+top sign-off with the release bars,prf_top,29494db,release sign-off (PASS),+72.7,0,+10.6,0,0,1953.7,prf_top_release.rst
