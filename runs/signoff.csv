@@ -21,16 +21,16 @@ prf_top,bench_operands_per_cycle,8
 prf_top,bench_window_end_ns,1293.01
 prf_top,bench_window_start_ns,115.836
 prf_top,bench_writes_per_cycle,4
-prf_top,cell_area_um2,1923.15
+prf_top,cell_area_um2,1953.68
 prf_top,core_area_um2,52914.2
 prf_top,die_area_um2,54102.1
 prf_top,excepted_endpoints,1740
 prf_top,exceptions,26
-prf_top,hold_slack_ns,0.008587
+prf_top,hold_slack_ns,0.010563
 prf_top,max_delays_ns,1.176
 prf_top,period_ns,1.176
-prf_top,power_mw,33.4339
-prf_top,setup_slack_ns,0.078238
+prf_top,power_mw,33.5233
+prf_top,setup_slack_ns,0.07267
 prf_top,synth_cells,7969
 prf_top,timed_endpoints,14360
-prf_top,wire_length_um,168718
+prf_top,wire_length_um,168581
