@@ -10,6 +10,7 @@ if {$database} {
 }
 foreach liberty $::env(POWER_LIBERTY) {
     read_liberty $liberty
+    puts "LIBERTY $liberty"
 }
 read_verilog $::env(POWER_TILE_NETLIST)
 read_verilog $::env(POWER_TOP_NETLIST)
@@ -30,7 +31,24 @@ foreach tile $::env(POWER_TILES) {
     read_spef -path $tile $::env(POWER_TILE_SPEF)
 }
 read_spef $::env(POWER_TOP_SPEF)
-report_parasitic_annotation
+puts "SPEF $::env(POWER_TILE_SPEF) $::env(POWER_TOP_SPEF)"
+report_parasitic_annotation -report_unannotated
+
+# An input that no cell reads has no wire, and an extraction can leave its
+# net out. The report allows a missing net only for these ports.
+foreach port [get_ports -filter "direction==input"] {
+    if {![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+        puts "UNREAD [get_full_name $port]"
+    }
+}
+
+# DELAYS
+# For a delay-annotated simulation the script writes the delays of the same
+# corner and parasitics, and reports no power.
+if {[info exists ::env(POWER_SDF)]} {
+    write_sdf -divider / -digits 4 -include_typ $::env(POWER_SDF)
+    exit
+}
 
 # ACTIVITY
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
@@ -38,3 +56,6 @@ report_activity_annotation
 
 # POWER
 report_power -digits 6
+
+# POWER BY CELL
+report_power -instances [get_cells -hierarchical -filter "is_hierarchical==false" *] -digits 6
