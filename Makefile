@@ -252,6 +252,7 @@ include scripts/handoff.mk
 # on the final layouts, and then the sign-off command on each level with the
 # release bars, the tile first. It runs outside CI.
 # The own checks come first, since the planted faults read their reports.
+# Power at SS and FF reads the parasitics that sign-off extracts.
 FINAL_TILE := build/prf_tile/final/prf_tile
 FINAL_TOP := build/prf_top/final/prf_top
 
@@ -266,4 +267,6 @@ signoff:
 	$(MAKE) measure-gating GATING_TILE=$(FINAL_TILE).v GATING_TOP=$(FINAL_TOP).v
 	$(SIGNOFF) run signoff/prf_tile.toml --release
 	$(SIGNOFF) run signoff/prf_top.toml --release
+	$(MAKE) power-ratio POWER_CORNER=SS
+	$(MAKE) power-ratio POWER_CORNER=FF
 include scripts/gate_force.mk
