@@ -509,8 +509,10 @@ mean clock arrival. The top's tree therefore reaches its port registers
 as late as the tiles' internal insertion delay. Hold has 0 ps minimum input
 delay on every input and 8 ps uncertainty, so a result bit that reaches a
 flop clocked later than the mean needs that skew plus the flop's hold in wire
-and buffer delay at FF. Flat timing gives +7.4 ps of hold at FF and +29.6 ps
-at SS.
+and buffer delay at FF. The block's mean takes in the tiles' registers,
+which the top's own runs cannot see, so the top's flow repairs its inputs for
+hold with their earliest arrival 12 ps early (runs/flat_hold.rst). Flat
+timing gives +11.0 ps of hold at FF and +33.4 ps at SS.
 
 Own measurements
 ----------------
@@ -528,40 +530,40 @@ and doc/power.rst.
      - run
    * - SLVT cells
      - at most 28%
-     - 0.0% of 162,821 cells
-     - ``make measure-slvt``, final DEFs of commit 8e0b1ee
+     - 0.0% of 163,035 cells
+     - ``make measure-slvt``, final DEFs of commits 8e0b1ee and 29494db
    * - flops behind clock gates
      - at least 95%
      - 99.6%
      - ``make measure-gating``, placed databases
    * - idle power against full load
      - at most 15%
-     - 3.4%
-     - ``make power-ratio``, ``+test=idle`` and ``+test=workload`` at TT
+     - 3.8% at TT and FF, 5.6% at SS
+     - ``make power-ratio`` at each corner, ``+test=idle`` and ``+test=workload``
    * - half-load power against full load
      - at most 60%
-     - 57.3%
-     - ``make power-ratio``, ``+test=half`` and ``+test=workload`` at TT
+     - 57.5% at TT, 58.4% at SS, 57.6% at FF
+     - ``make power-ratio`` at each corner, ``+test=half`` and ``+test=workload``
    * - tile utilization
      - 52% at start
      - 52.0% at start, 57.2% routed
      - tile sign-off, runs/prf_tile_signoff.rst
    * - flat timing
      - no violation
-     - setup +69.6 ps at SS, hold +29.6 ps at SS and +7.4 ps at FF
-     - ``make flat-timing``, layouts of commit 2da7a08
+     - setup +61.8 ps at SS, hold +33.4 ps at SS and +11.0 ps at FF
+     - ``make flat-timing``, layouts of commits 8e0b1ee and 29494db
    * - port-register skew
      - 59 ps
-     - 15,686 ``clk`` port registers within 12.4 ps of their mean
+     - 15,686 ``clk`` port registers within 9.9 ps of their mean
      - ``make flat-timing``
    * - scan shift
      - every chain
      - 38 of 38 chains
-     - ``make scan-shift``, placed layouts
+     - ``make scan-shift``, final netlists
    * - four-state reset
      - no unknown control output
      - 6 of 6 checks, 128 tags read as 0
-     - ``make reset-sim`` and ``make reset-sim-placed``
+     - ``make reset-sim``, and ``make reset-sim-placed`` on the final netlists
 
 Full load is every port busy with random capabilities and half the operands
 bypassed. Half load has two of four issue slots busy. The three power
@@ -594,7 +596,8 @@ Risks
   block is now in the select compare.
 - Hold at FF with 0 ps minimum input delay on 1,024 result bits may need
   many hold buffers in the port-buffer strips. Flat timing closes hold at FF
-  with +7.4 ps.
+  with +11.0 ps once the top repairs its inputs against the block's mean
+  clock arrival.
 - The flop array at full toggle is the densest load of the die, so the tile
   may need more than its 0.5% drop share. The tile measures 0.339%.
 
