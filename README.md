@@ -15,43 +15,58 @@ with no macros.
 
 ## Status
 
-**Both levels give SIGNOFF PASS** in their whole sign-off runs: the tile
-`prf_tile` on the layout built at commit 8e0b1ee
-([runs/prf_tile_signoff.rst](runs/prf_tile_signoff.rst)) and the top
-`prf_top` on the layout built at commit 9a5fdab, with the tile's run passing
-under it ([runs/prf_top_signoff.rst](runs/prf_top_signoff.rst)). The
-project's own checks pass on the same layouts. No item is pending. `make signoff`
-from a clean checkout of commit 7f1c73a rebuilt both levels to the same
-layouts, gave SIGNOFF PASS at both and passed every check of the project's
-own ([runs/release_signoff.rst](runs/release_signoff.rst)). The figures
-below come from those runs; the runs behind every figure are in
-[runs/](runs/).
+**Both levels give SIGNOFF PASS with the release bars**, inside the
+outlines that the specification's limits hold as goals. The tile `prf_tile`
+passed on its layout of commit 8e0b1ee (28 checks,
+[runs/prf_tile_release.rst](runs/prf_tile_release.rst)) and the top
+`prf_top` on its layout of commit 29494db, with the tile's run passing under
+it, its hand-off views held by `[[rebuilt]]` and seven planted faults caught
+(32 checks, [runs/prf_top_release.rst](runs/prf_top_release.rst)). No item is
+pending. The project's own checks pass on the same layouts. The figures
+below come from those runs and from the own checks named in the last
+column; [runs/](runs/) holds the record of every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 850 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +78.2 ps, flat +68.9 ps setup | sign-off of each level, `make flat-timing` |
-| hold at SS and FF | 8 ps uncertainty | tile +10.3 ps, top +8.6 ps, flat +1.9 ps at FF | same |
+| core clock at SS (0.63 V, 100 C) | 850 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +72.7 ps, flat +61.8 ps setup | sign-off of each level, `make flat-timing` |
+| hold at SS and FF | 8 ps uncertainty | tile +10.3 ps, top +10.6 ps, flat +11.0 ps at FF | same, [runs/flat_hold.rst](runs/flat_hold.rst) |
 | port budgets | results 420 ps, operands 530 ps, issue 590 ps, AHB 1,250 ps | met in every mode and corner | sign-off `sdc`, `slack` |
-| port registers | within 5% of the period of their mean | 15,686 registers within 9.7 ps (flat) | `make flat-timing` |
-| one-cycle bypass into tile 0 | `res_valid` to a row gate, select to an operand register | +82.9 ps and +158.3 ps at SS (flat) | `make flat-timing` |
+| port registers | within 5% of the period of their mean | 15,686 registers within 9.9 ps (flat) | `make flat-timing` |
+| one-cycle bypass into tile 0 | `res_valid` to a row gate, select to an operand register | +73.7 ps and +177.2 ps at SS (flat) | `make flat-timing` |
 | throughput | 8 operands and 4 writes a cycle | 8.000 and 4.000 | `+test=workload`, sign-off `goals` |
-| SLVT share | at most 28% of cells | 0.0% | `make measure-slvt` on the final DEFs |
+| outline | tile at most 5,150 um2, top at most 54,650 um2 | 5,101 um2 and 54,102 um2 | sign-off `goals` |
+| SLVT share | at most 28% of cells | 0.0% of 163,035 cells | `make measure-slvt` on the final DEFs |
 | gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels above every tile flop | `make measure-gating` |
-| idle power | at most 15% of full load | 3.8% (1.456 of 38.594 mW, TT) | `make power-ratio` |
-| half-load power | at most 60% of full load | 57.5% (22.177 mW) | `make power-ratio` |
+| idle power | at most 15% of full load | 3.8% at TT and FF, 5.6% at SS | `make power-ratio` at each corner, [doc/power.rst](doc/power.rst) |
+| half-load power | at most 60% of full load | 57.5% at TT, 58.4% at SS, 57.6% at FF | same |
 | static IR drop, tile | 0.5% (its share of 3% at 1.25 times full load) | 0.331% VDD, 0.339% VSS | tile sign-off `ir` |
-| static IR drop, top | 1.9% (the top's share) | 0.787% VDD, 0.846% VSS | top sign-off `ir` |
+| static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | top sign-off `ir` |
 | tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | `make ci-place` floorplan check |
-| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile and 15,895 in the top routed, 162,591 in all, at the largest accepted 112 registers | doc/plan.rst |
+| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile and 16,339 in the top routed, 163,035 in all, at the largest accepted 112 registers | doc/plan.rst |
+
+Full-load power is 38.693 mW at TT, 30.348 mW at SS and 48.535 mW at FF in
+our own runs. With cell delays in the simulation, which adds glitch power,
+the ratios move by under a point (doc/power.rst).
 
 The specification's targets that sign-off does not measure are covered by
 the project's scripts in [doc/measurements.rst](doc/measurements.rst) and
-[doc/power.rst](doc/power.rst). The latency of the `GATE_FORCE` override is
-checked by a bench of its own, in zero-delay RTL simulation only
-(`make gate-force`, see [tb/README.rst](tb/README.rst)). Known weaknesses:
-three mutants survive that no short run can show (listed in the test plan),
-the DRC deck runs on a sample of the die's windows as sign-off draws them,
-and flat hold at FF has 1.9 ps of margin.
+[doc/power.rst](doc/power.rst), and each of those checks is planted as a
+fault that sign-off must see caught. The latency of the `GATE_FORCE` override
+is checked by a bench of its own, in zero-delay RTL simulation only
+(`make gate-force`, see [tb/README.rst](tb/README.rst)).
+
+Open and weak, as listed in the documents:
+
+- Three mutants survive that no short run can show (listed in the test
+  plan, [tb/README.rst](tb/README.rst)).
+- The DRC deck runs on a sample of each die's windows. Further draws are in
+  [runs/drc_windows.rst](runs/drc_windows.rst).
+- The tile's row groups are spread evenly rather than laid in the plan's
+  columns ([runs/prf_tile_global_route.rst](runs/prf_tile_global_route.rst)).
+- The top's Liberty view is up to 8.5 ps optimistic on the clock-to-output
+  of the AHB outputs at SS ([runs/handoff_views.rst](runs/handoff_views.rst)).
+- The delay-annotated power runs use ideal clocks and unconditional arcs
+  ([doc/power.rst](doc/power.rst)).
 
 ## RTL freeze
 
@@ -75,10 +90,11 @@ judges every level.
 | `make place LEVEL=prf_tile` | synthesis, floorplan, scan and global placement of a level |
 | `make final views LEVEL=prf_tile` | clock tree, routing, GDS, netlist, SPEF and the tile's LEF and Liberty views |
 | `make final LEVEL=prf_top` | the top on the tile's views, to a routed DEF and the merged GDS |
-| `make measure scan-shift reset-sim flat-timing power-ratio` | the project's own measurements |
+| `make measure scan-shift reset-sim flat-timing power-ratio` | the project's own measurements (`POWER_CORNER=SS` or `FF` for another corner) |
 | `signoff run signoff/prf_tile.toml` | sign-off of a level, after its layout |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels |
-| `make signoff` | rebuilds both levels, signs off the tile then the top, and runs the project's own checks |
+| `make handoff` | both levels' layouts and views, gathered with a manifest in `build/handoff/` |
+| `make handoff-copy` | copies the text views into `handoff/`, which sign-off holds equal to the built ones |
+| `make signoff` | rebuilds both levels and their views, runs the project's own checks, and signs off the tile then the top with the release bars |
 
 Build output goes to `build/`, which can be a link to a scratch disk. The
 IR maps (`make ir-maps`) need Python's matplotlib.
@@ -97,5 +113,6 @@ The full-load IR maps are in [doc/images/](doc/images/) (`ir_prf_tile_*.png`,
 | `flow/` | floorplan, grid, scan, clock tree, routing and view scripts, by level |
 | `scripts/` | checks and measurements |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits, open items |
+| `handoff/` | the hand-off views that an integrator reads as text, generated by `make handoff-copy` |
 | `runs/` | run table and records |
 | `tools/` | everything that names a particular tool |
