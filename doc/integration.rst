@@ -12,9 +12,9 @@ These notes give what the core and the chip must provide to connect the
 block.
 
 The measured figures below come from the final layouts of ``prf_tile``
-(commit ffd787a, DEF MD5 413b73c4...) and ``prf_top`` (commit 29494db, DEF
-MD5 6bd83265...), the layouts that the hand-off views were gathered from,
-unless a figure names another.
+(commit ffd787a, DEF MD5 413b73c4..., signed off at commit 8e0b1ee) and
+``prf_top`` (commit 29494db, DEF MD5 6bd83265...), the layouts that the
+hand-off views were gathered from, unless a figure names another.
 
 Pins
 ----
@@ -375,19 +375,30 @@ Power
 
 Power is the block's standard-cell power in the testbench's three runs
 (``+test=workload``, ``half`` and ``idle``, each with ``+seed=1``), over the
-same window of 1,001 clock periods, on the final netlists and routed
-parasitics of both levels. Glitch power is left out, because the cells
-have no delay in the simulation (Power, section "Power ratios").
+same window of 1,001 clock periods, on the final netlists of both levels.
+The activity comes from zero-delay simulation, and TT reads the router's
+parasitics while SS and FF read sign-off's extraction of the same layouts
+(Power, section "Power ratios"). The figures are from the tile's layout and
+the top's layout of commit 29494db. Every run had ``THREADS=4``, and SS and
+FF read the extraction of ``signoff run --only parasitics`` on each level
+(``POWER_SIGNOFF_TILE`` and ``POWER_SIGNOFF_TOP``).
 
-======  ==============  ================  ================  ========================================
-corner  full load (mW)  half load (mW)    idle (mW)         run
-======  ==============  ================  ================  ========================================
-TT      38.594          22.177 (57.5%)    1.456 (3.8%)      ``make power-ratio``, layouts of 9a5fdab
-======  ==============  ================  ================  ========================================
+======  ================  ==============  ================  ================  ====================================
+corner  supply            full load (mW)  half load (mW)    idle (mW)         run
+======  ================  ==============  ================  ================  ====================================
+SS      0.63 V, 100 C     30.348          17.711 (58.4%)    1.707 (5.6%)      ``make power-ratio POWER_CORNER=SS``
+TT      0.70 V, 25 C      38.693          22.232 (57.5%)    1.456 (3.8%)      ``make power-ratio``
+FF      0.77 V, 0 C       48.535          27.971 (57.6%)    1.828 (3.8%)      ``make power-ratio POWER_CORNER=FF``
+======  ================  ==============  ================  ================  ====================================
 
 The specification's limits are 60% of full load at half load and 15% when
-idle. At full load the block draws about 55 mA from each rail at TT
-(38.594 mW at 0.7 V).
+idle, and every corner meets them. SS has the least margin at half load
+(1.6 points), because leakage at 100 C (about 0.55 to 0.62 mW at every load)
+does not fall with the traffic. Runs with the delays of cells and wires on
+the data paths (``POWER_DELAYED=yes``), which count glitches, give about 3%
+more at full load (31.236, 39.770 and 49.945 mW at SS, TT and FF) and
+slightly lower ratios. At full load the block draws about 55 mA from each
+rail at TT and 63 mA at FF.
 
 IR drop
 -------
