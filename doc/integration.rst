@@ -367,8 +367,8 @@ package, the bumps and the chip's own grid is therefore outside the block's
 figures, and the chip must hold the pads at the nominal supply. The drop
 budget of 3% at 1.25 times full load is shared between the levels of the
 block: 0.5% for each tile and 1.9% for the top, at full load. Why the pads
-and the dense straps are needed is recorded in the run record Top grid and
-bump pads for static IR drop.
+and the dense straps are needed is recorded in the run record "Top grid and
+bump pads for static IR drop".
 
 Power
 -----
@@ -427,15 +427,16 @@ VSS   0.339%       2.37     (52.8, 42.1)        0.5%
 The top maps come from the whole sign-off of the top's layout built at
 commit 9a5fdab, with 33.434 mW and every tile at its own run's power. The
 rebuild at commit 29494db redid the top from its clock tree on, with the
-same placement and grid, so the maps show its grid, but their figures are
-not its sign-off figures:
+same placement and grid, and its release run (``signoff run
+signoff/prf_top.toml --release -j 8``, run record "prf_top with the release
+bars") gave the same drops within 0.001 points, so the maps stand for it:
 
-====  ===========  =======  ==================  ==========
-net   worst drop   mV       at                  top limit
-====  ===========  =======  ==================  ==========
-VDD   0.787%       5.51     tile 0, centre      1.9%
-VSS   0.846%       5.92     tile 0, centre      1.9%
-====  ===========  =======  ==================  ==========
+====  ===================  ======================  ==============  ==========
+net   maps, 9a5fdab        release run, 29494db    at              top limit
+====  ===================  ======================  ==============  ==========
+VDD   0.787% (5.51 mV)     0.788%                  tile 0, centre  1.9%
+VSS   0.846% (5.92 mV)     0.847%                  tile 0, centre  1.9%
+====  ===================  ======================  ==============  ==========
 
 .. image:: images/ir_prf_top_VDD.png
    :width: 45%
@@ -485,7 +486,7 @@ the three SPEF files of a level are equal, and the corners differ only by
 their Liberty.
 
 The top's Liberty arcs were held against flat timing of 19 sample ports at
-SS and FF (``make handoff-arcs``, run record Hand-off views, section
+SS and FF (``make handoff-arcs``, run record "Hand-off views", section
 "Liberty arcs of the top against flat timing"). The input arcs agree within
 0.7 ps. The clock-to-output arcs of the AHB-Lite outputs ``ahb_hrdata`` and
 ``ahb_hreadyout`` are up to 8.5 ps optimistic at SS (4.1 ps at FF), because
