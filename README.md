@@ -17,9 +17,10 @@ with no macros.
 
 **Both levels give SIGNOFF PASS with the release bars**, inside the
 outlines that the specification's limits hold as goals. The tile `prf_tile`
-passed on its layout of commit 8e0b1ee (28 checks,
+passed on its layout built at commit 8e0b1ee from inputs last changed at
+ffd787a, which the hand-off manifest names (DEF MD5 413b73c4, 28 checks,
 [runs/prf_tile_release.rst](runs/prf_tile_release.rst)) and the top
-`prf_top` on its layout of commit 29494db, with the tile's run passing under
+`prf_top` on its layout of commit 29494db (DEF MD5 6bd83265), with the tile's run passing under
 it, its hand-off views held by `[[rebuilt]]` and seven planted faults caught
 (32 checks, [runs/prf_top_release.rst](runs/prf_top_release.rst)). No item is
 pending. The project's own checks pass on the same layouts. The figures
