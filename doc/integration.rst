@@ -311,9 +311,10 @@ kept, and ``make scan-shift SCAN_LEVEL=prf_top`` shifted a pattern through
 all 38 chains of those placed netlists (Measurements, section "Scan
 shift"). Every flop shifts ``SI`` to
 ``QN``, so the data inverts at each flop, and a chain of odd length inverts
-the pattern. The order of each chain is in ``scan_chains.txt`` in the
-placement folder of each level's build (``build/<level>/place/``). It is not
-among the hand-off views, so a test generator must take it from there.
+the pattern. The order of each chain, by chain and position from scan input
+to scan output, is among the hand-off views
+(``handoff/<level>_scan_chains.txt``). The top's chains 0 to 31 run through
+the tiles, each in the order of the tile's own file.
 
 Bumps and power grid
 --------------------
@@ -471,6 +472,7 @@ Liberty      ``handoff/<level>_fast.lib``                timing model at FF (0.7
 netlist      ``handoff/<level>.v``                       routed gate-level netlist
 SDC          ``handoff/<level>_func.sdc``                functional constraints as read on the final layout
 SDC          ``handoff/<level>_shift.sdc``               scan shift constraints as read on the final layout
+scan chains  ``handoff/<level>_scan_chains.txt``         flops of every chain by position
 bumps        ``handoff/prf_top_bumps.txt``               bumps and M9 supply pins of the top
 manifest     ``handoff/manifest.txt``                    every gathered file with size, MD5, commit and run
 GDS          ``build/handoff/<level>.gds``               merged layout

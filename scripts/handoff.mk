@@ -7,7 +7,7 @@ HANDOFF_COMMITTED := handoff
 HANDOFF_LEVELS := prf_tile prf_top
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-HANDOFF_TEXT := $(foreach level,$(HANDOFF_LEVELS),$(level).lef $(level).v \
+HANDOFF_TEXT := $(foreach level,$(HANDOFF_LEVELS),$(level).lef $(level).v $(level)_scan_chains.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
   prf_top_bumps.txt manifest.txt
 
@@ -34,6 +34,7 @@ handoff_bumps_prf_top := $(HANDOFF)/prf_top_bumps.txt
 handoff-level: handoff-current $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_SPEF,$(corner))) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc) $(handoff_bumps_$(LEVEL))
 	cp $(FINAL).gds $(FINAL).def $(HANDOFF)/
+	cp $(BUILD)/place/scan_chains.txt $(HANDOFF)/$(LEVEL)_scan_chains.txt
 	$(call handoff_text,$(FINAL).v,$(HANDOFF)/$(LEVEL).v)
 	$(call handoff_text,$(VIEWS).lef,$(HANDOFF)/$(LEVEL).lef)
 	for corner in $(HANDOFF_CORNERS); do $(call handoff_text,$(VIEWS)_$$corner.lib,$(HANDOFF)/$(LEVEL)_$$corner.lib); done

@@ -9,6 +9,7 @@ from pathlib import Path
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 LAYOUT_RUN = "make final views LEVEL={level}"
 HANDOFF_RUN = "make handoff-views"
+PLACE_RUN = "make place LEVEL={level}"
 
 
 def describe(name, level):
@@ -30,6 +31,8 @@ def describe(name, level):
         return "SDC", base, HANDOFF_RUN
     if name.endswith("_bumps.txt"):
         return "bumps", "", HANDOFF_RUN
+    if name.endswith("_scan_chains.txt"):
+        return "scan chains", "", PLACE_RUN
     raise SystemExit(f"{name}: no view of that kind is handed off")
 
 

@@ -98,6 +98,10 @@ committed = "handoff/prf_tile.v"
 built = "build/handoff/prf_tile.v"
 
 [[rebuilt]]
+committed = "handoff/prf_tile_scan_chains.txt"
+built = "build/handoff/prf_tile_scan_chains.txt"
+
+[[rebuilt]]
 committed = "handoff/prf_tile_slow.lib"
 built = "build/handoff/prf_tile_slow.lib"
 

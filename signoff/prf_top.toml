@@ -143,6 +143,10 @@ committed = "handoff/prf_top.v"
 built = "build/handoff/prf_top.v"
 
 [[rebuilt]]
+committed = "handoff/prf_top_scan_chains.txt"
+built = "build/handoff/prf_top_scan_chains.txt"
+
+[[rebuilt]]
 committed = "handoff/prf_top_slow.lib"
 built = "build/handoff/prf_top_slow.lib"
 
