@@ -63,7 +63,7 @@ the other targets run only their script::
 
    $ make -n -W <170 files> flat-timing THREADS=4 -o build/prf_tile/final/prf_tile.v -o build/prf_top/final/prf_top.v
    mkdir -p build/flat
-   FLAT_LEF=... laypnr -exit -no_init -no_splash -threads 4 .../scripts/flat_timing.tcl > build/flat/SS.log.new 2>&1
+   FLAT_LEF=... <the router> .../scripts/flat_timing.tcl > build/flat/SS.log.new 2>&1
    mv build/flat/SS.log.new build/flat/SS.log
    ... the same for FF ...
    python3 scripts/flat_timing.py --slow build/flat/SS.log --fast build/flat/FF.log
