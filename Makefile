@@ -20,6 +20,7 @@ floorplan_script_prf_top := flow/prf_top/floorplan.py
 floorplan_inputs_prf_tile := flow/pdn.tcl flow/scan_swap.tcl
 place_inputs_prf_tile := flow/scan_stitch.tcl flow/export_place.tcl
 cts_inputs_prf_tile := flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl
+final_inputs_prf_tile := scripts/gds_dates.py
 
 # The top reads the tile's views, which a run can point elsewhere with TILE_VIEWS.
 TILE_VIEWS ?= build/prf_tile/views
@@ -28,7 +29,7 @@ floorplan_inputs_prf_top := flow/bumps.py flow/prf_top/pins.tcl flow/prf_top/til
 place_inputs_prf_top := flow/prf_top/scan_stitch.tcl flow/prf_top/control_ports.tcl flow/prf_top/trunks.tcl tools/hooks/trunk_layers.tcl flow/prf_top/place_repair.tcl \
   flow/prf_top/report_place.tcl flow/export_place.tcl
 cts_inputs_prf_top := flow/prf_top/cts_repair.tcl flow/prf_top/report_place.tcl
-final_inputs_prf_top := flow/prf_top/final_rc.tcl
+final_inputs_prf_top := flow/prf_top/final_rc.tcl scripts/gds_dates.py
 
 RTL := $(rtl_$(LEVEL))
 BLACKBOXES := $(blackboxes_$(LEVEL))
@@ -145,6 +146,9 @@ $(FINAL).def: $(STAMPS)/final
 	$(call run_flow,$(LEVEL),do-finish do-gds)
 	mkdir -p $(@D)
 	for kind in gds v spef sdc def; do cp $(RESULTS)/6_final.$$kind $(FINAL).$$kind; done
+# The GDS carries the dates of its writing, which are set to zero so that a
+# rebuild gives the same file.
+	$(PYTHON) scripts/gds_dates.py $(FINAL).gds
 
 $(FINAL).png: $(FINAL).def flow/picture.tcl
 	cd $(@D) && PICTURE_DEF=$(LEVEL).def PICTURE_PNG=$(LEVEL).png PICTURE_LEFS="$(LEFS)" \
