@@ -4,6 +4,8 @@ TOP_RESULTS := build/prf_top/results/asap7/prf_top/base
 top_flow_value = $(shell $(call run_flow,prf_top,print-$(1)) | sed -n 's/^$(1): //p')
 TOP_LEFS = $(call top_flow_value,TECH_LEF) $(call top_flow_value,SC_LEF) $(call top_flow_value,ADDITIONAL_LEFS)
 PICTURE_RESOLUTION ?= 0.05
+# One layer of the congestion map, such as M7, or all when empty
+CONGESTION_LAYER ?=
 
 # The layouts are read, never remade here, so the pictures are drawn again on
 # every call rather than made to depend on the layout files. The GUI waits at
@@ -30,7 +32,7 @@ picture-congestion:
 	  PICTURE_ROUTE_TCL=$(call top_flow_value,FASTROUTE_TCL) PICTURE_CSV=$(PICTURES)/prf_top_congestion.csv \
 	  MIN_ROUTING_LAYER=$(call top_flow_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call top_flow_value,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call top_flow_value,MIN_CLK_ROUTING_LAYER) \
-	  PICTURE_PNG=$(PICTURES)/prf_top_congestion.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  PICTURE_CONGESTION_LAYER="$(CONGESTION_LAYER)" PICTURE_PNG=$(PICTURES)/prf_top_congestion.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  timeout 600 openroad -gui -no_init -no_splash -threads $(THREADS) flow/picture_congestion.tcl > $(PICTURES)/congestion.log 2>&1
 	convert $(PICTURES)/prf_top_congestion.png -resize 800x800 doc/images/prf_top_congestion.png
 
