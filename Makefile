@@ -233,7 +233,9 @@ include scripts/power.mk
 pictures:
 	mkdir -p doc/images
 	for level in prf_tile prf_top; do convert build/$$level/final/$$level.png -resize 800x800 doc/images/$$level.png; done
+	$(MAKE) top-pictures
 include scripts/flat.mk
+include flow/pictures.mk
 
 # CHAINS OF THE TOP
 CHAINS_NETLIST ?= build/prf_top/place/prf_top.v
