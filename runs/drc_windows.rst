@@ -23,14 +23,14 @@ every draw so far, the whole sign-off run's own draw first. The tile's seed
 Layouts
 -------
 
-Every draw read the layouts in ``build/``: the tile built from the inputs of
-commit 8e0b1ee and the top from those of commit 9a5fdab. We checked this
-against the flow's stage stamps, which hold a hash of each stage's inputs.
-Recomputed from the checked-out files at commit 06aeab9, all six stamps of
-each level (synthesis to final) equal the stored ones, and no input of the
-tile has changed since ffd787a nor any input of the top since 9a5fdab. The
-tile's layout is therefore the one that commit 8e0b1ee signed off, and the
-top's the one of commit 9a5fdab.
+The tile's draws read its layout built at commit 8e0b1ee from inputs last
+changed at ffd787a (DEF MD5 413b73c4). The top's whole sign-off run of
+commit 9a5fdab drew its windows on that commit's layout. Every top draw with
+a seed read the layout of commit 29494db (DEF MD5 6bd83265), whose release
+run drew the same 112 windows as the run of 9a5fdab. We checked the layout
+that each draw read against the hashes of its inputs in the draw's own
+``report.json``. The GDS of both levels was later written again with zero
+dates (commit fa889a1), which changes no shape.
 
 Windows
 -------

@@ -11,7 +11,12 @@ counters. The block is built in ASAP7 for 850 MHz at the SS corner as eight
 identical 16-bit tiles (`prf_tile`) in one column under a top (`prf_top`),
 with no macros.
 
-<img src="doc/images/prf_top.png" alt="Routed top: eight tiles in one column, control region at the north" height="420">
+<img src="doc/images/prf_top.png" alt="Routed top: eight tiles in one column, control region at the north" height="420"> <img src="doc/images/prf_top_no_mesh.png" alt="Routed top without the M8 and M9 mesh: tile column, channels, control region, port-buffer strips and the M6 and M7 trunks" height="420"> <img src="doc/images/prf_top_congestion.png" alt="Global-route congestion of the top; the tiles read as blocked, since the top has no tracks over them below M6" height="420">
+
+The routed top in full, without its M8 and M9 mesh, and its global-route
+congestion (`make pictures`). In the congestion map the tiles read as
+blocked, because the top has no tracks over them below M6. Global routing
+of the top has no overflow and uses 10.2% of its capacity.
 
 ## Status
 
