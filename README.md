@@ -54,6 +54,8 @@ Full-load power is 38.693 mW at TT, 30.348 mW at SS and 48.535 mW at FF in
 our own runs. With cell delays in the simulation, which adds glitch power,
 the ratios move by under a point (doc/power.rst).
 
+Release 1.0 is described in [doc/release-1.0.rst](doc/release-1.0.rst).
+
 The specification's targets that sign-off does not measure are covered by
 the project's scripts in [doc/measurements.rst](doc/measurements.rst) and
 [doc/power.rst](doc/power.rst), and each of those checks is planted as a
@@ -65,8 +67,9 @@ Open and weak, as listed in the documents:
 
 - Three mutants survive that no short run can show (listed in the test
   plan, [tb/README.rst](tb/README.rst)).
-- The DRC deck runs on a sample of each die's windows. Further draws are in
-  [runs/drc_windows.rst](runs/drc_windows.rst).
+- The DRC deck runs on a sample of each die's windows. Further draws have
+  covered all 60 of the tile's windows and 244 of the top's 559, every draw
+  clean ([runs/drc_windows.rst](runs/drc_windows.rst)).
 - The tile's row groups are spread evenly rather than laid in the plan's
   columns ([runs/prf_tile_global_route.rst](runs/prf_tile_global_route.rst)).
 - The top's Liberty view is up to 8.5 ps optimistic on the clock-to-output
