@@ -19,3 +19,4 @@ top port hold offset 10 ps,prf_top,29494db (draft),flat timing,+67.5,0,+8.9,,,,f
 top port hold offset 12 ps,prf_top,29494db (draft),flat timing,+42.4,0,+8.3,,,,flat_hold.rst
 top port hold offset 12 ps kept after the tree,prf_top,29494db,flat timing,+61.8,0,+11.0,,,,flat_hold.rst
 top sign-off with the release bars,prf_top,29494db,release sign-off (PASS),+72.7,0,+10.6,0,0,1953.7,prf_top_release.rst
+make signoff from a clean checkout of release-1.0,prf_top,ccfcfd3,release sign-off of both levels (PASS),+72.7,0,+10.6,0,0,1953.7,release_1_0.rst

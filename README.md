@@ -28,7 +28,12 @@ ffd787a, which the hand-off manifest names (DEF MD5 413b73c4, 28 checks,
 `prf_top` on its layout of commit 29494db (DEF MD5 6bd83265), with the tile's run passing under
 it, its hand-off views held by `[[rebuilt]]` and seven planted faults caught
 (32 checks, [runs/prf_top_release.rst](runs/prf_top_release.rst)). No item is
-pending. The project's own checks pass on the same layouts. The figures
+pending. The project's own checks pass on the same layouts. `make signoff`
+from a clean checkout of the tag `release-1.0` (commit ccfcfd3) rebuilt both
+levels to byte-identical layouts and views, matched every MD5 of the
+hand-off manifest, passed every own check and gave SIGNOFF PASS at both
+levels with the release bars
+([runs/release_1_0.rst](runs/release_1_0.rst)). The figures
 below come from those runs and from the own checks named in the last
 column; [runs/](runs/) holds the record of every run.
 
