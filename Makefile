@@ -264,7 +264,7 @@ FINAL_TOP := build/prf_top/final/prf_top
 
 signoff:
 	$(MAKE) handoff
-	$(MAKE) flat-timing power-ratio reset-sim
+	$(MAKE) flat-timing power-ratio reset-sim gate-force
 	$(MAKE) check-top-chains CHAINS_NETLIST=$(FINAL_TOP).v
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_TILE).v
 	$(MAKE) scan-shift SCAN_LEVEL=prf_top SCAN_NETLIST=$(FINAL_TOP).v SCAN_TILE_NETLIST=$(FINAL_TILE).v
