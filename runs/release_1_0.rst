@@ -62,9 +62,10 @@ Own checks
    SLVT 0.0% of 163,035 cells in prf_top with every instance of its levels, limit 28% at every level: PASS
    gated flops 99.6% (17,449 of 17,515: 8 x prf_tile and prf_top), limit 95%, ...: PASS
 
-The ``make signoff`` target does not run the ``GATE_FORCE`` latency bench by
-itself. Sign-off ran it on a clean copy before planting its fault, and we
-ran it once more in the same checkout after the target:
+At the tag, the ``make signoff`` target did not run the ``GATE_FORCE``
+latency bench by itself (it does from commit 7af2181). Sign-off ran it on a
+clean copy before planting its fault, and we ran it once more in the same
+checkout after the target:
 
 .. code-block:: text
 
