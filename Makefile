@@ -168,12 +168,34 @@ $(BUILD)/views/$(LEVEL).sdc: $(FINAL).def $(SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(SDC) > $@
 
-$(VIEWS)_%.lib: $(BUILD)/views/$(LEVEL).sdc
+# The tile's model and both abstracts come from the final database. The
+# top's model is written flat, from the routed netlists and parasitics of the
+# top and every tile (flow/prf_top/write_views.tcl), and its abstract in the
+# slow corner's session of the database.
+FLAT_NETLISTS := build/prf_tile/final/prf_tile.v build/prf_top/final/prf_top.v
+FLAT_SPEFS := $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile) $(CURDIR)/build/prf_tile/final/prf_tile.spef) - $(CURDIR)/$(FINAL).spef
+
+$(VIEWS)_%.lib: $(BUILD)/views/$(LEVEL).sdc $(if $(filter prf_top,$(LEVEL)),build/prf_tile/final/prf_tile.v $(FINAL).def build/prf_tile/final/prf_tile.spef flow/prf_top/write_views.tcl)
+ifeq ($(LEVEL),prf_top)
+	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$(filter-out $(call block_libs_prf_top,$*),$(CORNER_LIBS_$*))" \
+	  VIEW_NETLISTS="$(addprefix $(CURDIR)/,$(FLAT_NETLISTS))" VIEW_SPEFS="$(FLAT_SPEFS)" \
+	  VIEW_SDC=$< VIEW_LIBRARY=$(LEVEL)_$* VIEW_LIB=$@ \
+	  $(call layout_script,$(CURDIR)/flow/prf_top/write_views.tcl,$(BUILD)/views/$*.log)
+else
 	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$(CORNER_LIBS_$*)" VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(FINAL).spef \
 	  VIEW_SDC=$< VIEW_LIBRARY=$(LEVEL)_$* VIEW_LIB=$@ VIEW_LEF=$(if $(filter slow,$*),$(VIEWS).lef) \
 	  $(call layout_script,$(CURDIR)/flow/write_views.tcl,$(BUILD)/views/$*.log)
+endif
 
+ifeq ($(LEVEL),prf_top)
+# The abstract alone, from the database, with the slow corner's cells
+$(VIEWS).lef: $(BUILD)/views/$(LEVEL).sdc
+	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$(CORNER_LIBS_slow)" VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(FINAL).spef \
+	  VIEW_SDC=$< VIEW_LIBRARY=$(LEVEL)_abstract VIEW_LIB=$(BUILD)/views/abstract.lib VIEW_LEF=$@ \
+	  $(call layout_script,$(CURDIR)/flow/write_views.tcl,$(BUILD)/views/abstract.log)
+else
 $(VIEWS).lef: $(VIEWS)_slow.lib
+endif
 
 # CI
 ci-place: $(PLACED)
@@ -264,6 +286,7 @@ FINAL_TOP := build/prf_top/final/prf_top
 
 signoff:
 	$(MAKE) handoff
+	$(MAKE) handoff-arcs
 	$(MAKE) flat-timing power-ratio reset-sim gate-force
 	$(MAKE) check-top-chains CHAINS_NETLIST=$(FINAL_TOP).v
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_TILE).v

@@ -7,9 +7,10 @@ HANDOFF_COMMITTED := handoff
 HANDOFF_LEVELS := prf_tile prf_top
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-HANDOFF_TEXT := $(foreach level,$(HANDOFF_LEVELS),$(level).lef $(level).v $(level)_scan_chains.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
-  prf_top_bumps.txt manifest.txt
+# Netlists and Liberty stay out of the repository with the GDS, DEF and SPEF:
+# make handoff builds them, and the committed manifest pins their MD5.
+HANDOFF_TEXT := $(foreach level,$(HANDOFF_LEVELS),$(level).lef $(level)_scan_chains.txt \
+  $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) prf_top_bumps.txt manifest.txt
 
 .PHONY: handoff-views handoff-level handoff-current handoff-copy handoff-arcs
 
@@ -126,34 +127,78 @@ $(HANDOFF)/prf_top_bumps.txt: $(HANDOFF_STAMPS)/prf_top_bumps
 	$(PYTHON) scripts/handoff_bumps.py --def build/prf_top/final/prf_top.def --floorplan build/prf_top/floorplan/floorplan.mk \
 	  --config signoff/prf_top.toml --out $@
 
-# LIBERTY ARCS OF THE TOP
-# A few ports of each group are timed flat, every tile's routed netlist and
-# parasitics under the top's, and held against the arcs of the top's views.
+# LIBERTY ARCS AGAINST FLAT TIMING
+# Every signal port of each level is timed twice under the same conditions:
+# flat, with the routed netlists and parasitics (every tile's under the
+# top's), and through the gathered Liberty view in a harness, as a chip reads
+# it. The slacks of each port, edge and check must agree, and no view may be
+# more than ARCS_LIMIT optimistic. Each corner runs in a session of its own.
 ARCS := build/handoff_arcs
 ARCS_SLEW ?= 20
 ARCS_LOAD ?= 4
-ARCS_SAMPLES := iss_rd_preg[0] clk iss_rd_preg[55] clk iss_dst_preg[5] clk iss_rd_valid[3] clk \
-  res_data[0] clk res_data[600] clk res_data[1023] clk res_valid[0] clk res_tag[4] clk \
-  opd_data[0] clk opd_data[600] clk opd_data[1023] clk opd_valid[5] clk opd_tag[2] clk \
-  ahb_hsel fab_clk ahb_haddr[2] fab_clk ahb_hwdata[0] fab_clk ahb_hrdata[0] fab_clk ahb_hreadyout fab_clk
+ARCS_LIMIT ?= 1.0
+ARCS_CORNERS := SS FF
+arcs_view_SS := slow
+arcs_view_FF := fast
 arcs_libs_SS = $(call tile_flow_value,WC_NLDM_LIB_FILES)
 arcs_libs_FF = $(call tile_flow_value,BC_NLDM_LIB_FILES)
+arcs_lefs = $(call tile_flow_value,TECH_LEF) $(call tile_flow_value,SC_LEF) $(call tile_flow_value,ADDITIONAL_LEFS)
+arcs_netlists_prf_tile := build/prf_tile/final/prf_tile.v
+arcs_netlists_prf_top := build/prf_tile/final/prf_tile.v build/prf_top/final/prf_top.v
+arcs_spef_prf_tile := - build/prf_tile/final/prf_tile.spef
+arcs_spef_prf_top := $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile) build/prf_tile/final/prf_tile.spef) - build/prf_top/final/prf_top.spef
+# The clock of each port, first match first, as the functional SDC sets them.
+# scan_en is held by case analysis in that mode and has no arc.
+arcs_clocks_prf_tile := clk {*}
+arcs_clocks_prf_top := fab_clk {ahb_* fab_rst_n scan_in[36] scan_in[37] scan_out[36] scan_out[37]} clk {*}
+ARCS_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(ARCS_CORNERS),$(ARCS)/$(level)_flat_$(corner).log $(ARCS)/$(level)_view_$(corner).log))
 
-handoff-arcs: $(ARCS)/SS.log $(ARCS)/FF.log
-	$(PYTHON) scripts/handoff_arcs.py --slew $(ARCS_SLEW) --load $(ARCS_LOAD) --sdc $(ARCS)/func.sdc \
-	  --corner SS:$(HANDOFF)/prf_top_slow.lib:$(ARCS)/SS.log --corner FF:$(HANDOFF)/prf_top_fast.lib:$(ARCS)/FF.log
+handoff-arcs: $(ARCS_RUNS)
+	status=0; for level in $(HANDOFF_LEVELS); do \
+	  $(PYTHON) scripts/handoff_ports.py --level $$level --limit $(ARCS_LIMIT) \
+	    $(foreach corner,$(ARCS_CORNERS),--corner $(corner):$(ARCS)/$${level}_flat_$(corner).log:$(ARCS)/$${level}_view_$(corner).log) \
+	    || status=1; \
+	done; exit $$status
 
-$(ARCS)/func.sdc: $(ARCS)/stamps/flat
-	grep -v '^set_driving_cell' constraints/prf_top_func.sdc > $@
+# The flat run reads the functional SDC without its driving cells, as the
+# views were written; the harness reads only its clocks and derates.
+$(ARCS)/%_func.sdc: constraints/%_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
 
-$(ARCS)/stamps/flat: FORCE
-	$(call stamp,constraints/prf_top_func.sdc build/prf_tile/final/prf_tile.v build/prf_top/final/prf_top.v \
-	  build/prf_tile/final/prf_tile.spef build/prf_top/final/prf_top.spef scripts/handoff_arcs.tcl,$(ARCS_SLEW) $(ARCS_LOAD) $(ARCS_SAMPLES))
+$(ARCS)/%_view.sdc: constraints/%_func.sdc
+	mkdir -p $(@D)
+	grep -E '^\s*(create_clock|set_timing_derate|set_propagated_clock)' $< | sed 's/^ *//' > $@
 
-$(ARCS)/%.log: $(ARCS)/func.sdc $(ARCS)/stamps/flat
-	ARCS_LEF="$(call tile_flow_value,TECH_LEF) $(call tile_flow_value,SC_LEF) $(call tile_flow_value,ADDITIONAL_LEFS)" \
-	  ARCS_LIBERTY="$(arcs_libs_$*)" ARCS_SDC=$< ARCS_SLEW=$(ARCS_SLEW) ARCS_LOAD=$(ARCS_LOAD) ARCS_SAMPLES='$(ARCS_SAMPLES)' \
-	  ARCS_TILE_NETLIST=build/prf_tile/final/prf_tile.v ARCS_TOP_NETLIST=build/prf_top/final/prf_top.v \
-	  ARCS_TILE_SPEF=build/prf_tile/final/prf_tile.spef ARCS_TOP_SPEF=build/prf_top/final/prf_top.spef ARCS_SCRATCH=$@.net \
-	  $(call layout_script,$(CURDIR)/scripts/handoff_arcs.tcl,$@.new)
-	mv $@.new $@
+$(ARCS)/%_harness.v: $(ARCS)/stamps/%_harness
+	$(PYTHON) scripts/handoff_harness.py --netlist build/$*/final/$*.v --module $* --out $@
+
+.PRECIOUS: $(ARCS)/stamps/%_harness
+$(ARCS)/stamps/%_harness: FORCE
+	$(call stamp,build/$*/final/$*.v scripts/handoff_harness.py)
+
+# $(call arcs_rules,level,corner)
+define arcs_rules
+$(ARCS)/stamps/$(1)_flat_$(2): $(ARCS)/$(1)_func.sdc FORCE
+	$$(call stamp,$(ARCS)/$(1)_func.sdc $(arcs_netlists_$(1)) $(filter-out - u_tile_%,$(arcs_spef_$(1))) \
+	  scripts/handoff_ports.tcl,$(ARCS_SLEW) $(ARCS_LOAD) $$(arcs_libs_$(2)))
+
+$(ARCS)/$(1)_flat_$(2).log: $(ARCS)/stamps/$(1)_flat_$(2) $(ARCS)/$(1)_func.sdc
+	ARCS_KIND=flat ARCS_LEF="$$(arcs_lefs)" ARCS_LIBERTY="$$(arcs_libs_$(2))" ARCS_NETLISTS="$(arcs_netlists_$(1))" \
+	  ARCS_TOP=$(1) ARCS_SPEF="$(arcs_spef_$(1))" ARCS_SDC=$(ARCS)/$(1)_func.sdc ARCS_CLOCKS='$(arcs_clocks_$(1))' \
+	  ARCS_SLEW=$(ARCS_SLEW) ARCS_LOAD=$(ARCS_LOAD) \
+	  $$(call layout_script,$(CURDIR)/scripts/handoff_ports.tcl,$$@.new)
+	mv $$@.new $$@
+
+$(ARCS)/stamps/$(1)_view_$(2): $(ARCS)/$(1)_harness.v $(ARCS)/$(1)_view.sdc FORCE
+	$$(call stamp,$(ARCS)/$(1)_view.sdc $(ARCS)/$(1)_harness.v $(HANDOFF)/$(1)_$(arcs_view_$(2)).lib \
+	  scripts/handoff_ports.tcl,$(ARCS_SLEW) $(ARCS_LOAD) $$(arcs_libs_$(2)))
+
+$(ARCS)/$(1)_view_$(2).log: $(ARCS)/stamps/$(1)_view_$(2) $(ARCS)/$(1)_view.sdc
+	ARCS_KIND=view ARCS_LEF="" ARCS_LIBERTY="$$(arcs_libs_$(2)) $(HANDOFF)/$(1)_$(arcs_view_$(2)).lib" \
+	  ARCS_NETLISTS=$(ARCS)/$(1)_harness.v ARCS_TOP=$(1)_harness ARCS_SPEF="" ARCS_SDC=$(ARCS)/$(1)_view.sdc \
+	  ARCS_CLOCKS='$(arcs_clocks_$(1))' ARCS_SLEW=$(ARCS_SLEW) ARCS_LOAD=$(ARCS_LOAD) \
+	  $$(call layout_script,$(CURDIR)/scripts/handoff_ports.tcl,$$@.new)
+	mv $$@.new $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(ARCS_CORNERS),$(eval $(call arcs_rules,$(level),$(corner)))))

@@ -94,24 +94,8 @@ committed = "handoff/prf_tile.lef"
 built = "build/handoff/prf_tile.lef"
 
 [[rebuilt]]
-committed = "handoff/prf_tile.v"
-built = "build/handoff/prf_tile.v"
-
-[[rebuilt]]
 committed = "handoff/prf_tile_scan_chains.txt"
 built = "build/handoff/prf_tile_scan_chains.txt"
-
-[[rebuilt]]
-committed = "handoff/prf_tile_slow.lib"
-built = "build/handoff/prf_tile_slow.lib"
-
-[[rebuilt]]
-committed = "handoff/prf_tile_typical.lib"
-built = "build/handoff/prf_tile_typical.lib"
-
-[[rebuilt]]
-committed = "handoff/prf_tile_fast.lib"
-built = "build/handoff/prf_tile_fast.lib"
 
 [[rebuilt]]
 committed = "handoff/prf_tile_func.sdc"

@@ -139,24 +139,8 @@ committed = "handoff/prf_top.lef"
 built = "build/handoff/prf_top.lef"
 
 [[rebuilt]]
-committed = "handoff/prf_top.v"
-built = "build/handoff/prf_top.v"
-
-[[rebuilt]]
 committed = "handoff/prf_top_scan_chains.txt"
 built = "build/handoff/prf_top_scan_chains.txt"
-
-[[rebuilt]]
-committed = "handoff/prf_top_slow.lib"
-built = "build/handoff/prf_top_slow.lib"
-
-[[rebuilt]]
-committed = "handoff/prf_top_typical.lib"
-built = "build/handoff/prf_top_typical.lib"
-
-[[rebuilt]]
-committed = "handoff/prf_top_fast.lib"
-built = "build/handoff/prf_top_fast.lib"
 
 [[rebuilt]]
 committed = "handoff/prf_top_func.sdc"
