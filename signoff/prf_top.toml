@@ -133,6 +133,14 @@ patch = "tests/faults/force_sync_third_stage.patch"
 command = "make gate-force THREADS=4"
 says = "sync at edge 4"
 
+[[fault]]
+name = "view_pin_capacitance_lost"
+build = "python3 tests/faults/lib_pin_capacitance.py --lib build/handoff/prf_top_slow.lib --pin ahb_hreadyout"
+command = "make handoff-arcs THREADS=4 -o build/prf_tile/final/prf_tile.v -o build/prf_top/final/prf_top.v"
+says = "FAULT SS ahb_hreadyout setup"
+needs = ["build/handoff/prf_top_slow.lib", "build/handoff/prf_top_fast.lib", "build/handoff/prf_tile_slow.lib", "build/handoff/prf_tile_fast.lib", "build/prf_tile/final/prf_tile.v", "build/prf_top/final/prf_top.v", "build/prf_tile/final/prf_tile.spef", "build/prf_top/final/prf_top.spef"]
+release = true
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "handoff/prf_top.lef"
