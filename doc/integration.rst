@@ -453,23 +453,25 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the layouts of both levels where they are not
-current and gathers their views into ``build/handoff/`` with a manifest.
-``make handoff-copy`` copies the text views and the manifest into
-``handoff/``, where they are committed, and sign-off holds the committed
-copies equal to the gathered ones. The GDS, DEF and SPEF stay
-in ``build/handoff/``, and the manifest gives the size, MD5, layout commit
-and producing run of every file. Chip integration takes the views of
-``prf_top``, whose GDS already contains the tiles' GDS.
+current and gathers all their views into ``build/handoff/`` with a
+manifest. ``make handoff-copy`` copies the LEF, SDC, scan chain and bump
+files and the manifest into ``handoff/``, where they are committed, and
+sign-off holds the committed copies equal to the gathered ones. The
+netlists, Liberty, GDS, DEF and SPEF files are not committed: ``make
+handoff`` builds them, and the committed manifest gives the size, MD5,
+layout commit and producing run of every file, so a rebuild can be held to
+the released files. Chip integration takes the views of ``prf_top``, whose
+GDS already contains the tiles' GDS.
 
 ===========  ==========================================  ===================================================
 view         file                                        contents
 ===========  ==========================================  ===================================================
 LEF          ``handoff/<level>.lef``                     abstract with pins, blockages and the M9 (top) or
                                                          M5 (tile) supply pins
-Liberty      ``handoff/<level>_slow.lib``                timing model at SS (0.63 V, 100 C)
-Liberty      ``handoff/<level>_typical.lib``             timing model at TT (0.7 V, 25 C)
-Liberty      ``handoff/<level>_fast.lib``                timing model at FF (0.77 V, 0 C)
-netlist      ``handoff/<level>.v``                       routed gate-level netlist
+Liberty      ``build/handoff/<level>_slow.lib``          timing model at SS (0.63 V, 100 C)
+Liberty      ``build/handoff/<level>_typical.lib``       timing model at TT (0.7 V, 25 C)
+Liberty      ``build/handoff/<level>_fast.lib``          timing model at FF (0.77 V, 0 C)
+netlist      ``build/handoff/<level>.v``                 routed gate-level netlist
 SDC          ``handoff/<level>_func.sdc``                functional constraints as read on the final layout
 SDC          ``handoff/<level>_shift.sdc``               scan shift constraints as read on the final layout
 scan chains  ``handoff/<level>_scan_chains.txt``         flops of every chain by position
@@ -487,16 +489,17 @@ Timing constraints, section "Exceptions". The platform's extraction rules hold a
 the three SPEF files of a level are equal, and the corners differ only by
 their Liberty.
 
-The top's Liberty arcs were held against flat timing of 19 sample ports at
-SS and FF (``make handoff-arcs``, run record "Hand-off views", section
-"Liberty arcs of the top against flat timing"). The input arcs agree within
-0.7 ps. The clock-to-output arcs of the AHB-Lite outputs ``ahb_hrdata`` and
-``ahb_hreadyout`` are up to 8.5 ps optimistic at SS (4.1 ps at FF), because
-the model takes the block's own wire between port buffer and pin (3.84 fF
-on ``ahb_hreadyout``) as load rather than as part of the arc. The chip
-should keep about 9 ps of margin on those outputs, or add that wire's
-capacitance to the load when it looks the arcs up. On the operand outputs
-the late arcs are at most 2.4 ps optimistic.
+The top's timing model is written flat, from the routed netlists and
+parasitics of the top and all eight tiles, one corner a session. Every
+signal port of both levels' views was held against flat timing at SS and
+FF, with the view instanced in a harness as a chip's timer reads it
+(``make handoff-arcs``, run record "Hand-off views", section "Liberty views
+against flat timing"). No arc is more than 0.79 ps optimistic at the top or
+0.47 ps at the tile. The timer must add an output pin's capacitance to the
+load at which it looks up the pin's arcs, as OpenSTA does: each output pin
+of the views carries the block's own wire to the pin as its capacitance,
+and the arcs' tables count that wire into their load. Looked up at the
+external load alone, the arcs of the AHB outputs read up to 8.5 ps early.
 
 Status
 ------

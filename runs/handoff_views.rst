@@ -6,7 +6,9 @@ from the final layouts. The figures below are from the layouts of
 ``prf_tile`` at commit ffd787a (DEF MD5 413b73c4...) and ``prf_top`` at
 commit 29494db (DEF MD5 6bd83265...). The views were first gathered from the
 top of commit 9a5fdab (DEF MD5 78f1371f...), and gathered again once the top
-had been rebuilt. The layouts were only read. No stage of the flow ran for
+had been rebuilt. The top's Liberty views were written again at commit
+95f1fae, flat (see "Liberty views against flat timing"), from the same
+layout. The layouts were only read, and no other stage of the flow ran for
 this record.
 
 What make builds
@@ -20,8 +22,9 @@ target                    what it does
                           bump map into ``build/handoff/``, and writes the manifest
 ``make handoff-copy``     the same, then copies the text views and the manifest into
                           ``handoff/``
-``make handoff-arcs``     times sample ports flat at SS and FF and holds them against
-                          the top's Liberty arcs
+``make handoff-arcs``     times every signal port of both levels flat and through the
+                          level's Liberty view in a harness, at SS and FF, and holds
+                          the two against each other
 ========================  ==========================================================
 
 Before it copies anything, ``handoff-views`` checks for each level that the
@@ -141,6 +144,15 @@ the same script failed:
 Committed views under sign-off
 ------------------------------
 
+The netlists and the Liberty files were committed under ``[[rebuilt]]``
+until commit 95f1fae, which took them out of ``handoff/``, since the
+requirements keep netlists out of the repository and the top's three Liberty
+files (17 MB) came back with every rebuild of the layout. ``make handoff``
+builds them in ``build/handoff/``, and the committed manifest, still under
+``[[rebuilt]]``, gives their MD5, so a rebuild is held to the released files
+through it. The tile now has four ``[[rebuilt]]`` entries and the top six.
+The text below is the record of the first views, with seven and nine.
+
 Each committed file is named under ``[[rebuilt]]`` in the configuration of
 its level, the tile's seven views in ``signoff/prf_tile.toml`` and the top's
 seven with the bump map and the manifest in ``signoff/prf_top.toml``. Both
@@ -166,118 +178,135 @@ restored:
            fail handoff/prf_top_slow.lib: 1 entries differ from build/handoff/prf_top_slow.lib: prf_top/bus/iss_dst_int[7]/timing/rise_constraint/values (-203.4 against -253.4)
    SIGNOFF FAIL prf_top (not signed off): 0 passed; failed: rebuilt; ...
 
-Liberty arcs of the top against flat timing
--------------------------------------------
+Liberty views against flat timing
+---------------------------------
 
-The top's Liberty view carries the tiles' arcs. ``make handoff-arcs`` times
-19 ports flat, with every tile's routed netlist and SPEF under the top's, in
-one session at SS and one at FF. The session reads the functional SDC
-without its driving cells, as the views were written, with the built trees,
-no source latency and no clock uncertainty. Each sample port is timed from
-or to its clock port edge, with 20 ps of slew on the port and the clock and
-4 fF of load on an output. An input's setup and hold requirement and an
-output's late and early clock-to-output delay are then read from the worst
-path of each edge and compared with the Liberty arc, looked up at the same
-slew and load. The table shows the worse edge, in ps.
+``make handoff-arcs`` times every signal port of each level twice, under
+the same conditions: flat, with the routed netlists and their parasitics
+(every tile's SPEF read under its instance, then the top's), and through the
+level's gathered Liberty view, instanced alone in a harness that has the
+block's ports (``scripts/handoff_harness.py``), as a chip's timer reads it.
+Each corner runs in a session of its own (``scripts/handoff_ports.tcl``).
+The flat run reads the functional SDC without its driving cells, as the
+views were written; the harness reads its clocks, derates and propagated
+clocks. In both, every port is then timed from or to its clock port's edge:
+no port delay, 20 ps of slew on every input and clock port, 4 fF on every
+output, no source latency and no uncertainty. The worst setup and hold slack
+of each edge of each port is read from the timer, and
+``scripts/handoff_ports.py`` gives, for each group of ports, the largest and
+smallest difference of the view's slack less the flat slack. A positive
+difference is optimistic. The script fails on any arc more than 1 ps
+optimistic, on a port or an arc that only one side has, and on a line it
+can't read. ``scan_en`` has no arc and no path on either side, since the
+functional mode holds it by case analysis.
 
-The timer applies the SDC's cell derates (0.95 early, 1.05 late) to a
-model's delay arcs but not to its checks, so the ``arc`` column gives the
-setup and hold arcs as written and the delay arcs derated.
-
-================  ======  ========  ========  ======  ========  ========  ======
-port              check     SS arc   SS flat    diff    FF arc   FF flat    diff
-================  ======  ========  ========  ======  ========  ========  ======
-iss_rd_preg[0]    setup     -223.7    -223.3    -0.4    -145.3    -144.9    -0.4
-iss_rd_preg[0]    hold       346.5     346.5    +0.0     210.8     210.8    +0.0
-iss_rd_preg[55]   setup     -223.5    -223.0    -0.5    -142.8    -142.3    -0.5
-iss_rd_preg[55]   hold       346.1     346.1    +0.0     208.4     208.4    +0.0
-iss_dst_preg[5]   setup      -41.8     -41.5    -0.3     -32.3     -32.0    -0.3
-iss_dst_preg[5]   hold       337.9     337.9    +0.0     192.7     192.7    +0.0
-iss_rd_valid[3]   setup     -130.6    -130.4    -0.2     -90.8     -90.5    -0.3
-iss_rd_valid[3]   hold       358.5     358.5    +0.0     217.7     217.7    +0.0
-res_data[0]       setup      -68.8     -68.5    -0.4     -60.9     -60.6    -0.3
-res_data[0]       hold       315.0     314.5    +0.5     190.4     190.0    +0.5
-res_data[600]     setup       89.4      89.8    -0.5      44.5      44.9    -0.4
-res_data[600]     hold       356.1     355.5    +0.7     213.0     212.4    +0.6
-res_data[1023]    setup       86.4      86.7    -0.3      39.7      39.9    -0.2
-res_data[1023]    hold       358.2     357.9    +0.3     216.5     216.1    +0.4
-res_valid[0]      setup       57.3      57.1    +0.1      -6.8      -6.9    +0.0
-res_valid[0]      hold       241.8     241.8    +0.0     160.7     160.7    +0.0
-res_tag[4]        setup      112.7     112.9    -0.2      49.7      49.9    -0.2
-res_tag[4]        hold       273.5     273.5    +0.0     165.0     165.0    +0.0
-opd_data[0]       late       793.2     793.4    -0.2     418.2     417.9    +0.4
-opd_data[0]       early      672.2     673.8    -1.6     360.5     361.2    -0.7
-opd_data[600]     late       827.4     827.2    +0.1     431.4     430.6    +0.8
-opd_data[600]     early      705.2     705.9    -0.7     373.8     374.0    -0.1
-opd_data[1023]    late       805.8     805.5    +0.3     428.6     428.2    +0.5
-opd_data[1023]    early      688.1     688.9    -0.7     371.1     371.5    -0.4
-opd_valid[5]      late       759.5     761.9    -2.4     406.2     407.4    -1.2
-opd_valid[5]      early      652.1     655.2    -3.1     353.3     355.0    -1.7
-opd_tag[2]        late       700.0     701.6    -1.6     377.9     378.6    -0.7
-opd_tag[2]        early      598.0     600.4    -2.4     327.4     328.7    -1.2
-ahb_hsel          setup      199.2     199.5    -0.2      85.7      86.0    -0.2
-ahb_hsel          hold        76.9      76.9    +0.0      44.9      44.9    +0.0
-ahb_haddr[2]      setup      199.8     200.1    -0.3      82.3      82.5    -0.2
-ahb_haddr[2]      hold       112.1     112.1    +0.0      60.8      60.8    +0.0
-ahb_hwdata[0]     setup      -46.0     -45.6    -0.4     -25.6     -25.2    -0.4
-ahb_hwdata[0]     hold       114.3     114.3    +0.0      62.1      62.1    +0.0
-ahb_hrdata[0]     late       796.9     802.7    -5.8     392.8     395.8    -3.0
-ahb_hrdata[0]     early      364.8     370.8    -6.0     186.2     189.3    -3.0
-ahb_hreadyout     late       482.9     491.4    -8.5     241.8     245.9    -4.1
-ahb_hreadyout     early      388.8     396.2    -7.5     195.0     198.9    -3.9
-================  ======  ========  ========  ======  ========  ========  ======
-
-The setup and hold arcs of every input group agree within 0.7 ps at both
-corners. These include the result inputs, whose paths end inside the tiles
-and are modelled there by the tile's own Liberty.
-
-Differences above 5 ps:
-
-- As written, the clock-to-output arcs lie 13 to 44 ps inside the flat
-  figures at SS and 6 to 22 ps at FF, the late arc shorter and the early arc
-  longer. They hold no derate, as delay arcs should, and the derate that
-  every timing run applies (the project's SDC, and the 5% that sign-off
-  requires) brings them to the table's figures.
-- ``ahb_hrdata[0]`` and ``ahb_hreadyout`` remain 5.8 to 8.5 ps short at SS
-  on either edge (2.8 to 4.1 ps at FF). Their port buffers sit far from their pins
-  (``ahb_hreadyout``: buffer at y = 401.5 um, pin at y = 424.6 um, 3.84 fF
-  of wire). Looked up at the external load plus that wire's capacitance, the
-  same arcs agree with the flat figures within 0.4 ps at both corners
-  (``diff_wire_ps`` in the script's output). The model thus counts the
-  block's own wire between port buffer and pin as load rather than as part
-  of the arc, and given only the external load it is early by that wire's
-  share. On the operand outputs, whose port wires hold 0.6 to 1.5 fF, the
-  arcs lie within 3.3 ps of the flat figures at the external load and
-  within 3.0 ps with the wire added, so the model's treatment of a short
-  port wire is not exact either way. The late arc is optimistic by up to
-  8.5 ps at SS on the AHB outputs, against their 1,250 ps budget, and by up
-  to 2.4 ps on the operand outputs. The early arc errs on the safe side for
-  hold.
-
-On the first top (9a5fdab) the same comparison gave the same picture: the
-inputs within 0.7 ps, the AHB outputs 5.9 to 8.4 ps short at SS and within
-0.4 ps with their port wire, and ``opd_valid[5]`` 5.1 ps short on one edge
-(2.29 fF of port wire, within 1.1 ps with it).
-
-Runs at 0 ps and 40 ps of slew, the first two points of the tables' slew
-index, moved the differences of the output samples at SS by at most 0.7 ps
-(on the first top), so table interpolation plays no part.
-
-The comparison script stops on a missing arc, a missing wire capacitance or
-an unread line. With the wire line of ``opd_valid[5]`` removed from the SS
-log, and with ``res_tag[4]`` renamed in a copy of the Liberty, it failed:
+The first run held the views of the release (the top's model written over
+the tiles' own models) and failed at the top, on 979 arcs at SS:
 
 .. code-block:: text
 
-   build/handoff_try/SS_no_wire.log: no wire capacitance for opd_valid[5]
-   build/handoff_try/bad.lib: no pin res_tag[4]
+   SS     operands      output  1040            -0.62 [opd_valid[7]]              -1.07 [opd_tag[0]]            +1.78 [opd_data[61]]           +2.15 [opd_data[364]]
+   SS     scan          input     38              +1.15 [scan_in[4]]              +1.14 [scan_in[4]]             +0.00 [scan_in[32]]             +0.00 [scan_in[32]]
+   FAULT SS opd_data[101] hold fall: view 681.03 against flat 678.95, +2.08 ps optimistic
+   prf_top views against flat timing, limit 1.0 ps optimistic: 979 faults: FAIL
+
+The early clock-to-output arcs of the operand outputs were up to 2.15 ps
+late at SS (1.20 ps at FF), and the setup arcs of the scan inputs into the
+tiles up to 1.15 ps short. Both paths cross a tile's edge. The tile's own
+view agreed with the tile's flat timing within 0.47 ps on every port, so
+the error came from the composition: the top's model was written from the
+top's netlist with each tile as its Liberty cell, whose pins carry the
+tile's own port wire as a lumped capacitance. Seen through a lumped load,
+the driver loses the resistive shielding of the wire, and reads a slower
+edge both early and late: the operand outputs' late arcs were pessimistic
+(down to -1.07 ps) and their early arcs optimistic. The top's model is now
+written flat (``flow/prf_top/write_views.tcl``, commit 95f1fae), from the
+routed netlists and parasitics of the top and of all eight tiles, one corner
+a session; the tile's model and both abstracts still come from the final
+databases. The top's layout did not change: its DEF, GDS and LEF keep their
+MD5. The same model written again at eight threads instead of four had the
+same MD5.
+
+With the new views, both levels pass (``make handoff-arcs``, views of commit
+95f1fae, layouts of commits fa889a1 and 29494db). The largest and smallest
+difference over the four checks of each group, in ps:
+
+Top (``prf_top``), with the largest difference of the release view at SS
+for comparison:
+
+=============  ======  =====  ==========  ==========  ==========  ==========  ==========
+group          dir     ports  release SS  SS largest  SS least    FF largest  FF least
+=============  ======  =====  ==========  ==========  ==========  ==========  ==========
+issue          input   136    +0.51       +0.51       +0.00       +0.53       +0.00
+core reset     input   1      +0.35       +0.35       +0.00       +0.36       +0.00
+results        input   1040   +0.78       +0.78       -0.14       +0.79       -0.04
+operands       output  1040   +2.15       +0.01       -1.36       +0.00       -0.74
+fabric reset   input   1      +0.27       +0.27       +0.00       +0.28       +0.00
+AHB            input   52     +0.41       +0.41       -0.02       +0.40       +0.00
+AHB            output  34     +0.20       +0.20       -0.54       -0.04       -0.50
+scan           input   38     +1.15       +0.72       +0.00       +0.73       +0.00
+scan           output  38     +0.29       +0.14       -1.58       -0.07       -0.67
+=============  ======  =====  ==========  ==========  ==========  ==========  ==========
+
+Tile (``prf_tile``):
+
+=============  ======  =====  ==========  ==========  ==========  ==========
+group          dir     ports  SS largest  SS least    FF largest  FF least
+=============  ======  =====  ==========  ==========  ==========  ==========
+controls       input   186    +0.06       -1.06       +0.06       -0.43
+write valid    input   4      +0.16       +0.00       +0.19       +0.00
+results        input   128    +0.07       -0.15       +0.08       -0.05
+operands       output  128    +0.47       -0.78       +0.09       -0.45
+scan           input   4      +0.03       +0.00       +0.03       +0.00
+scan           output  4      +0.00       -0.65       +0.00       -0.40
+=============  ======  =====  ==========  ==========  ==========  ==========
+
+.. code-block:: text
+
+   prf_tile views against flat timing, limit 1.0 ps optimistic: 0 faults: PASS
+   prf_top views against flat timing, limit 1.0 ps optimistic: 0 faults: PASS
+
+The largest optimism left is +0.79 ps, on the result inputs at FF
+(``res_tag[7]`` setup), against the limit of 1 ps. The tile's view was
+checked on every one of its 455 ports rather than a sample.
+
+The AHB outputs
+~~~~~~~~~~~~~~~
+
+The earlier comparison of 19 sample ports looked each arc up in the
+Liberty tables by a script of its own, at the external load of 4 fF, and
+found the clock-to-output arcs of ``ahb_hreadyout`` and ``ahb_hrdata[0]`` up
+to 8.5 ps optimistic at SS. The release view is within 0.35 ps of flat
+timing on all 34 AHB outputs, as the table shows. The model gives each
+output pin the capacitance of the block's own wire between port buffer and
+pin (3.84 fF on ``ahb_hreadyout``) and indexes its tables from that value up.
+A timer adds an output pin's capacitance to the load it looks the arc up
+at: the harness's report shows 7.84 fF on ``ahb_hreadyout`` for the 4 fF set
+on the port. The script's lookup left that capacitance out and so read the
+arc 3.84 fF early. With that capacitance set to 0 in a copy of the SS view,
+the harness reads the arc as the script did, and the check fails by the
+same 8.5 ps. This is now a planted fault of the top's sign-off
+(``view_pin_capacitance_lost``, release runs):
+
+.. code-block:: text
+
+   FAULT SS ahb_hreadyout setup rise: view 2017.13 against flat 2008.59, +8.54 ps optimistic
+   FAULT SS ahb_hreadyout setup fall: view 2028.40 against flat 2020.34, +8.06 ps optimistic
+   prf_top views against flat timing, limit 1.0 ps optimistic: 2 faults: FAIL
+
+The late and early arcs hold no derate as written, and the timer applies
+the SDC's 5% cell and net derates to them, as it does to the flat paths.
+The setup and hold arcs hold the derates of the session that wrote them,
+and the timer leaves them as they are. Both sides of the comparison read
+the same derates, so the table holds the view as a chip that keeps the
+block's SDC derates would read it.
 
 What was not checked
 --------------------
 
-- The arc check samples 19 of the top's 2,383 signal ports, at one slew and one
-  load, at SS and FF. The TT views, the shift mode and the tile's own
-  Liberty on its own ports were not compared.
+- The views were compared at one slew (20 ps) and one load (4 fF), at SS
+  and FF. The TT views and the shift mode were not compared; the views
+  hold the functional mode only, with ``scan_en`` low.
 - The current-layout check repeats the Makefile's stamp inputs, so it must
   follow any change to them, or it stops every gathering. The stamps hash
   the flow's configuration but not every script that the configuration
@@ -288,4 +317,5 @@ What was not checked
   dropped) is checked only by the manifest's MD5.
 - The SPEF files carry one rule set for all corners, so corner values of
   resistance and capacitance are not handed off. The platform has none.
-- The GDS, DEF and SPEF are not in the repository, only their MD5.
+- The GDS, DEF, SPEF, netlists and Liberty files are not in the
+  repository, only their MD5 in the manifest.
