@@ -1,8 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``prf_top`` is the commit that carries this note, tagged
-``release-1.0``. It holds the capability register file and operand bypass of
+Release 1.0 of ``prf_top`` is commit ccfcfd3, the commit that carries this
+note; it was also tagged ``release-1.0``, but a tag need not travel with a
+copy of the repository, so the commit names the release. It holds the capability register file and operand bypass of
 one core: 112 physical registers of 128 bits and a tag, eight read ports,
 four write ports and eight forwarded result buses, built in ASAP7 for
 850 MHz at SS as eight 16-bit tiles under a top. ``make signoff`` from a

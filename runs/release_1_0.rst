@@ -1,8 +1,8 @@
 Release 1.0 from a clean checkout
 =================================
 
-We cloned the repository into an empty folder, checked out the tag
-``release-1.0`` (commit ccfcfd3), and ran with an empty ``build`` folder and
+We cloned the repository into an empty folder, checked out commit ccfcfd3
+(tagged ``release-1.0``), and ran with an empty ``build`` folder and
 an empty ``HOME``::
 
   make signoff THREADS=8
@@ -37,8 +37,8 @@ The figures equal those of the separate release runs
 hold +10.3 ps in the tile, setup +72.7 ps and hold +10.6 ps in the top,
 die areas of 5,101 um2 and 54,102 um2 within their goals. The ``lock``
 check was not applicable, because a clean checkout has no locked copy to
-compare against. The lock was compared in the working tree before the
-tag (``signoff lock``, LOCK PASS).
+compare against. The lock was compared in the working tree before commit
+ccfcfd3 (``signoff lock``, LOCK PASS).
 
 Own checks
 ----------
@@ -62,7 +62,7 @@ Own checks
    SLVT 0.0% of 163,035 cells in prf_top with every instance of its levels, limit 28% at every level: PASS
    gated flops 99.6% (17,449 of 17,515: 8 x prf_tile and prf_top), limit 95%, ...: PASS
 
-At the tag, the ``make signoff`` target did not run the ``GATE_FORCE``
+At commit ccfcfd3, the ``make signoff`` target did not run the ``GATE_FORCE``
 latency bench by itself (it does from commit 7af2181). Sign-off ran it on a
 clean copy before planting its fault, and we ran it once more in the same
 checkout after the target:
@@ -94,5 +94,5 @@ A trial of the same target on commit 8da5275 had failed ``rebuilt`` at the
 top, because the two builds' GDS differed in their dates alone. Commit
 fa889a1 writes the GDS with zero dates, and the release run then held.
 
-CI (``.ci/run``) passed on the same tag from a clean clone with an empty
+CI (``.ci/run``) passed on commit ccfcfd3 from a clean clone with an empty
 ``HOME``, in 9 minutes 48 seconds.

@@ -29,7 +29,7 @@ ffd787a, which the hand-off manifest names (DEF MD5 413b73c4, 28 checks,
 it, its hand-off views held by `[[rebuilt]]` and seven planted faults caught
 (32 checks, [runs/prf_top_release.rst](runs/prf_top_release.rst)). No item is
 pending. The project's own checks pass on the same layouts. `make signoff`
-from a clean checkout of the tag `release-1.0` (commit ccfcfd3) rebuilt both
+from a clean checkout of commit ccfcfd3 (release 1.0, tagged `release-1.0`) rebuilt both
 levels to byte-identical layouts and views, matched every MD5 of the
 hand-off manifest, passed every own check and gave SIGNOFF PASS at both
 levels with the release bars
