@@ -51,15 +51,15 @@
       "+test=workload +seed=1",
       "+test=half +seed=1",
       "+test=idle +seed=1",
-      "+test=hazards +seed=1",
-      "+test=first_access +seed=1",
+      "+test=hazards +seed=1 +late_inputs",
+      "+test=first_access +seed=1 +late_inputs",
       "+test=core_reset +seed=1",
       "+test=fabric_reset +seed=1 +fab_phase_ps=400",
       "+test=fabric_reset +seed=2 +fab_phase_ps=1700",
       "+test=ahb +seed=1 +fab_phase_ps=0",
       "+test=ahb +seed=2 +fab_phase_ps=1130",
-      "+test=random +seed=1 +fab_phase_ps=600",
-      "+test=random +seed=2 +fab_phase_ps=2100"
+      "+test=random +seed=1 +fab_phase_ps=600 +late_inputs",
+      "+test=random +seed=2 +fab_phase_ps=2100 +late_inputs"
     ]
   },
   "spec": "doc/interface.rst",

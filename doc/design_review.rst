@@ -11,9 +11,9 @@ A serious finding gives wrong data, a forged tag, a hang, an unbuildable
 layout or a missed target. A minor finding is a rule or bound stated wrongly
 without such a failure. A rejected finding is no fault, and the table gives
 the reason. Testbench runs are named by their plusargs and are listed in
-tb/runs.txt, and make targets by their names. Sign-off runs the testbench on
-the RTL and, from random start states, on the netlists (its ``gatesim``
-check).
+the bench entry of designs/prf_top.json, and make targets by their names.
+Sign-off runs the testbench on the RTL and, from random start states, on the
+netlists (its ``gatesim`` check).
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +168,7 @@ check).
        execute result must appear on a writeback bus in the next cycle with
        the same register, data, tag and integer flag. The block does not
        check it.
-     - Testbench assertion on its stimulus, in every run of tb/runs.txt
+     - Testbench assertion on its stimulus, in every run of the testbench
    * - 15
      - The meaning of ``opd_valid`` was open when the selected result is
        cancelled, so a consumer could take the bus data as an operand.

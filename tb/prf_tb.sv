@@ -89,6 +89,7 @@ module prf_tb;
   int    seed;
   string test_name;
   bit    trace_on;
+  bit    late_inputs;   // decoy inputs until 60% of each cycle
 
   // Random traffic mix
   typedef struct {
@@ -1139,6 +1140,15 @@ module prf_tb;
     res_tag       = st.s_res_tag[c];
   endtask
 
+  // The decoy is the complement of every input but the reset, so that a flop
+  // or clock gate that samples at the falling edge takes a value that the
+  // model never expects. The reset arrives from a synchronizer and keeps its value.
+  task automatic drive_decoy(int c);
+    drive_core(c);
+    {iss_rd_valid, iss_rd_preg, iss_dst_valid, iss_dst_preg, iss_dst_int, res_valid, res_data, res_tag} =
+      ~{iss_rd_valid, iss_rd_preg, iss_dst_valid, iss_dst_preg, iss_dst_int, res_valid, res_data, res_tag};
+  endtask
+
   // AHB SCOREBOARD
   bit        ahb_done;
   bit [31:0] control;
@@ -1271,6 +1281,7 @@ module prf_tb;
   initial begin : core_main
     real requested;
     real drive_delay;
+    real true_delay;
     real margin;
     int ones;
 
@@ -1284,6 +1295,7 @@ module prf_tb;
     if ($value$plusargs("period_ns=%f", requested) && requested <= 0.0)
       bench_fail("period_ns must be positive");
     trace_on = $test$plusargs("trace");
+    late_inputs = $test$plusargs("late_inputs");
     reset_inputs();
     st = new();
     st.rng_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed) * 64'hBF58_476D_1CE4_E5B9;
@@ -1351,8 +1363,10 @@ module prf_tb;
       e_data[p] = '0;
     end
 
-    $display("test %s seed %0d period_ns %0.3f fab_phase_ps %0d cycles %0d", test_name, seed, requested, fab_phase_ps, st.num_cycles);
+    $display("test %s seed %0d period_ns %0.3f fab_phase_ps %0d late_inputs %0d cycles %0d",
+             test_name, seed, requested, fab_phase_ps, late_inputs, st.num_cycles);
     drive_delay = requested * 0.15;
+    true_delay = requested * 0.6;
     margin = requested * 0.05;
 
     fork
@@ -1375,8 +1389,15 @@ module prf_tb;
       if (c > 1) begin
         @(posedge clk);
         #(drive_delay);
-        drive_core(c);
-        #(period_ns - drive_delay - margin);
+        if (late_inputs) begin
+          drive_decoy(c);
+          #(true_delay - drive_delay);
+          drive_core(c);
+          #(period_ns - true_delay - margin);
+        end else begin
+          drive_core(c);
+          #(period_ns - drive_delay - margin);
+        end
       end
       if (trace_on)
         print_trace(c);
@@ -1438,6 +1459,8 @@ module prf_tb;
     logic    ready;
     logic    resp;
     logic [31:0] rdata;
+    logic [51:0] fabric_inputs;
+    real     decoy_time;
 
     ahb_done = 1'b0;
     control = 32'h0;
@@ -1526,20 +1549,24 @@ module prf_tb;
         r_op.inject = 1'b0;
       end
 
-      fab_rst_n = rst_now;
-      ahb_hsel = a_busy ? a_op.sel : 1'b0;
-      ahb_haddr = a_busy ? a_op.addr : 12'h0;
-      ahb_htrans = a_busy ? a_op.trans : 2'b00;
-      ahb_hwrite = a_busy ? a_op.write : 1'b0;
-      ahb_hsize = a_busy ? a_op.size : 3'd2;
-      ahb_hwdata = d_busy && d_op.write ? d_op.wdata : 32'h0;
+      fabric_inputs = {rst_now, a_busy ? a_op.sel : 1'b0, a_busy ? a_op.addr : 12'h0, a_busy ? a_op.trans : 2'b00,
+                       a_busy ? a_op.write : 1'b0, a_busy ? a_op.size : 3'd2, d_busy && d_op.write ? d_op.wdata : 32'h0};
       ahb_done = st.ahb_queue.size() == 0 && !a_busy && !d_busy && reset_left == 0;
+
+      // decoy until 60% of the fabric cycle, with the reset kept
+      decoy_time = 0.0;
+      if (late_inputs && f > 1) begin
+        {fab_rst_n, ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata} = fabric_inputs ^ {1'b0, {51{1'b1}}};
+        decoy_time = 0.6 * FAB_PERIOD - 0.3;
+        #(decoy_time);
+      end
+      {fab_rst_n, ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata} = fabric_inputs;
 
       // sample just before the edge that ends this fabric cycle
       if (f == 1)
         #(fab_phase_ps / 1000.0 + FAB_PERIOD / 2.0 - 0.1);
       else
-        #(FAB_PERIOD - 0.4);
+        #(FAB_PERIOD - 0.4 - decoy_time);
       ready = ahb_hreadyout;
       resp = ahb_hresp;
       rdata = ahb_hrdata;
