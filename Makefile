@@ -247,7 +247,7 @@ ci:
 	$(SIGNOFF) run signoff/prf_tile.toml --early build/prf_tile/place/prf_tile.def --out $(CI)/prf_tile.early
 	$(MAKE) synth LEVEL=prf_top
 	$(SIGNOFF) run signoff/prf_top.toml --early build/prf_top/synth/prf_top.v --out $(CI)/prf_top.early
-	$(MAKE) scan-shift reset-sim gate-force
+	$(MAKE) scan-shift reset-sim gate-force mutant-runs
 include scripts/power.mk
 
 # PICTURES FOR THE DOCUMENTS
@@ -287,7 +287,7 @@ FINAL_TOP := build/prf_top/final/prf_top
 signoff:
 	$(MAKE) handoff
 	$(MAKE) handoff-arcs
-	$(MAKE) flat-timing power-ratio reset-sim gate-force
+	$(MAKE) flat-timing power-ratio reset-sim gate-force mutant-runs
 	$(MAKE) check-top-chains CHAINS_NETLIST=$(FINAL_TOP).v
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_TILE).v
 	$(MAKE) scan-shift SCAN_LEVEL=prf_top SCAN_NETLIST=$(FINAL_TOP).v SCAN_TILE_NETLIST=$(FINAL_TILE).v
@@ -299,3 +299,4 @@ signoff:
 	$(MAKE) power-ratio POWER_CORNER=SS
 	$(MAKE) power-ratio POWER_CORNER=FF
 include scripts/gate_force.mk
+include scripts/mutant_runs.mk
