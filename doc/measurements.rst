@@ -226,6 +226,8 @@ fault                            level     check                    planted in t
 ``reset_tags_not_cleared``       top       ``reset-sim``            RTL patch: a core reset no longer clears the tag rows
 ``placed_reset_output_unknown``  top       ``reset-sim-placed``     the flop behind ``opd_valid[0]`` loads its own output
 ``force_sync_third_stage``       top       ``gate-force``           RTL patch: a third stage in the synchronizer
+``view_pin_capacitance_lost``    top       ``handoff-arcs``         the capacitance of output pin ``ahb_hreadyout`` set to zero
+                                                                    in the top's SS Liberty view (release runs only)
 ``tile_flop_one_gate``           tile      ``measure-gating``       one flop of the final tile netlist clocked from above its
                                                                     address gate, so only the tile gate stands above it
 ``tile_third_slvt``              tile      ``measure-slvt``         every third logic cell of the final tile DEF made SLVT

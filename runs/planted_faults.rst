@@ -132,6 +132,29 @@ copy side by side, 65 s in run 4 on a quiet machine and 163 s in run 2
 while the top was being rebuilt beside it, so a release run takes one to
 three minutes more.
 
+The view check
+--------------
+
+``make handoff-arcs`` holds both levels' Liberty views against flat timing
+on every port (run record "Hand-off views"). Its fault,
+``view_pin_capacitance_lost``, sets the capacitance of the output pin
+``ahb_hreadyout`` to zero in the copy's SS view of the top, so that the
+timer reads that pin's arcs at the external load alone. It is a release
+fault, since the copy times both levels flat again. We ran it with the
+release flag taken off, from a scratch configuration that held only this
+fault (``signoff run signoff/scratch_fault.toml --only faults --out
+build/fault_try -j 4``, at commit 188c206, the file then removed):
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 32 s
+           note: the project is over 3 GB, so its copies lack 307 built files of over 1 MB; a fault's needs = [paths] adds some
+
+By hand on copies of the views, the damaged view failed with
+``FAULT SS ahb_hreadyout setup rise: view 2017.13 against flat 2008.59,
++8.54 ps optimistic``. The top now has eight faults, two of them for
+release runs only.
+
 Open
 ----
 
