@@ -21,21 +21,20 @@ of the top has no overflow and uses 10.2% of its capacity.
 ## Status
 
 **Both levels give SIGNOFF PASS with the release bars**, inside the
-outlines that the specification's limits hold as goals. The tile `prf_tile`
-passed on its layout built at commit 8e0b1ee from inputs last changed at
-ffd787a, which the hand-off manifest names (DEF MD5 413b73c4, 28 checks,
-[runs/prf_tile_release.rst](runs/prf_tile_release.rst)) and the top
-`prf_top` on its layout of commit 29494db (DEF MD5 6bd83265), with the tile's run passing under
-it, its hand-off views held by `[[rebuilt]]` and seven planted faults caught
-(32 checks, [runs/prf_top_release.rst](runs/prf_top_release.rst)). No item is
-pending. The project's own checks pass on the same layouts. `make signoff`
-from a clean checkout of commit ccfcfd3 (release 1.0, tagged `release-1.0`) rebuilt both
-levels to byte-identical layouts and views, matched every MD5 of the
-hand-off manifest, passed every own check and gave SIGNOFF PASS at both
-levels with the release bars
-([runs/release_1_0.rst](runs/release_1_0.rst)). The figures
-below come from those runs and from the own checks named in the last
-column; [runs/](runs/) holds the record of every run.
+outlines that the specification's limits hold as goals. Release 1.0.1 is
+commit 188c206: `make signoff` from a clean checkout of it, with an empty
+build folder and the locked limits beside it, rebuilt both levels to the
+layouts of release 1.0 (tile DEF MD5 413b73c4, top DEF MD5 6bd83265) and
+their views, matched all 27 MD5 of the hand-off manifest, passed every own
+check and gave SIGNOFF PASS with the release bars at both levels: the tile
+with 30 checks and the top with 32, `lock` included, all 11 planted faults
+caught and no item pending
+([runs/release_1_0_1.rst](runs/release_1_0_1.rst)). Release 1.0 is commit
+ccfcfd3 ([runs/release_1_0.rst](runs/release_1_0.rst)). CI (`.ci/run`, from a
+clean clone with an empty `HOME`) passed on commit 39763d3, which builds
+the same as 188c206, in 766 s. The figures below
+come from the run of release 1.0.1 and from the own checks named in the
+last column; [runs/](runs/) holds the record of every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -54,12 +53,15 @@ column; [runs/](runs/) holds the record of every run.
 | static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | top sign-off `ir` |
 | tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | `make ci-place` floorplan check |
 | size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile and 16,339 in the top routed, 163,035 in all, at the largest accepted 112 registers | doc/plan.rst |
+| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing (hand-off rule) | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | `make handoff-arcs`, [runs/handoff_views.rst](runs/handoff_views.rst) |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | 29 of 30 and 20 of 20 at each level; the two survivors fail their own runs | sign-off `mutants`, `make mutant-runs` |
 
 Full-load power is 38.693 mW at TT, 30.348 mW at SS and 48.535 mW at FF in
 our own runs. With cell delays in the simulation, which adds glitch power,
 the ratios move by under a point (doc/power.rst).
 
-Release 1.0 is described in [doc/release-1.0.rst](doc/release-1.0.rst).
+Release 1.0.1 is described in [doc/release-1.0.1.rst](doc/release-1.0.1.rst), and release 1.0 in
+[doc/release-1.0.rst](doc/release-1.0.rst).
 
 The specification's targets that sign-off does not measure are covered by
 the project's scripts in [doc/measurements.rst](doc/measurements.rst) and
@@ -70,17 +72,27 @@ is checked by a bench of its own, in zero-delay RTL simulation only
 
 Open and weak, as listed in the documents:
 
-- Three mutants survive that no short run can show (listed in the test
-  plan, [tb/README.rst](tb/README.rst)).
-- The DRC deck runs on a sample of each die's windows. Further draws have
-  covered all 60 of the tile's windows and 244 of the top's 559, every draw
-  clean ([runs/drc_windows.rst](runs/drc_windows.rst)).
+- One mutant of each level's sign-off draw survives: the idle counter's
+  carry into bits 31:24 at the top (2^24 idle cycles) and the tile gate's
+  test enable stuck at 1 at the tile (power only). The sign-off's bench may
+  not reach inside the design and has twelve runs at most, all in use, so
+  each is shown by a run of its own that deposits the counters or counts the
+  gated clocks, and fails on the mutant (`make mutant-runs`,
+  [tb/README.rst](tb/README.rst)). Those runs are RTL runs at zero delay.
+- The DRC deck runs on a sample of each die's windows in every sign-off
+  run. Seeded draws have covered every window of both dies, all 60 of the
+  tile's and all 559 of the top's, every draw clean
+  ([runs/drc_windows.rst](runs/drc_windows.rst)); a layout change would need
+  them drawn again.
+- The views were held against flat timing at one slew and one load, at SS
+  and FF, in the functional mode. The TT views and the shift mode were not
+  compared ([runs/handoff_views.rst](runs/handoff_views.rst)).
 - The tile's row groups are spread evenly rather than laid in the plan's
   columns ([runs/prf_tile_global_route.rst](runs/prf_tile_global_route.rst)).
-- The top's Liberty view is up to 8.5 ps optimistic on the clock-to-output
-  of the AHB outputs at SS ([runs/handoff_views.rst](runs/handoff_views.rst)).
 - The delay-annotated power runs use ideal clocks and unconditional arcs
   ([doc/power.rst](doc/power.rst)).
+- The latency of the `GATE_FORCE` override is checked in zero-delay RTL
+  simulation only.
 
 ## RTL freeze
 
@@ -107,7 +119,9 @@ judges every level.
 | `make measure scan-shift reset-sim flat-timing power-ratio` | the project's own measurements (`POWER_CORNER=SS` or `FF` for another corner) |
 | `signoff run signoff/prf_tile.toml` | sign-off of a level, after its layout |
 | `make handoff` | both levels' layouts and views, gathered with a manifest in `build/handoff/` |
-| `make handoff-copy` | copies the text views into `handoff/`, which sign-off holds equal to the built ones |
+| `make handoff-copy` | copies the LEF, SDC, scan chain and bump files and the manifest into `handoff/`, which sign-off holds equal to the built ones |
+| `make handoff-arcs` | holds every port of both levels' Liberty views against flat timing at SS and FF |
+| `make mutant-runs` | the runs written for three mutants, each on the RTL (pass) and on its mutant (fail) |
 | `make signoff` | rebuilds both levels and their views, runs the project's own checks, and signs off the tile then the top with the release bars |
 
 Build output goes to `build/`, which can be a link to a scratch disk. The
@@ -127,6 +141,6 @@ The full-load IR maps are in [doc/images/](doc/images/) (`ir_prf_tile_*.png`,
 | `flow/` | floorplan, grid, scan, clock tree, routing and view scripts, by level |
 | `scripts/` | checks and measurements |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits, open items |
-| `handoff/` | the hand-off views that an integrator reads as text, generated by `make handoff-copy` |
+| `handoff/` | the hand-off views that an integrator reads as text and the manifest with every view's MD5, generated by `make handoff-copy` |
 | `runs/` | run table and records |
 | `tools/` | everything that names a particular tool |
