@@ -186,3 +186,69 @@ netlists (its ``gatesim`` check).
        accepted.
      - ``+test=fabric_reset``, two runs at fabric clock phases of 400 and
        1,700 ps
+
+Engineering change 1
+--------------------
+
+The plan's section "Engineering change 1" (release 1.1) had the same kind of
+review, with the requirements, the plan, the released interface and the
+slave's RTL, before the change was made. Its four findings and their fixes
+are below. The ECO's own sign-off configuration is
+signoff/prf_top_eco.toml, and the change is recorded in doc/eco-1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - E1
+     - Removing the gates that the patch makes dead fails the ECO's own
+       "no start cell moved" target, since ``[frozen]`` placement counts a
+       removed cell. A bound such as "no more than the cone needs" can't be
+       measured.
+     - serious
+     - Each removed cell is listed by name under ``[frozen]`` except, with
+       its reason. The bounds on cells added, cells removed and nets
+       rerouted are numbers set from the synthesized cone of the changed
+       endpoints before the layout is edited.
+     - Sign-off of signoff/prf_top_eco.toml, checks ``frozen`` and
+       ``goals``
+   * - E2
+     - Routing the new nets on the final database changes M6 and M7. The
+       new gates sit where the trunk nets start, M7 is the top's highest
+       signal layer, and a detailed route of a routed database moves
+       neighbours and trunks even when they are fixed.
+     - serious
+     - The new and changed nets are routed on M2 to M5 in a session of
+       their own, in which every other net is held as special wiring, and
+       their wiring is spliced into the edited layout. No net that is wired
+       on M6 or above is given a new pin or loses one.
+     - ``frozen`` items ``layer/V5`` to ``layer/M9`` of the ECO's sign-off
+   * - E3
+     - A decode without ``ahb_hready`` enters the first ERROR state while
+       another slave inserts a wait state and the master holds a NONSEQ to
+       ``0x00C``. The response then ends as a one-cycle ERROR, which
+       AHB-Lite forbids. The bench ties ``ahb_hready`` to
+       ``ahb_hreadyout``, so none of its runs can show it.
+     - serious
+     - The unmapped decode is qualified by the same address-phase accept as
+       the ``SNAPSHOT`` read.
+     - A second slave with 0 to 3 wait states in the ``ahb`` and ``random``
+       runs, an IDLE cancel after the first ERROR cycle, a fabric reset in
+       each ERROR cycle, and the offsets ``0x00C``, ``0x014``, ``0x0FC``,
+       ``0x134`` and ``0xFFC`` (``make eco-bench``, and the bug
+       ``unmapped_without_hready`` of ``make eco-bench-checks``)
+   * - E4
+     - A new register would change the clock tree against its own target,
+       and the committed chain file that the frozen build must still
+       reproduce.
+     - minor
+     - No register is added. The unmapped index stays in the data-phase
+       address register through both ERROR cycles, so the read data is
+       already zero.
+     - ``frozen`` item ``clock_tree`` of the ECO's sign-off, and the scan
+       shift simulation through every chain of the ECO's layout

@@ -7,7 +7,9 @@ capability and a tag bit. Eight read ports each deliver one operand a cycle,
 and four of the eight result buses write the file. Every result bus is also
 forwarded to every read port. The core clock ``clk`` runs the datapath, and
 the fabric clock ``fab_clk`` runs an AHB-Lite slave that holds the clock-gate
-override and reads idle counters.
+override and reads idle counters. This document describes release 1.1, which
+differs from release 1.0.1 only in the slave's answer to unmapped offsets and
+in the version field of ``ID``.
 
 ``NUM_PREGS`` is 112. Register numbers are 7 bits wide. A number of
 ``NUM_PREGS`` or more names no register (see `Register numbers out of range`_).
@@ -277,8 +279,31 @@ The slave answers every transfer with zero wait states, except a read of
 the address, so ``ahb_haddr[1:0]`` and ``ahb_hsize`` are not decoded. An
 address phase is taken when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY get OKAY with no
-wait. An ERROR response takes the two cycles that AHB-Lite prescribes.
-Unmapped addresses read as zero, ignore writes and answer OKAY.
+wait. An address that is held while ``ahb_hready`` is low, because another
+slave inserts wait states, is taken once, in the cycle in which
+``ahb_hready`` is high.
+
+A transfer to an offset that holds no register answers ERROR, so that a
+mistyped address is reported to the master instead of reading as zero. This
+holds for reads and writes, NONSEQ and SEQ, and for every offset of the
+4 KB space outside the table below. Release 1.0.1 answered such a transfer
+OKAY, with zero read data and no effect.
+
+An ERROR response takes the two cycles that AHB-Lite prescribes, with no
+wait state before them:
+
+=============  ==================  ===============  ===============
+cycle          ``ahb_hreadyout``   ``ahb_hresp``    ``ahb_hrdata``
+=============  ==================  ===============  ===============
+first          low                 ERROR            zero
+second         high                ERROR            zero
+=============  ==================  ===============  ===============
+
+The data phase of a transfer to an unmapped offset is these two cycles. A
+write to it changes nothing. An address phase presented in the second cycle
+is taken as usual, and a master that cancels it drives IDLE there, which
+gets OKAY in the next cycle. A fabric reset in either cycle ends the
+response, and the reset cycles answer as stated under `Fabric reset`_.
 
 Registers
 ~~~~~~~~~
@@ -286,7 +311,7 @@ Registers
 ==========  ============  ======  ======  =====================================================
 offset      name          access  reset   fields
 ==========  ============  ======  ======  =====================================================
-``0x000``   ``ID``        RO      const   [31:16] ``0x5052``, [15:8] ``NUM_PREGS``, [7:0] version 1
+``0x000``   ``ID``        RO      const   [31:16] ``0x5052``, [15:8] ``NUM_PREGS``, [7:0] version 2
 ``0x004``   ``CONTROL``   RW      0       [0] ``GATE_FORCE``: hold every tile clock gate open
 ``0x008``   ``STATUS``    RO      --      [0] ``CORE_RESET``: the core domain is in reset
 ``0x010``   ``SNAPSHOT``  RO      --      a read copies the idle counters, see below
@@ -297,7 +322,9 @@ offset      name          access  reset   fields
 
 The reset column gives the value after a fabric reset. A core reset alone
 changes no register of the slave. Bits not listed read as zero and ignore
-writes. ``STATUS.CORE_RESET`` is
+writes. A write to a read-only register answers OKAY and changes nothing.
+Every other offset (``0x00C``, ``0x014`` to ``0x0FC``, and ``0x134`` to
+``0xFFC``) answers ERROR. ``STATUS.CORE_RESET`` is
 synchronized into the fabric domain and lags the core by two or three fabric
 edges.
 
