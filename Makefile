@@ -300,3 +300,6 @@ signoff:
 	$(MAKE) power-ratio POWER_CORNER=FF
 include scripts/gate_force.mk
 include scripts/mutant_runs.mk
+include scripts/eco.mk
+include scripts/eco_bench.mk
+include scripts/eco_checks.mk
