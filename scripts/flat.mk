@@ -2,6 +2,7 @@
 # Every tile's routed netlist and parasitics under the top's, one corner a
 # session, with the functional constraints.
 FLAT := build/flat
+FLAT_TOP ?= build/prf_top/final/prf_top
 flat_libs_SS = $(call tile_flow_value,WC_NLDM_LIB_FILES)
 flat_libs_FF = $(call tile_flow_value,BC_NLDM_LIB_FILES)
 
@@ -9,12 +10,12 @@ flat_libs_FF = $(call tile_flow_value,BC_NLDM_LIB_FILES)
 flat-timing: $(FLAT)/SS.log $(FLAT)/FF.log
 	$(PYTHON) scripts/flat_timing.py --slow $(FLAT)/SS.log --fast $(FLAT)/FF.log
 
-$(FLAT)/%.log: build/prf_tile/final/prf_tile.v build/prf_top/final/prf_top.v build/prf_tile/final/prf_tile.spef \
-  build/prf_top/final/prf_top.spef scripts/flat_timing.tcl constraints/prf_top_func.sdc
+$(FLAT)/%.log: build/prf_tile/final/prf_tile.v $(FLAT_TOP).v build/prf_tile/final/prf_tile.spef \
+  $(FLAT_TOP).spef scripts/flat_timing.tcl constraints/prf_top_func.sdc
 	mkdir -p $(@D)
 	FLAT_LEF="$(call tile_flow_value,TECH_LEF) $(call tile_flow_value,SC_LEF) $(call tile_flow_value,ADDITIONAL_LEFS)" FLAT_LIBERTY="$(flat_libs_$*)" \
-	  FLAT_TILE_NETLIST=build/prf_tile/final/prf_tile.v FLAT_TOP_NETLIST=build/prf_top/final/prf_top.v \
-	  FLAT_TILE_SPEF=build/prf_tile/final/prf_tile.spef FLAT_TOP_SPEF=build/prf_top/final/prf_top.spef \
+	  FLAT_TILE_NETLIST=build/prf_tile/final/prf_tile.v FLAT_TOP_NETLIST=$(FLAT_TOP).v \
+	  FLAT_TILE_SPEF=build/prf_tile/final/prf_tile.spef FLAT_TOP_SPEF=$(FLAT_TOP).spef \
 	  FLAT_SDC=constraints/prf_top_func.sdc FLAT_SCRATCH=$(FLAT)/$*.arrival \
 	  $(call layout_script,$(CURDIR)/scripts/flat_timing.tcl,$@.new)
 	mv $@.new $@

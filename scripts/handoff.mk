@@ -7,6 +7,7 @@ HANDOFF_COMMITTED := handoff
 HANDOFF_LEVELS := prf_tile prf_top
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+HANDOFF_TOP ?= build/prf_top/final/prf_top
 # Netlists and Liberty stay out of the repository with the GDS, DEF and SPEF:
 # make handoff builds them, and the committed manifest pins their MD5.
 HANDOFF_TEXT := $(foreach level,$(HANDOFF_LEVELS),$(level).lef $(level)_scan_chains.txt \
@@ -32,7 +33,9 @@ HANDOFF_DB := $(RESULTS)/6_final.odb
 HANDOFF_SPEF = $(HANDOFF)/$(LEVEL)_$(1).spef
 handoff_bumps_prf_top := $(HANDOFF)/prf_top_bumps.txt
 
-handoff-level: handoff-current $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_SPEF,$(corner))) \
+HANDOFF_CURRENT ?= handoff-current
+
+handoff-level: $(HANDOFF_CURRENT) $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_SPEF,$(corner))) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc) $(handoff_bumps_$(LEVEL))
 	cp $(FINAL).gds $(FINAL).def $(HANDOFF)/
 	cp $(BUILD)/place/scan_chains.txt $(HANDOFF)/$(LEVEL)_scan_chains.txt
@@ -97,7 +100,7 @@ $(HANDOFF_STAMPS)/$(LEVEL)_sdc: $(call HANDOFF_SPEF,slow) FORCE
 	$(call stamp,$(call HANDOFF_SPEF,slow) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc scripts/handoff_sdc.tcl)
 
 $(HANDOFF_STAMPS)/prf_top_bumps: FORCE
-	$(call stamp,build/prf_top/final/prf_top.def build/prf_top/floorplan/floorplan.mk signoff/prf_top.toml flow/bumps.py \
+	$(call stamp,$(HANDOFF_TOP).def build/prf_top/floorplan/floorplan.mk signoff/prf_top.toml flow/bumps.py \
 	  scripts/handoff_bumps.py)
 
 # PARASITICS
@@ -124,7 +127,7 @@ $(HANDOFF)/$(LEVEL)_%.sdc: $(HANDOFF_STAMPS)/$(LEVEL)_sdc
 # The DEF is hashed by the stamp but is no prerequisite, since as one it
 # would bring in the stages that make it.
 $(HANDOFF)/prf_top_bumps.txt: $(HANDOFF_STAMPS)/prf_top_bumps
-	$(PYTHON) scripts/handoff_bumps.py --def build/prf_top/final/prf_top.def --floorplan build/prf_top/floorplan/floorplan.mk \
+	$(PYTHON) scripts/handoff_bumps.py --def $(HANDOFF_TOP).def --floorplan build/prf_top/floorplan/floorplan.mk \
 	  --config signoff/prf_top.toml --out $@
 
 # LIBERTY ARCS AGAINST FLAT TIMING
@@ -144,9 +147,9 @@ arcs_libs_SS = $(call tile_flow_value,WC_NLDM_LIB_FILES)
 arcs_libs_FF = $(call tile_flow_value,BC_NLDM_LIB_FILES)
 arcs_lefs = $(call tile_flow_value,TECH_LEF) $(call tile_flow_value,SC_LEF) $(call tile_flow_value,ADDITIONAL_LEFS)
 arcs_netlists_prf_tile := build/prf_tile/final/prf_tile.v
-arcs_netlists_prf_top := build/prf_tile/final/prf_tile.v build/prf_top/final/prf_top.v
+arcs_netlists_prf_top := build/prf_tile/final/prf_tile.v $(HANDOFF_TOP).v
 arcs_spef_prf_tile := - build/prf_tile/final/prf_tile.spef
-arcs_spef_prf_top := $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile) build/prf_tile/final/prf_tile.spef) - build/prf_top/final/prf_top.spef
+arcs_spef_prf_top := $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile) build/prf_tile/final/prf_tile.spef) - $(HANDOFF_TOP).spef
 # The clock of each port, first match first, as the functional SDC sets them.
 # scan_en is held by case analysis in that mode and has no arc.
 arcs_clocks_prf_tile := clk {*}
@@ -171,11 +174,11 @@ $(ARCS)/%_view.sdc: constraints/%_func.sdc
 	grep -E '^\s*(create_clock|set_timing_derate|set_propagated_clock)' $< | sed 's/^ *//' > $@
 
 $(ARCS)/%_harness.v: $(ARCS)/stamps/%_harness
-	$(PYTHON) scripts/handoff_harness.py --netlist build/$*/final/$*.v --module $* --out $@
+	$(PYTHON) scripts/handoff_harness.py --netlist $(lastword $(arcs_netlists_$*)) --module $* --out $@
 
 .PRECIOUS: $(ARCS)/stamps/%_harness
 $(ARCS)/stamps/%_harness: FORCE
-	$(call stamp,build/$*/final/$*.v scripts/handoff_harness.py)
+	$(call stamp,$(lastword $(arcs_netlists_$*)) scripts/handoff_harness.py)
 
 # $(call arcs_rules,level,corner)
 define arcs_rules

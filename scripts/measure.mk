@@ -59,11 +59,12 @@ scan-broken-netlist:
 
 # FOUR-STATE RESET
 RESET_RTL ?= $(sort $(wildcard rtl/*.sv))
+RESET_BENCH ?= tb/reset_tb.sv
 
 reset-sim:
 	rm -rf $(MEASURE)/reset_rtl && mkdir -p $(MEASURE)/reset_rtl
 	status=0; \
-	$(call simulate_threads,$(RESET_RTL) tests/models/ICGx1_ASAP7_75t_R.v tb/reset_tb.sv,reset_tb,,$(MEASURE)/reset_rtl/sim.log) || status=$$?; \
+	$(call simulate_threads,$(RESET_RTL) tests/models/ICGx1_ASAP7_75t_R.v $(RESET_BENCH),reset_tb,,$(MEASURE)/reset_rtl/sim.log) || status=$$?; \
 	$(PYTHON) scripts/reset_verdict.py --name RTL --log $(MEASURE)/reset_rtl/sim.log || status=1; \
 	exit $$status
 
@@ -74,7 +75,7 @@ RESET_NAME ?= placed prf_top
 reset-sim-placed: $(MEASURE)/asap7_cells.v
 	rm -rf $(MEASURE)/reset_placed && mkdir -p $(MEASURE)/reset_placed
 	status=0; \
-	$(call simulate_threads,$(CELL_MODELS) $(RESET_TILE_NETLIST) $(RESET_TOP_NETLIST) tb/reset_tb.sv,reset_tb,,$(MEASURE)/reset_placed/sim.log) || status=$$?; \
+	$(call simulate_threads,$(CELL_MODELS) $(RESET_TILE_NETLIST) $(RESET_TOP_NETLIST) $(RESET_BENCH),reset_tb,,$(MEASURE)/reset_placed/sim.log) || status=$$?; \
 	$(PYTHON) scripts/reset_verdict.py --name "$(RESET_NAME)" --log $(MEASURE)/reset_placed/sim.log || status=1; \
 	exit $$status
 

@@ -3,7 +3,8 @@ POWER := build/power
 POWER_TILE ?= build/prf_tile/final
 POWER_TOP ?= build/prf_top/final
 POWER_NETLISTS := $(POWER_TILE)/prf_tile.v $(POWER_TOP)/prf_top.v
-POWER_BENCH := $(POWER)/asap7_cells.v tests/models/ICGx1_ASAP7_75t_R.v $(POWER_NETLISTS) tb/prf_tb.sv
+POWER_TB ?= tb/prf_tb.sv
+POWER_BENCH := $(POWER)/asap7_cells.v tests/models/ICGx1_ASAP7_75t_R.v $(POWER_NETLISTS) $(POWER_TB)
 POWER_RUNS := workload half idle
 POWER_TILES ?= $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile))
 
@@ -54,7 +55,7 @@ power-ratio: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).power.log)
 # The dumps are redone when the content of the netlists or the bench
 # changes, not when a checkout only touches them.
 $(POWER)/stamps/dumps: FORCE
-	$(call stamp,$(POWER_NETLISTS) tests/models/ICGx1_ASAP7_75t_R.v tb/prf_tb.sv scripts/cell_models.py scripts/power_window.py)
+	$(call stamp,$(POWER_NETLISTS) tests/models/ICGx1_ASAP7_75t_R.v $(POWER_TB) scripts/cell_models.py scripts/power_window.py)
 
 $(POWER)/asap7_cells.v: $(POWER)/stamps/dumps
 	mkdir -p $(@D)
@@ -116,7 +117,7 @@ ir-maps:
 # its wall time.
 POWER_TRIAL_NS ?= 60
 POWER_SDF := $(POWER_DELAYS)/$(POWER_CORNER)-$(POWER_PARASITICS).sdf
-power_delay_bench = $(POWER_DELAYS)/cells.v $(POWER_NETLISTS) tb/prf_tb.sv tests/power_delays.sv
+power_delay_bench = $(POWER_DELAYS)/cells.v $(POWER_NETLISTS) $(POWER_TB) tests/power_delays.sv
 
 .PHONY: power-delay-trial
 
