@@ -47,7 +47,7 @@ PLACED := $(BUILD)/place/$(LEVEL).def
 flow_value = $(shell $(call run_flow,$(LEVEL),print-$(1)) | sed -n 's/^$(1): //p')
 DONT_USE = $(call flow_value,DONT_USE_CELLS)
 
-.PHONY: synth floorplan place ci-place equiv-place picture clean ci trace-check pictures check-top-chains handoff signoff FORCE
+.PHONY: synth floorplan place ci-place equiv-place picture clean ci trace-check pictures check-top-chains handoff signoff eco-signoff FORCE
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(PLACED)
@@ -233,7 +233,8 @@ include scripts/measure.mk
 # CI
 # Runs on every landing: the testbench, its mutants and coverage, the model
 # cross-check, the tile through global placement with its checks and the
-# equivalence proof, and early sign-off of both levels.
+# equivalence proof, early sign-off of both levels, and the testbench of
+# engineering change 1 with its deliberate bugs and model cross-check.
 SIGNOFF ?= signoff
 CI := build/ci
 
@@ -248,6 +249,9 @@ ci:
 	$(MAKE) synth LEVEL=prf_top
 	$(SIGNOFF) run signoff/prf_top.toml --early build/prf_top/synth/prf_top.v --out $(CI)/prf_top.early
 	$(MAKE) scan-shift reset-sim gate-force mutant-runs
+	$(MAKE) eco-src LEVEL=prf_top
+	$(SIGNOFF) run signoff/prf_top_eco.toml --only lock,design,bench --out $(CI)/prf_top_eco
+	$(MAKE) eco-bench-checks eco-trace-check
 include scripts/power.mk
 
 # PICTURES FOR THE DOCUMENTS
@@ -298,6 +302,19 @@ signoff:
 	$(SIGNOFF) run signoff/prf_top.toml --release
 	$(MAKE) power-ratio POWER_CORNER=SS
 	$(MAKE) power-ratio POWER_CORNER=FF
+	$(MAKE) eco-signoff
+
+# Engineering change 1 on the frozen top, then its views, its own checks and
+# its sign-off with the release bars. Power at SS reads the parasitics that
+# the ECO's sign-off extracts, so it comes last.
+eco-signoff:
+	$(MAKE) eco LEVEL=prf_top
+	$(MAKE) eco-bench eco-bench-checks eco-trace-check
+	$(MAKE) handoff-eco
+	$(MAKE) handoff-eco-arcs
+	$(MAKE) eco-checks ECO_OWN_CHECKS="$(filter-out eco-power,$(ECO_OWN_CHECKS))"
+	$(SIGNOFF) run signoff/prf_top_eco.toml --release
+	$(MAKE) eco-power
 include scripts/gate_force.mk
 include scripts/mutant_runs.mk
 include scripts/eco.mk

@@ -85,7 +85,7 @@ $(ECO_LAYOUT)/2_route.def: $(ECO)/stamps/route
 
 $(ECO_LAYOUT)/3_spliced.def: $(ECO_LAYOUT)/2_route.def flow/eco/splice_def.py
 	$(PYTHON) flow/eco/splice_def.py --patched $(ECO_LAYOUT)/1_edit.def --routed $< \
-	  --nets $(ECO_LAYOUT)/routed_nets.txt --out $@
+	  --nets $(ECO_LAYOUT)/routed_nets.txt --markers $(ECO_LAYOUT)/2_route_drc.rpt --out $@
 
 # FILL AND FINAL LAYOUT
 # The filled database is the flow's 6_1_fill of a variant of its own, so the
@@ -129,3 +129,41 @@ $(ECO_VIEWS_DIR)/prf_top.lef: $(ECO_VIEWS_DIR)/prf_top.sdc flow/write_views.tcl
 	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$(CORNER_LIBS_slow)" VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_FINAL_TOP).spef \
 	  VIEW_SDC=$< VIEW_LIBRARY=prf_top_abstract VIEW_LIB=$(ECO_VIEWS_DIR)/abstract.lib VIEW_LEF=$@ \
 	  $(call layout_script,$(CURDIR)/flow/write_views.tcl,$(ECO_VIEWS_DIR)/abstract.log)
+
+# PICTURES
+# The control region before and after the change, with the removed cells and
+# the new cells highlighted.
+ECO_PICTURE_AREA := 10 402 52 424.7
+eco_removed_cells = $$(sed -n '/^set eco_removed {/,/^}/p' $(ECO_PATCH)/change.tcl | grep -v '^set\|^}' | tr -d '{} ')
+eco_new_cells = $$(sed -n '/^set eco_new_cells {/,/^}/p' $(ECO_PATCH)/change.tcl | grep -v '^set\|^}' | awk '{print $$1}' | tr -d '{')
+
+eco-pictures:
+	mkdir -p $(ECO)/pictures doc/images
+	for stage in before after; do \
+	  if [ $$stage = before ]; then def=$(ECO_FROZEN).def; cells="$(eco_removed_cells)"; else def=$(ECO_FINAL_TOP).def; cells="$(eco_new_cells)"; fi; \
+	  PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$$def PICTURE_CELLS="$$cells" PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	    PICTURE_RESOLUTION=0.01 PICTURE_PNG=$(ECO)/pictures/control_$$stage.png QT_QPA_PLATFORM=offscreen \
+	    timeout 600 openroad -gui -no_init -no_splash -threads $(THREADS) flow/eco/picture_region.tcl > $(ECO)/pictures/$$stage.log 2>&1 || exit 1; \
+	  convert $(ECO)/pictures/control_$$stage.png -resize 800x800 doc/images/eco_control_$$stage.png; \
+	done
+
+# AHB PORT SLACK
+# The worst setup and hold path from and to the AHB ports in flat timing,
+# before and after the change, one corner a session.
+ECO_PORTS := $(ECO)/ports
+port_slack_top_before := build/prf_top/final/prf_top
+port_slack_top_after := $(ECO_FINAL_TOP)
+
+eco-port-slack: $(foreach stage,before after,$(foreach corner,SS FF,$(ECO_PORTS)/$(stage)_$(corner).log))
+	grep -h '^PORTS' $^
+
+$(ECO_PORTS)/%.log: scripts/port_slack.tcl
+	mkdir -p $(@D)
+	stage=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	if [ $$stage = before ]; then top=$(port_slack_top_before); else top=$(port_slack_top_after); fi; \
+	FLAT_LEF="$(call tile_flow_value,TECH_LEF) $(call tile_flow_value,SC_LEF) $(call tile_flow_value,ADDITIONAL_LEFS)" \
+	  FLAT_LIBERTY="$$([ $$corner = SS ] && echo '$(flat_libs_SS)' || echo '$(flat_libs_FF)')" \
+	  FLAT_TILE_NETLIST=build/prf_tile/final/prf_tile.v FLAT_TOP_NETLIST=$$top.v \
+	  FLAT_TILE_SPEF=build/prf_tile/final/prf_tile.spef FLAT_TOP_SPEF=$$top.spef FLAT_SDC=constraints/prf_top_func.sdc \
+	  PORT_PATTERN='ahb_*' PORT_CORNER=$$corner $(call layout_script,$(CURDIR)/scripts/port_slack.tcl,$@.new)
+	mv $@.new $@

@@ -65,19 +65,8 @@ eco-power: $(ECO_SRC)/.patched
 	  POWER_SIGNOFF_TOP=$(ECO_SIGNOFF) POWER_TB=$(ECO_TB)/prf_tb.sv
 
 # DATABASE OF THE CHANGE
-# The SPEF and SDC of the views are written from a database, which is read
-# here from the change's DEF with the top's LEF files. A database read from
-# a DEF numbers its nets in another order, so its SPEF lists the same
-# capacitance and resistance of every net in another order and has another
-# MD5. ECO_DB can name a database that the change writes itself.
-ECO_DB ?= $(ECO_OWN_OUT)/database/prf_top.odb
-
-$(ECO_OWN_OUT)/database/prf_top.odb: $(ECO_TOP).def
-	mkdir -p $(@D)
-	printf '%s\n' 'foreach lef $$::env(ECO_LEFS) {' '  read_lef $$lef' '}' 'read_def $$::env(ECO_DEF)' \
-	  'write_db $$::env(ECO_DB)' > $(@D)/read_def.tcl
-	ECO_LEFS="$(TOP_LEFS)" ECO_DEF=$< ECO_DB=$@.new $(call layout_script,$(CURDIR)/$(@D)/read_def.tcl,$(@D)/read_def.log)
-	mv $@.new $@
+# The SPEF and SDC of the views are written from the change's final database.
+ECO_DB ?= $(ECO_RESULTS)/6_final.odb
 
 # HAND-OFF VIEWS
 # The tile is gathered as for the release. The top is gathered by the same
@@ -96,6 +85,7 @@ handoff-eco: $(ECO_DB)
 	  handoff_inputs_prf_top="$(handoff_inputs_prf_top) $(ECO_LAYOUT_INPUTS)" $(addprefix -o ,$(eco_layout_files))
 	$(PYTHON) scripts/handoff_manifest.py --folder $(ECO_HANDOFF) \
 	  --level prf_tile:$$(cat $(ECO_HANDOFF)/prf_tile.commit) --level prf_top:$$(cat $(ECO_HANDOFF)/prf_top.commit) \
+	  --layout-run "prf_top:make eco" \
 	  --out $(ECO_HANDOFF)/manifest.txt
 
 eco-current:

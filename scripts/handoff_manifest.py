@@ -12,19 +12,19 @@ HANDOFF_RUN = "make handoff-views"
 PLACE_RUN = "make place LEVEL={level}"
 
 
-def describe(name, level):
+def describe(name, level, layout_run=LAYOUT_RUN):
     """View, corner or mode, and the run that made a gathered file."""
     base = Path(name).stem[len(level):].lstrip("_")
     if name.endswith(".gds"):
-        return "GDS", "", LAYOUT_RUN
+        return "GDS", "", layout_run
     if name.endswith(".def"):
-        return "DEF", "", LAYOUT_RUN
+        return "DEF", "", layout_run
     if name.endswith(".v"):
-        return "netlist", "", LAYOUT_RUN
+        return "netlist", "", layout_run
     if name.endswith(".lef"):
-        return "LEF", "", LAYOUT_RUN
+        return "LEF", "", layout_run
     if name.endswith(".lib"):
-        return "Liberty", CORNERS[base], LAYOUT_RUN
+        return "Liberty", CORNERS[base], layout_run
     if name.endswith(".spef"):
         return "SPEF", CORNERS[base], HANDOFF_RUN
     if name.endswith(".sdc"):
@@ -49,10 +49,12 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--level", action="append", required=True, help="LEVEL:COMMIT of the layout's inputs")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--layout-run", action="append", default=[], help="LEVEL:COMMAND that made a level's layout and views")
     args = parser.parse_args()
 
     folder = Path(args.folder)
     levels = dict(item.split(":", 1) for item in args.level)
+    layout_runs = dict(item.split(":", 1) for item in args.layout_run)
     for level, commit in levels.items():
         if not re.fullmatch(r"[0-9a-f]{7,40}(\+changes)?", commit):
             raise SystemExit(f"{level}: no commit read ('{commit}')")
@@ -65,7 +67,7 @@ def main():
         for path in files:
             if path.stat().st_size == 0:
                 raise SystemExit(f"{path}: empty")
-            view, corner, run = describe(path.name, level)
+            view, corner, run = describe(path.name, level, layout_runs.get(level, LAYOUT_RUN))
             rows.append((path.name, path.stat().st_size, md5(path), level, view, corner,
                          levels[level].removesuffix("+changes"), run.format(level=level)))
 

@@ -169,16 +169,26 @@ dict for {name status} $start_status {
 
 # WIRING OF TOUCHED NETS
 # New nets have none yet. Nets whose pins changed lose their wiring and are
-# routed again with the new ones.
+# routed again with the new ones. A net left with its driver alone, the
+# output of a dead gate that stays, is removed with its wiring.
+set touched $eco_new_nets
 foreach name $eco_touched_nets {
   set net [find_net $block $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    puts "net $name is left with one pin and is removed"
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    continue
+  }
+  lappend touched $name
 }
 
-set touched [concat $eco_new_nets $eco_touched_nets]
 set file [open $::env(ECO_ROUTED_NETS) w]
 puts $file [join $touched "\n"]
 close $file

@@ -34,10 +34,27 @@ def main():
     parser.add_argument("--patched", required=True, help="DEF of the edited layout, changed nets unrouted")
     parser.add_argument("--routed", required=True, help="DEF of the routing session")
     parser.add_argument("--nets", required=True, help="names of the changed nets, one a line")
+    parser.add_argument("--markers", required=True, help="DRC report of the routing session")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     names = [line.strip() for line in open(args.nets) if line.strip()]
+
+    # The routing session reports markers at its region's edge too, between
+    # held nets whose wiring it cut there. Only a marker on a routed net
+    # counts.
+    routed_set = set(names)
+    markers = 0
+    for block in open(args.markers).read().split("violation type:")[1:]:
+        sources = re.search(r"srcs:([^\n]*)", block)
+        if sources is None:
+            sys.exit(f"{args.markers}: a marker without sources")
+        nets = re.findall(r"net:(\S+)", sources.group(1))
+        if routed_set & set(nets):
+            print(f"marker on a routed net: {block.strip().splitlines()[0]} {nets}")
+            markers += 1
+    if markers:
+        sys.exit(f"{markers} markers on routed nets")
     patched = open(args.patched).read().split("\n")
     routed = open(args.routed).read().split("\n")
     patched_entries = net_entries(patched)
