@@ -19,7 +19,7 @@ ECO_MEASURE = MEASURE=$(ECO_OWN_OUT)/measure MODEL_NETLISTS="$(FINAL_TILE).v $(E
 eco_make = $(MAKE) --no-print-directory -f Makefile -f scripts/eco_checks.mk
 
 .PHONY: eco-checks eco-top-chains eco-slvt eco-gating eco-scan-shift eco-reset-sim eco-reset-sim-final \
-  eco-flat-timing eco-power eco-current handoff-eco handoff-eco-arcs
+  eco-flat-timing eco-power eco-current handoff-eco handoff-eco-copy handoff-eco-arcs
 
 # ALL CHECKS
 # Every check runs even after one has failed, and the failed ones are named
@@ -87,6 +87,14 @@ handoff-eco: $(ECO_DB)
 	  --level prf_tile:$$(cat $(ECO_HANDOFF)/prf_tile.commit) --level prf_top:$$(cat $(ECO_HANDOFF)/prf_top.commit) \
 	  --layout-run "prf_top:make eco" \
 	  --out $(ECO_HANDOFF)/manifest.txt
+
+# The text views of release 1.1 are committed in handoff/release-1.1, and
+# its sign-off holds them equal to the gathered ones.
+ECO_HANDOFF_TEXT := prf_top.lef prf_top_scan_chains.txt prf_top_func.sdc prf_top_shift.sdc prf_top_bumps.txt manifest.txt
+
+handoff-eco-copy: handoff-eco
+	mkdir -p $(HANDOFF_COMMITTED)/release-1.1
+	for file in $(ECO_HANDOFF_TEXT); do cp $(ECO_HANDOFF)/$$file $(HANDOFF_COMMITTED)/release-1.1/$$file; done
 
 eco-current:
 	for file in $(eco_layout_files); do test -s $$file || { echo "ECO: $$file is missing or empty"; exit 1; }; done

@@ -150,3 +150,30 @@ command = "make handoff-eco-arcs THREADS=4"
 says = "FAULT SS ahb_hreadyout setup"
 needs = ["build/handoff_eco/prf_top_slow.lib", "build/handoff_eco/prf_top_fast.lib", "build/handoff_eco/prf_tile_slow.lib", "build/handoff_eco/prf_tile_fast.lib", "build/prf_tile/final/prf_tile.v", "build/eco/final/prf_top.v", "build/prf_tile/final/prf_tile.spef", "build/eco/final/prf_top.spef"]
 release = true
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+# The top of the change with the tile of release 1.0.1, gathered by make
+# handoff-eco. The tile's own views are held by the frozen configurations.
+[[rebuilt]]
+committed = "handoff/release-1.1/prf_top.lef"
+built = "build/handoff_eco/prf_top.lef"
+
+[[rebuilt]]
+committed = "handoff/release-1.1/prf_top_scan_chains.txt"
+built = "build/handoff_eco/prf_top_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/release-1.1/prf_top_func.sdc"
+built = "build/handoff_eco/prf_top_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.1/prf_top_shift.sdc"
+built = "build/handoff_eco/prf_top_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.1/prf_top_bumps.txt"
+built = "build/handoff_eco/prf_top_bumps.txt"
+
+[[rebuilt]]
+committed = "handoff/release-1.1/manifest.txt"
+built = "build/handoff_eco/manifest.txt"
