@@ -34,3 +34,21 @@ prf_top,setup_slack_ns,0.07267
 prf_top,synth_cells,7969
 prf_top,timed_endpoints,14360
 prf_top,wire_length_um,168581
+prf_top_eco,bench_cycles,1400
+prf_top_eco,bench_operands_per_cycle,8
+prf_top_eco,bench_window_end_ns,1293.01
+prf_top_eco,bench_window_start_ns,115.836
+prf_top_eco,bench_writes_per_cycle,4
+prf_top_eco,cell_area_um2,1956.5
+prf_top_eco,core_area_um2,52914.2
+prf_top_eco,die_area_um2,54102.1
+prf_top_eco,excepted_endpoints,1740
+prf_top_eco,exceptions,26
+prf_top_eco,hold_slack_ns,0.010764
+prf_top_eco,max_delays_ns,1.176
+prf_top_eco,period_ns,1.176
+prf_top_eco,power_mw,4.74398
+prf_top_eco,setup_slack_ns,0.071296
+prf_top_eco,synth_cells,7993
+prf_top_eco,timed_endpoints,14360
+prf_top_eco,wire_length_um,169095

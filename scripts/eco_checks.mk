@@ -74,7 +74,7 @@ ECO_DB ?= $(ECO_RESULTS)/6_final.odb
 # the flow's stamps, which the change does not write. FINAL and VIEWS name
 # the change's files in that sub-make, so -o keeps the flow's rules for them
 # from ever running.
-ECO_LAYOUT_INPUTS ?= eco flow/eco scripts/eco.mk
+ECO_LAYOUT_INPUTS ?= eco flow/eco/logic_change.py flow/eco/edit.tcl flow/eco/route.tcl flow/eco/splice_def.py flow/eco/finish.tcl scripts/eco.mk
 eco_view_files = $(ECO_VIEWS)/prf_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_VIEWS)/prf_top_$(corner).lib)
 eco_layout_files = $(foreach kind,def gds v spef sdc,$(ECO_TOP).$(kind)) $(eco_view_files)
 
