@@ -10,7 +10,7 @@ CONGESTION_LAYER ?=
 # The layouts are read, never remade here, so the pictures are drawn again on
 # every call rather than made to depend on the layout files. The GUI waits at
 # a script error instead of exiting, so every drawing has a time limit.
-.PHONY: top-pictures picture-no-mesh picture-congestion drc-draws drc-windows
+.PHONY: top-pictures picture-no-mesh picture-congestion drc-draws drc-windows eco-drc-windows
 
 top-pictures: picture-no-mesh picture-congestion
 
@@ -60,3 +60,14 @@ DRAW_FOLDERS ?= build/signoff/$(DRAW_LEVEL) $(patsubst %/report.json,%,$(wildcar
 drc-windows:
 	$(PYTHON) flow/picture_drc_windows.py $(DRAW_FOLDERS) --map \
 	  $(if $(filter prf_top,$(DRAW_LEVEL)),--floorplan build/prf_top/floorplan/floorplan.mk --tile-lef build/prf_tile/views/prf_tile.lef)
+
+# Windows of the top that hold a cell or wire changed by the ECO, against the
+# draws of the ECO's layout. It fails while any of them is undrawn, or when a
+# draw failed or read another layout.
+ECO_DRC_GRID := 13x43
+ECO_DRAW_FOLDERS ?= build/signoff/prf_top_eco $(patsubst %/report.json,%,$(wildcard $(DRAWS)/prf_top_eco_s*/report.json))
+
+eco-drc-windows:
+	$(PYTHON) flow/eco/changed_windows.py --frozen build/prf_top/final/prf_top.def --eco build/eco/final/prf_top.def \
+	  --lef $(TOP_LEFS) --grid $(ECO_DRC_GRID) --out $(DRAWS)/prf_top_eco.changed \
+	  --gds build/eco/final/prf_top.gds --drawn $(ECO_DRAW_FOLDERS)

@@ -184,8 +184,10 @@ Release 1.0.1: toward every window of the top
 
 The four draws above left 315 of the top's 559 windows never drawn. A draw
 takes 45 to 60 minutes at ``-j 3`` with others beside it, and draws 112
-windows, of which the 39 of the three northern rows, over the control
-region, are in every draw. Seeds drawn at random would have needed about 60 more draws
+windows. The 39 windows of the three northern rows, over the control
+region, are drawn most often: each of the 113 seeds screened below draws
+32 to 39 of them, and the least drawn of them (window 520) is in 82 of
+those seeds. Seeds drawn at random would have needed about 60 more draws
 to reach the windows that the sampler picks least often, so the seeds were
 chosen by the windows they draw.
 
