@@ -35,10 +35,17 @@ puts "SPEF $::env(POWER_TILE_SPEF) $::env(POWER_TOP_SPEF)"
 report_parasitic_annotation -report_unannotated
 
 # An input that no cell reads has no wire, and an extraction can leave its
-# net out. The report allows a missing net only for these ports.
+# net out. The same holds for a cell output that drives no net, such as that
+# of a dead gate that an ECO keeps. The report allows a missing net only for
+# these.
 foreach port [get_ports -filter "direction==input"] {
     if {![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
         puts "UNREAD [get_full_name $port]"
+    }
+}
+foreach pin [get_pins -quiet -filter "direction==output" */*] {
+    if {![llength [get_nets -quiet -of_objects $pin]]} {
+        puts "UNREAD [get_full_name $pin]"
     }
 }
 
