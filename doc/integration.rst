@@ -269,12 +269,14 @@ The slave answers with zero wait states except on a read of ``SNAPSHOT``,
 which waits for the core domain and ends within 12 fabric cycles. Every
 access is a word access, so ``ahb_haddr[1:0]`` and ``ahb_hsize`` are not
 decoded, ``ahb_htrans[0]`` is not read, and only ``ahb_hwdata[0]`` is
-written. Unmapped addresses read as zero, ignore writes and answer OKAY.
+written. From release 1.1, a transfer to an offset that holds no register
+answers ERROR with the two-cycle response of AHB-Lite, reads zero and
+changes nothing (release 1.0.1 answered it OKAY).
 
 ==========  ============  ======  ======  =========================================================
 offset      name          access  reset   fields
 ==========  ============  ======  ======  =========================================================
-``0x000``   ``ID``        RO      const   [31:16] ``0x5052``, [15:8] ``NUM_PREGS`` (112), [7:0] version 1
+``0x000``   ``ID``        RO      const   [31:16] ``0x5052``, [15:8] ``NUM_PREGS`` (112), [7:0] version 2 (1 before release 1.1)
 ``0x004``   ``CONTROL``   RW      0       [0] ``GATE_FORCE``, hold every tile clock gate open
 ``0x008``   ``STATUS``    RO      none    [0] ``CORE_RESET``, the core domain is in reset
 ``0x010``   ``SNAPSHOT``  RO      none    a read copies the thirteen idle counters, ERROR in reset
@@ -462,6 +464,14 @@ handoff`` builds them, and the committed manifest gives the size, MD5,
 layout commit and producing run of every file, so a rebuild can be held to
 the released files. Chip integration takes the views of ``prf_top``, whose
 GDS already contains the tiles' GDS.
+
+The views of release 1.1 are gathered the same way by ``make handoff-eco``
+into ``build/handoff_eco/``, with the changed top of engineering change 1
+and the tile of release 1.0.1, and their text views and manifest are
+committed in ``handoff/release-1.1/``. The top's pins, pin order and
+outline are those of release 1.0.1. Its LEF holds the same lines as that of
+release 1.0.1 in another order, because the ECO's database was read from a
+DEF.
 
 ===========  ==========================================  ===================================================
 view         file                                        contents

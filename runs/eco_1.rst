@@ -104,6 +104,51 @@ Control region
 The north of the control region before (removed cells highlighted) and
 after the change (new cells highlighted), from ``make eco-pictures``.
 
+Own checks on the changed top
+-----------------------------
+
+``make eco-checks`` ran the release's own checks on the ECO's final files,
+with the tile of release 1.0.1:
+
+.. code-block:: text
+
+   chains {32: 317, 33: 317, 34: 317, 35: 318, 36: 219, 37: 219}: PASS
+   SLVT 0.0% of 163,062 cells in prf_top with every instance of its levels, limit 28% at every level: PASS
+   gated flops 99.6% (17,449 of 17,515: 8 x prf_tile and prf_top), limit 95%, prf_tile with 2 gate levels under one tile gate: PASS
+   scan shift: 38 of 38 chains (219 to 494 flops) shift with the expected length and polarity: PASS
+   reset RTL: 6 of 6 outputs known after reset, 128 register tags read: PASS
+   reset final prf_top of the change: 6 of 6 outputs known after reset, 128 register tags read: PASS
+   flat SS: setup +61.9 ps, hold +33.5 ps: PASS
+   flat FF: setup +294.0 ps, hold +11.1 ps: PASS
+   PASS SS idle / workload = 5.6% (limit 15%)
+   PASS SS half / workload = 58.4% (limit 60%)
+
+At SS, full load is 30.349 mW, half load 17.712 mW and idle 1.708 mW, with
+the sign-off's extraction of the changed top. ``make handoff-eco-arcs``
+found no arc of the views of release 1.1 more than 1 ps optimistic. The
+worst is +0.79 ps at the top (``res_tag[7]``, FF) and +0.47 ps at the tile,
+as in release 1.0.1.
+
+Sign-off runs
+-------------
+
+Two whole runs of ``signoff/prf_top_eco.toml`` were made on the way.
+
+- The first ended SIGNOFF FAIL on ``levels`` and ``record``, with 29 checks
+  passed. ``levels`` read a run of the tile on an older GDS, and
+  ``runs/signoff.csv`` had no row for the ECO yet.
+- The second, with ``--record``, ended SIGNOFF FAIL on ``levels`` alone,
+  with 31 checks passed, ``frozen``, ``equiv``, ``rtl``, ``drc``, ``goals``
+  and the two faults that are planted outside a release among them. The
+  tile's own run was under way when it started. ``--only levels`` passed
+  once that run had ended (``build/signoff/prf_tile/report.json says
+  PASS``). All four faults of the ECO, the two of the release
+  included, were also planted from a scratch copy of the configuration
+  without their release flags, and all four were caught.
+
+The release run from a clean checkout is recorded in
+``runs/release_1_1.rst``.
+
 Fix after the first run
 -----------------------
 

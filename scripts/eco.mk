@@ -167,3 +167,11 @@ $(ECO_PORTS)/%.log: scripts/port_slack.tcl
 	  FLAT_TILE_SPEF=build/prf_tile/final/prf_tile.spef FLAT_TOP_SPEF=$$top.spef FLAT_SDC=constraints/prf_top_func.sdc \
 	  PORT_PATTERN='ahb_*' PORT_CORNER=$$corner $(call layout_script,$(CURDIR)/scripts/port_slack.tcl,$@.new)
 	mv $@.new $@
+
+# Layout picture of the changed top, for the README
+$(ECO)/final/prf_top.png: $(ECO_FINAL_TOP).def flow/picture.tcl
+	cd $(@D) && PICTURE_DEF=prf_top.def PICTURE_PNG=prf_top.png PICTURE_LEFS="$(LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl > picture.log 2>&1
+	convert $@ -resize 800x800 doc/images/prf_top_eco.png
+
+eco-pictures: $(ECO)/final/prf_top.png
