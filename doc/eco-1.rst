@@ -109,5 +109,32 @@ The ``[frozen]`` table holds ports, pins, pin order, outline, clock tree and
 placement, and layers M6 to M9 with the vias V5 to V8. Each removed cell is
 listed by name under ``except``.
 
+Results
+-------
+
+=====================================  ============  ==========================
+figure                                 bound         ECO
+=====================================  ============  ==========================
+``cells_moved``                        at most 0     0
+``cells_added``                        at most 97    33
+``cells_removed``                      at most 155   6
+``nets_rerouted``                      at most 374   103
+``frozen`` items                       no change     15 of 15 pass, 6 removals
+                                                     listed
+top setup at SS (sign-off)             at least 0    +71.3 ps (+72.7 before)
+top hold (sign-off)                    at least 0    +10.8 ps (+10.6 before)
+flat setup at SS, flat hold at FF      at least 0    +61.9 ps, +11.1 ps
+worst AHB output setup at SS           at least 0    +444.4 ps (+506.8 before)
+=====================================  ============  ==========================
+
+Four endpoints changed: ``ahb_hrdata[0]`` was corrected by one gate,
+``ahb_hrdata[1]`` and the next state of ``snap_state_q[1:0]`` were rebuilt
+from their cones. One dead gate stays, because removing it would take a pin
+from a net wired on M6, and its output is left unconnected. The 17 DRC
+windows that hold a changed cell or wire were drawn on the ECO's layout,
+each four times, and every draw was clean. The run is recorded in
+runs/eco_1.rst and its DRC in runs/eco_1_drc.rst, and the clean-checkout
+release run in runs/release_1_1.rst.
+
 The testbench and model of release 1.1, their new checks and the bug that
 each check was seen to catch are in doc/eco-1-testbench.rst.
