@@ -22,3 +22,4 @@ top sign-off with the release bars,prf_top,29494db,release sign-off (PASS),+72.7
 make signoff from a clean checkout of release-1.0,prf_top,ccfcfd3,release sign-off of both levels (PASS),+72.7,0,+10.6,0,0,1953.7,release_1_0.rst
 ECO first run on the frozen top,prf_top_eco,fe902cd,ECO sign-off (FAIL: levels read a stale tile run; record missing),+71.3,0,+10.8,0,0,1956.5,eco_1.rst
 ECO with the dead gate's one-pin net removed,prf_top_eco,ff2003b,ECO sign-off with --record (FAIL: levels read the tile run while it ran),+71.3,0,+10.8,0,0,1956.5,eco_1.rst
+make signoff from a clean checkout of 92093e0 (release 1.1 attempt),prf_top_eco,92093e0,release sign-off (FAIL: power_mw recorded without the tiles),+71.3,0,+10.8,0,0,1956.5,release_1_1.rst

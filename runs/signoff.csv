@@ -47,7 +47,7 @@ prf_top_eco,exceptions,26
 prf_top_eco,hold_slack_ns,0.010764
 prf_top_eco,max_delays_ns,1.176
 prf_top_eco,period_ns,1.176
-prf_top_eco,power_mw,4.74398
+prf_top_eco,power_mw,33.5243
 prf_top_eco,setup_slack_ns,0.071296
 prf_top_eco,synth_cells,7993
 prf_top_eco,timed_endpoints,14360
