@@ -11,57 +11,71 @@ counters. The block is built in ASAP7 for 850 MHz at the SS corner as eight
 identical 16-bit tiles (`prf_tile`) in one column under a top (`prf_top`),
 with no macros.
 
-<img src="doc/images/prf_top.png" alt="Routed top: eight tiles in one column, control region at the north" height="420"> <img src="doc/images/prf_top_no_mesh.png" alt="Routed top without the M8 and M9 mesh: tile column, channels, control region, port-buffer strips and the M6 and M7 trunks" height="420"> <img src="doc/images/prf_top_congestion.png" alt="Global-route congestion of the top; the tiles read as blocked, since the top has no tracks over them below M6" height="420">
+<img src="doc/images/prf_top_eco.png" alt="Routed top of release 1.1: eight tiles in one column, control region at the north" height="420"> <img src="doc/images/prf_top_no_mesh.png" alt="Routed top without the M8 and M9 mesh: tile column, channels, control region, port-buffer strips and the M6 and M7 trunks" height="420"> <img src="doc/images/prf_top_congestion.png" alt="Global-route congestion of the top; the tiles read as blocked, since the top has no tracks over them below M6" height="420">
 
-The routed top in full, without its M8 and M9 mesh, and its global-route
-congestion (`make pictures`). In the congestion map the tiles read as
+The routed top of release 1.1 in full (`make eco-pictures LEVEL=prf_top`), and
+the frozen top of release 1.0.1 without its M8 and M9 mesh and with its
+global-route congestion (`make pictures`); the change did not touch M6 to
+M9 or the tiles. In the congestion map the tiles read as
 blocked, because the top has no tracks over them below M6. Global routing
 of the top has no overflow and uses 10.2% of its capacity.
 
 ## Status
 
-**Both levels give SIGNOFF PASS with the release bars**, inside the
-outlines that the specification's limits hold as goals. Release 1.0.1 is
-commit 188c206: `make signoff` from a clean checkout of it, with an empty
-build folder and the locked limits beside it, rebuilt both levels to the
-layouts of release 1.0 (tile DEF MD5 413b73c4, top DEF MD5 6bd83265) and
-their views, matched all 27 MD5 of the hand-off manifest, passed every own
-check and gave SIGNOFF PASS with the release bars at both levels: the tile
-with 30 checks and the top with 32, `lock` included, all 11 planted faults
-caught and no item pending
-([runs/release_1_0_1.rst](runs/release_1_0_1.rst)). Release 1.0 is commit
-ccfcfd3 ([runs/release_1_0.rst](runs/release_1_0.rst)). CI (`.ci/run`, from a
-clean clone with an empty `HOME`) passed on commit 39763d3, which builds
-the same as 188c206, in 766 s. The figures below
-come from the run of release 1.0.1 and from the own checks named in the
-last column; [runs/](runs/) holds the record of every run.
+**Release 1.1 is commit 90ac97a, and its sign-off from a clean checkout is
+under way.** It is release 1.0.1 with
+engineering change 1 ([doc/eco-1.rst](doc/eco-1.rst)): the AHB-Lite slave
+answers ERROR to every transfer to an offset that holds no register, and
+`ID` reads version 2. The change is an ECO on the signed-off top of release
+1.0.1: 33 cells added beside the AHB slave, 6 dead gates removed, no start
+cell moved, and the new nets routed on M2 to M5 under an unchanged clock
+tree, unchanged scan chains and unchanged wiring on M6 to M9. The tiles are
+those of release 1.0.1, with the same GDS and views.
+
+Two clean-checkout runs of `make signoff` came before it
+([runs/release_1_1.rst](runs/release_1_1.rst)). Both rebuilt release 1.0.1
+to the MD5s of its manifest and gave SIGNOFF PASS with the release bars at
+the tile (30 checks) and the frozen top (32 checks). Both made the ECO to
+the same DEF (MD5 690492c0) and views, and its sign-off with the release
+bars passed 32 checks and failed one item each time: first `record`, whose
+power had been recorded without the tiles, and then `rebuilt`, whose
+committed manifest named an older commit of the ECO's scripts while all 27
+MD5s were equal. Both are fixed in commit 90ac97a. Until its run ends,
+release 1.1 is not signed off; release 1.0.1 (commit 188c206) is. The
+figures below come from the ECO's sign-off and own checks in those runs and
+in the runs named in the last column. CI (`.ci/run`, from a clean clone with
+an empty `HOME`) passed on commit 3889d4e in 546 s.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 850 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +72.7 ps, flat +61.8 ps setup | sign-off of each level, `make flat-timing` |
-| hold at SS and FF | 8 ps uncertainty | tile +10.3 ps, top +10.6 ps, flat +11.0 ps at FF | same, [runs/flat_hold.rst](runs/flat_hold.rst) |
+| core clock at SS (0.63 V, 100 C) | 850 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +71.3 ps, flat +61.9 ps setup | sign-off of `prf_tile` and `prf_top_eco`, `make eco-flat-timing` |
+| hold at SS and FF | 8 ps uncertainty | tile +10.3 ps, top +10.8 ps, flat +11.1 ps at FF | same |
 | port budgets | results 420 ps, operands 530 ps, issue 590 ps, AHB 1,250 ps | met in every mode and corner | sign-off `sdc`, `slack` |
-| port registers | within 5% of the period of their mean | 15,686 registers within 9.9 ps (flat) | `make flat-timing` |
-| one-cycle bypass into tile 0 | `res_valid` to a row gate, select to an operand register | +73.7 ps and +177.2 ps at SS (flat) | `make flat-timing` |
+| port registers | within 5% of the period of their mean | 15,686 registers within 9.9 ps (flat) | `make eco-flat-timing` |
+| AHB ports after the change | slack at least 0 | setup +444.4 ps (`ahb_hrdata[1]`), hold +12.9 ps at FF | `make eco-port-slack`, [runs/eco_1.rst](runs/eco_1.rst) |
 | throughput | 8 operands and 4 writes a cycle | 8.000 and 4.000 | `+test=workload`, sign-off `goals` |
 | outline | tile at most 5,150 um2, top at most 54,650 um2 | 5,101 um2 and 54,102 um2 | sign-off `goals` |
-| SLVT share | at most 28% of cells | 0.0% of 163,035 cells | `make measure-slvt` on the final DEFs |
-| gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels above every tile flop | `make measure-gating` |
-| idle power | at most 15% of full load | 3.8% at TT and FF, 5.6% at SS | `make power-ratio` at each corner, [doc/power.rst](doc/power.rst) |
-| half-load power | at most 60% of full load | 57.5% at TT, 58.4% at SS, 57.6% at FF | same |
+| SLVT share | at most 28% of cells | 0.0% of 163,062 cells | `make eco-slvt` |
+| gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels above every tile flop | `make eco-gating` |
+| idle power | at most 15% of full load | 5.6% at SS | `make eco-power` |
+| half-load power | at most 60% of full load | 58.4% at SS | same |
 | static IR drop, tile | 0.5% (its share of 3% at 1.25 times full load) | 0.331% VDD, 0.339% VSS | tile sign-off `ir` |
-| static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | top sign-off `ir` |
+| static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | `prf_top_eco` sign-off `ir` |
 | tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | `make ci-place` floorplan check |
-| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile and 16,339 in the top routed, 163,035 in all, at the largest accepted 112 registers | doc/plan.rst |
-| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing (hand-off rule) | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | `make handoff-arcs`, [runs/handoff_views.rst](runs/handoff_views.rst) |
+| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile, 163,062 in all, at the largest accepted 112 registers | doc/plan.rst, `make eco-slvt` |
+| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | `make handoff-eco-arcs` |
 | mutants | 85% of 30 drawn, 70% of 20 in control logic | 29 of 30 and 20 of 20 at each level; the two survivors fail their own runs | sign-off `mutants`, `make mutant-runs` |
+| ECO: cells moved | 0 | 0 | `prf_top_eco` sign-off `frozen`, `goals` |
+| ECO: cells added, removed | at most 97 and 155, from the synthesized cone | 33 and 6, each removed cell listed | same, [doc/eco-1.rst](doc/eco-1.rst) |
+| ECO: nets rerouted | at most 374 | 103 | same |
+| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement, M6 to M9 with V5 to V8 | no change | `prf_top_eco` sign-off `frozen` |
+| ECO: DRC of changed windows | every window that holds a changed cell or wire drawn | 17 of 17, each in four draws, all clean | `make eco-drc-windows`, [runs/eco_1_drc.rst](runs/eco_1_drc.rst) |
 
-Full-load power is 38.693 mW at TT, 30.348 mW at SS and 48.535 mW at FF in
-our own runs. With cell delays in the simulation, which adds glitch power,
-the ratios move by under a point (doc/power.rst).
-
-Release 1.0.1 is described in [doc/release-1.0.1.rst](doc/release-1.0.1.rst), and release 1.0 in
-[doc/release-1.0.rst](doc/release-1.0.rst).
+Release 1.1 is described in [doc/release-1.1.rst](doc/release-1.1.rst),
+release 1.0.1 in [doc/release-1.0.1.rst](doc/release-1.0.1.rst), and
+release 1.0 in [doc/release-1.0.rst](doc/release-1.0.rst). The control
+region before and after the change is pictured in
+[runs/eco_1.rst](runs/eco_1.rst).
 
 The specification's targets that sign-off does not measure are covered by
 the project's scripts in [doc/measurements.rst](doc/measurements.rst) and
@@ -72,6 +86,13 @@ is checked by a bench of its own, in zero-delay RTL simulation only
 
 Open and weak, as listed in the documents:
 
+- The ECO keeps one dead gate (`remap8175`, an AND5) and its fan-in,
+  because removing it would take a pin from a net that is wired on M6. Its
+  output is left unconnected. It draws leakage only
+  ([runs/eco_1.rst](runs/eco_1.rst)).
+- The correction of `ahb_hrdata[0]` rests on a signal whose match was shown
+  by simulation only in the ECO script; the sign-off's `equiv` and `rtl`
+  proofs then proved the ECO's netlist against the patched RTL.
 - One mutant of each level's sign-off draw survives: the idle counter's
   carry into bits 31:24 at the top (2^24 idle cycles) and the tile gate's
   test enable stuck at 1 at the tile (power only). The sign-off's bench may
@@ -79,11 +100,18 @@ Open and weak, as listed in the documents:
   each is shown by a run of its own that deposits the counters or counts the
   gated clocks, and fails on the mutant (`make mutant-runs`,
   [tb/README.rst](tb/README.rst)). Those runs are RTL runs at zero delay.
+  No drawn mutant lies in the logic of the change, so the 18 deliberate bugs
+  of `eco/checks` stand in for it ([doc/eco-1-testbench.rst](doc/eco-1-testbench.rst)).
+- The bench's second slave never answers ERROR, and no burst with BUSY
+  beats reaches the block's own registers.
+- Power at TT and FF was not measured again on the ECO's layout; the
+  release 1.0.1 figures (3.8% idle and 57.5% and 57.6% half load) stand for
+  the frozen top.
 - The DRC deck runs on a sample of each die's windows in every sign-off
-  run. Seeded draws have covered every window of both dies, all 60 of the
-  tile's and all 559 of the top's, every draw clean
-  ([runs/drc_windows.rst](runs/drc_windows.rst)); a layout change would need
-  them drawn again.
+  run. Seeded draws covered every window of the frozen layouts, and the 17
+  windows that the ECO changed were drawn again on its layout; the other
+  542 windows of the ECO's top were drawn only on the frozen layout, whose
+  content they share.
 - The views were held against flat timing at one slew and one load, at SS
   and FF, in the functional mode. The TT views and the shift mode were not
   compared ([runs/handoff_views.rst](runs/handoff_views.rst)).
@@ -101,7 +129,8 @@ it. From the freeze on, an RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit message and in
 [runs/](runs/). Closure is done inside the outlines that the
 specification's limits hold as goals: a die of at most 5,150 um2 for the
-tile and 54,650 um2 for the top.
+tile and 54,650 um2 for the top. Engineering change 1 leaves `rtl/` as it is:
+its RTL change is `eco/rtl.patch`, which `make eco` applies to a copy.
 
 ## Building
 
@@ -122,7 +151,11 @@ judges every level.
 | `make handoff-copy` | copies the LEF, SDC, scan chain and bump files and the manifest into `handoff/`, which sign-off holds equal to the built ones |
 | `make handoff-arcs` | holds every port of both levels' Liberty views against flat timing at SS and FF |
 | `make mutant-runs` | the runs written for three mutants, each on the RTL (pass) and on its mutant (fail) |
-| `make signoff` | rebuilds both levels and their views, runs the project's own checks, and signs off the tile then the top with the release bars |
+| `make eco LEVEL=prf_top` | engineering change 1 on the frozen top: the patched copy, its synthesis, the ECO script and the changed top's views |
+| `make eco-bench eco-bench-checks eco-trace-check` | the testbench of release 1.1, its deliberate bugs, and the model cross-check |
+| `make handoff-eco handoff-eco-arcs eco-checks` | the views of release 1.1 in `build/handoff_eco/`, held against flat timing, and the own checks on the changed top |
+| `signoff run signoff/prf_top_eco.toml` | sign-off of the changed top, with its `[frozen]` table and goals |
+| `make signoff` | rebuilds both levels and their views, runs the project's own checks, signs off the tile then the top with the release bars, then makes the ECO and signs it off with the release bars (`eco-signoff`) |
 
 Build output goes to `build/`, which can be a link to a scratch disk. The
 IR maps (`make ir-maps`) need Python's matplotlib.
@@ -138,9 +171,10 @@ The full-load IR maps are in [doc/images/](doc/images/) (`ir_prf_tile_*.png`,
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/` | testbench, reference model, scan and reset benches, own test cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, clock tree, routing and view scripts, by level |
+| `flow/` | floorplan, grid, scan, clock tree, routing and view scripts, by level, and the ECO script in `flow/eco/` |
 | `scripts/` | checks and measurements |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits, open items |
-| `handoff/` | the hand-off views that an integrator reads as text and the manifest with every view's MD5, generated by `make handoff-copy` |
+| `handoff/` | the hand-off views that an integrator reads as text and the manifest with every view's MD5, generated by `make handoff-copy`, and those of release 1.1 in `handoff/release-1.1/` |
+| `eco/` | engineering change 1 as patches to the RTL, the testbench and the model, and the deliberate bugs of its bench |
 | `runs/` | run table and records |
 | `tools/` | everything that names a particular tool |
