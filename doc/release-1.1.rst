@@ -39,8 +39,10 @@ Sign-off
 --------
 
 The release commit is 90ac97a. Its run of ``make signoff`` from a clean
-checkout is recorded in runs/release_1_1.rst, with the two attempts before
-it, which failed the ECO's ``record`` and then its ``rebuilt`` check on
+checkout ended with exit 0 and gave SIGNOFF PASS with the release bars at
+the tile (30 checks), the frozen top (32) and the changed top (33), with
+both manifests matched MD5 for MD5. It is recorded in runs/release_1_1.rst,
+with the two attempts before it, which failed the ECO's ``record`` and then its ``rebuilt`` check on
 bookkeeping alone (a power figure recorded without the tiles, and a
 manifest that named an older commit of the ECO's scripts). In both, the
 tile and the frozen top gave SIGNOFF PASS with the release bars, both

@@ -16,11 +16,47 @@ deliberate bugs and model cross-check, gathers and checks the views of
 release 1.1, runs the own checks on the changed top, signs it off with the
 release bars and measures its power ratios at SS (``eco-signoff``).
 
-Third run, commit 90ac97a
--------------------------
+Release run, commit 90ac97a
+---------------------------
 
-This run was started after the two attempts below and had not ended when
-this record was written.
+The run of the release commit took 3,844 s (64 minutes) and ended with exit
+status 0. A CI run beside it took part of the machine for its first ten
+minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS prf_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+   SIGNOFF PASS prf_top: 32 passed; not applicable: frozen, antenna
+   SIGNOFF PASS prf_top_eco: 33 passed; not applicable: antenna
+
+- ``lock`` passed at all three, with the locked limits beside the checkout.
+- Release 1.0.1 was rebuilt to its manifest: 27 of 27 MD5s of
+  ``handoff/manifest.txt`` equal, and ``rebuilt`` passed at the tile (4
+  items) and the frozen top (6). Its 11 planted faults were caught.
+- The ECO gave the DEF of MD5 690492c0 and the GDS of MD5 3bb3a720, the
+  same as in both attempts. All 27 MD5s of ``handoff/release-1.1/manifest.txt``
+  were equal, and ``rebuilt`` passed with its 6 committed text views.
+- The ECO's sign-off passed ``frozen`` (15 of 15 items), ``goals`` (7 of 7:
+  33 cells added, 6 removed, 0 moved, 103 nets rerouted), ``levels``,
+  ``record`` (20 of 20), ``equiv``, ``rtl``, ``drc`` and ``faults`` (4 of 4,
+  the two of the release included).
+- Own checks: both levels' views within 1 ps of flat timing, before and
+  after the change; the testbench of release 1.1 with 20 of 20 outcomes of
+  its deliberate bugs as expected and the model's replay of five runs; the
+  ECO's chains, scan shift, reset simulations, flat timing, SLVT and gating
+  checks; power ratios of the frozen top at SS and FF and of the changed top
+  at SS:
+
+  .. code-block:: text
+
+     PASS SS idle / workload = 5.6% (limit 15%)
+     PASS SS half / workload = 58.4% (limit 60%)
+     PASS FF idle / workload = 3.8% (limit 15%)
+     PASS FF half / workload = 57.6% (limit 60%)
+     PASS SS idle / workload = 5.6% (limit 15%)
+     PASS SS half / workload = 58.4% (limit 60%)
+
+The two attempts before it are recorded below.
 
 Second attempt, commit 3889d4e
 ------------------------------

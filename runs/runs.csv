@@ -24,3 +24,4 @@ ECO first run on the frozen top,prf_top_eco,fe902cd,ECO sign-off (FAIL: levels r
 ECO with the dead gate's one-pin net removed,prf_top_eco,ff2003b,ECO sign-off with --record (FAIL: levels read the tile run while it ran),+71.3,0,+10.8,0,0,1956.5,eco_1.rst
 make signoff from a clean checkout of 92093e0 (release 1.1 attempt),prf_top_eco,92093e0,release sign-off (FAIL: power_mw recorded without the tiles),+71.3,0,+10.8,0,0,1956.5,release_1_1.rst
 make signoff from a clean checkout of 3889d4e (release 1.1 attempt),prf_top_eco,3889d4e,release sign-off (FAIL: rebuilt manifest named an older commit of the ECO's scripts),+71.3,0,+10.8,0,0,1956.5,release_1_1.rst
+make signoff from a clean checkout of release 1.1 (90ac97a),prf_top_eco,90ac97a,release sign-off of the tile, the frozen top and the ECO (PASS),+71.3,0,+10.8,0,0,1956.5,release_1_1.rst

@@ -22,8 +22,8 @@ of the top has no overflow and uses 10.2% of its capacity.
 
 ## Status
 
-**Release 1.1 is commit 90ac97a, and its sign-off from a clean checkout is
-under way.** It is release 1.0.1 with
+**Release 1.1 is commit 90ac97a, signed off at every level with the release
+bars.** It is release 1.0.1 with
 engineering change 1 ([doc/eco-1.rst](doc/eco-1.rst)): the AHB-Lite slave
 answers ERROR to every transfer to an offset that holds no register, and
 `ID` reads version 2. The change is an ECO on the signed-off top of release
@@ -32,19 +32,18 @@ cell moved, and the new nets routed on M2 to M5 under an unchanged clock
 tree, unchanged scan chains and unchanged wiring on M6 to M9. The tiles are
 those of release 1.0.1, with the same GDS and views.
 
-Two clean-checkout runs of `make signoff` came before it
-([runs/release_1_1.rst](runs/release_1_1.rst)). Both rebuilt release 1.0.1
-to the MD5s of its manifest and gave SIGNOFF PASS with the release bars at
-the tile (30 checks) and the frozen top (32 checks). Both made the ECO to
-the same DEF (MD5 690492c0) and views, and its sign-off with the release
-bars passed 32 checks and failed one item each time: first `record`, whose
-power had been recorded without the tiles, and then `rebuilt`, whose
-committed manifest named an older commit of the ECO's scripts while all 27
-MD5s were equal. Both are fixed in commit 90ac97a. Until its run ends,
-release 1.1 is not signed off; release 1.0.1 (commit 188c206) is. The
-figures below come from the ECO's sign-off and own checks in those runs and
-in the runs named in the last column. CI (`.ci/run`, from a clean clone with
-an empty `HOME`) passed on commit 3889d4e in 546 s.
+`make signoff` from a clean checkout of commit 90ac97a, with an empty build
+folder, an empty `HOME` and the locked limits beside it, ended with exit 0
+in 64 minutes ([runs/release_1_1.rst](runs/release_1_1.rst)). It rebuilt
+release 1.0.1 to all 27 MD5s of its manifest and gave SIGNOFF PASS with the
+release bars at the tile (30 checks) and the frozen top (32), then made the
+ECO, matched all 27 MD5s of the release 1.1 manifest, passed every own check
+and gave SIGNOFF PASS with the release bars for the changed top
+(`signoff/prf_top_eco.toml`, 33 checks, `frozen`, `goals`, `equiv`, `rtl`,
+`lock` and four planted faults among them). Two earlier attempts failed on
+bookkeeping alone and are recorded with it. CI (`.ci/run`, from a clean
+clone with an empty `HOME`) passed on commit caec87d in 616 s. The figures
+below come from that run and from the runs named in the last column.
 
 | target | limit | measured | run |
 |---|---|---|---|
