@@ -9,6 +9,10 @@ space := $(subst x,,x x)
 include tools/tools.mk
 
 # LEVELS
+# The module that a level builds, and the tile build that a top reads
+DESIGN = $(or $(design_$(LEVEL)),$(LEVEL))
+TILE_BUILD = build/$(patsubst prf_top%,prf_tile%,$(LEVEL))
+
 rtl_prf_tile := rtl/prf_clock_gate.sv rtl/prf_tile_group.sv rtl/prf_tile.sv
 rtl_prf_top := $(sort $(wildcard rtl/*.sv))
 blackboxes_prf_tile :=
@@ -23,13 +27,34 @@ cts_inputs_prf_tile := flow/clock_tree_setup.tcl flow/clock_tree_repair.tcl
 final_inputs_prf_tile := scripts/gds_dates.py
 
 # The top reads the tile's views, which a run can point elsewhere with TILE_VIEWS.
-TILE_VIEWS ?= build/prf_tile/views
+TILE_VIEWS ?= $(TILE_BUILD)/views
 floorplan_inputs_prf_top := flow/bumps.py flow/prf_top/pins.tcl flow/prf_top/tiles.tcl flow/prf_top/control_region.tcl flow/prf_top/port_buffers.tcl flow/prf_top/pdn.tcl flow/scan_swap.tcl \
   $(TILE_VIEWS)/prf_tile.lef $(TILE_VIEWS)/prf_tile_slow.lib $(TILE_VIEWS)/prf_tile_fast.lib
 place_inputs_prf_top := flow/prf_top/scan_stitch.tcl flow/prf_top/control_ports.tcl flow/prf_top/trunks.tcl tools/hooks/trunk_layers.tcl flow/prf_top/place_repair.tcl \
   flow/prf_top/report_place.tcl flow/export_place.tcl
 cts_inputs_prf_top := flow/prf_top/cts_repair.tcl flow/prf_top/report_place.tcl
 final_inputs_prf_top := flow/prf_top/final_rc.tcl scripts/gds_dates.py
+
+# The 950 MHz grade builds each level again in a folder of its own, from
+# its own settings and constraints; its design keeps the level's name.
+design_prf_tile_950 := prf_tile
+design_prf_top_950 := prf_top
+rtl_prf_tile_950 := $(rtl_prf_tile)
+rtl_prf_top_950 := $(addprefix build/eco/src/,$(rtl_prf_top))
+blackboxes_prf_tile_950 :=
+blackboxes_prf_top_950 := prf_tile
+clocks_prf_tile_950 := clk
+clocks_prf_top_950 := clk fab_clk
+floorplan_script_prf_tile_950 := flow/floorplan.py
+floorplan_script_prf_top_950 := flow/prf_top/floorplan.py
+floorplan_inputs_prf_tile_950 = $(floorplan_inputs_prf_tile)
+place_inputs_prf_tile_950 = $(place_inputs_prf_tile) $(wildcard flow/prf_tile_950/*.tcl)
+cts_inputs_prf_tile_950 = $(cts_inputs_prf_tile) $(wildcard flow/prf_tile_950/*.tcl)
+final_inputs_prf_tile_950 = $(final_inputs_prf_tile)
+floorplan_inputs_prf_top_950 = $(floorplan_inputs_prf_top)
+place_inputs_prf_top_950 = $(place_inputs_prf_top) $(wildcard flow/prf_top_950/*.tcl)
+cts_inputs_prf_top_950 = $(cts_inputs_prf_top) $(wildcard flow/prf_top_950/*.tcl)
+final_inputs_prf_top_950 = $(final_inputs_prf_top)
 
 RTL := $(rtl_$(LEVEL))
 BLACKBOXES := $(blackboxes_$(LEVEL))
@@ -39,9 +64,9 @@ BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 RESULTS := $(BUILD)/results/asap7/$(LEVEL)/base
 REPORTS := $(BUILD)/reports/asap7/$(LEVEL)/base
-NETLIST := $(BUILD)/synth/$(LEVEL).v
+NETLIST := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN := $(RESULTS)/2_floorplan.odb
-PLACED := $(BUILD)/place/$(LEVEL).def
+PLACED := $(BUILD)/place/$(DESIGN).def
 
 # Values of the flow's configuration, read from the flow itself
 flow_value = $(shell $(call run_flow,$(LEVEL),print-$(1)) | sed -n 's/^$(1): //p')
@@ -78,7 +103,9 @@ SHELL := /bin/bash
 # SYNTHESIS
 $(NETLIST): $(STAMPS)/synth
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call synthesize,$(LEVEL),$(RTL),$(SDC),$(call flow_value,WC_NLDM_LIB_FILES),$(BLACKBOXES),$(@D))
+	$(call synthesize,$(DESIGN),$(RTL),$(SDC),$(call flow_value,WC_NLDM_LIB_FILES),$(BLACKBOXES),$(@D))
+# The flow reads the netlist under the level's name.
+	$(if $(filter-out $(DESIGN),$(LEVEL)),cp $@ $(@D)/$(LEVEL).v)
 
 # FLOORPLAN
 $(FLOORPLAN): $(STAMPS)/floorplan
@@ -97,23 +124,24 @@ $(PLACED): $(STAMPS)/place
 	$(call run_flow,$(LEVEL),do-place)
 	$(call run_flow,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/export_place.tcl RUN_LOG_NAME_STEM=3_export)
 	mkdir -p $(@D)
-	cp $(RESULTS)/3_place.def $(@D)/$(LEVEL).def
-	cp $(RESULTS)/3_place.v $(@D)/$(LEVEL).v
+	cp $(RESULTS)/3_place.def $(@D)/$(DESIGN).def
+	cp $(RESULTS)/3_place.v $(@D)/$(DESIGN).v
 	cp $(REPORTS)/3_timing.rpt $(REPORTS)/scan_chains.txt $(@D)/
 
-picture: $(BUILD)/place/$(LEVEL).png
-$(BUILD)/place/$(LEVEL).png: $(PLACED) flow/picture.tcl
-	cd $(BUILD)/place && PICTURE_DEF=$(LEVEL).def PICTURE_PNG=$(LEVEL).png \
+picture: $(BUILD)/place/$(DESIGN).png
+$(BUILD)/place/$(DESIGN).png: $(PLACED) flow/picture.tcl
+	cd $(BUILD)/place && PICTURE_DEF=$(DESIGN).def PICTURE_PNG=$(DESIGN).png \
 	  PICTURE_LEFS="$(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl > picture.log 2>&1
 
 # CLOCK TREE
 CTS_DB := $(RESULTS)/4_cts.odb
 ROUTED_DB := $(RESULTS)/5_route.odb
-FINAL := $(BUILD)/final/$(LEVEL)
-VIEWS := $(BUILD)/views/$(LEVEL)
+FINAL := $(BUILD)/final/$(DESIGN)
+VIEWS := $(BUILD)/views/$(DESIGN)
 # The top's views also need the tile's own model of the same corner.
-block_libs_prf_top = $(CURDIR)/build/prf_tile/views/prf_tile_$(1).lib
+block_libs_prf_top = $(CURDIR)/$(TILE_BUILD)/views/prf_tile_$(1).lib
+block_libs_prf_top_950 = $(block_libs_prf_top)
 CORNER_LIBS_slow = $(call flow_value,WC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),slow)
 CORNER_LIBS_typical = $(call flow_value,TC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),typical)
 CORNER_LIBS_fast = $(call flow_value,BC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),fast)
@@ -151,20 +179,20 @@ $(FINAL).def: $(STAMPS)/final
 	$(PYTHON) scripts/gds_dates.py $(FINAL).gds
 
 $(FINAL).png: $(FINAL).def flow/picture.tcl
-	cd $(@D) && PICTURE_DEF=$(LEVEL).def PICTURE_PNG=$(LEVEL).png PICTURE_LEFS="$(LEFS)" \
+	cd $(@D) && PICTURE_DEF=$(DESIGN).def PICTURE_PNG=$(DESIGN).png PICTURE_LEFS="$(LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl > picture.log 2>&1
 
 # Congestion map of the placed layout, routed globally with the routing settings
-congestion: $(BUILD)/place/$(LEVEL)_congestion.png
-$(BUILD)/place/$(LEVEL)_congestion.png: $(PLACED) flow/congestion_picture.tcl flow/route_layers.tcl
-	cd $(@D) && PICTURE_DEF=$(LEVEL).def PICTURE_PNG=$(@F) PICTURE_LEFS="$(LEFS)" \
+congestion: $(BUILD)/place/$(DESIGN)_congestion.png
+$(BUILD)/place/$(DESIGN)_congestion.png: $(PLACED) flow/congestion_picture.tcl flow/route_layers.tcl
+	cd $(@D) && PICTURE_DEF=$(DESIGN).def PICTURE_PNG=$(@F) PICTURE_LEFS="$(LEFS)" \
 	  PICTURE_ROUTE_TCL=$(CURDIR)/flow/route_layers.tcl QT_QPA_PLATFORM=offscreen \
 	  PICTURE_LAYERS=$(call flow_value,MIN_ROUTING_LAYER)-$(call flow_value,MAX_ROUTING_LAYER) \
 	  openroad -gui -no_init -no_splash -threads $(THREADS) $(CURDIR)/flow/congestion_picture.tcl > congestion.log 2>&1
 
 # VIEWS
 # Each corner is written in its own session, from the SDC without its driving cells.
-$(BUILD)/views/$(LEVEL).sdc: $(FINAL).def $(SDC)
+$(BUILD)/views/$(DESIGN).sdc: $(FINAL).def $(SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(SDC) > $@
 
@@ -172,26 +200,26 @@ $(BUILD)/views/$(LEVEL).sdc: $(FINAL).def $(SDC)
 # top's model is written flat, from the routed netlists and parasitics of the
 # top and every tile (flow/prf_top/write_views.tcl), and its abstract in the
 # slow corner's session of the database.
-FLAT_NETLISTS := build/prf_tile/final/prf_tile.v build/prf_top/final/prf_top.v
-FLAT_SPEFS := $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile) $(CURDIR)/build/prf_tile/final/prf_tile.spef) - $(CURDIR)/$(FINAL).spef
+FLAT_NETLISTS := $(TILE_BUILD)/final/prf_tile.v $(FINAL).v
+FLAT_SPEFS := $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile) $(CURDIR)/$(TILE_BUILD)/final/prf_tile.spef) - $(CURDIR)/$(FINAL).spef
 
-$(VIEWS)_%.lib: $(BUILD)/views/$(LEVEL).sdc $(if $(filter prf_top,$(LEVEL)),build/prf_tile/final/prf_tile.v $(FINAL).def build/prf_tile/final/prf_tile.spef flow/prf_top/write_views.tcl)
-ifeq ($(LEVEL),prf_top)
+$(VIEWS)_%.lib: $(BUILD)/views/$(DESIGN).sdc $(if $(filter prf_top,$(DESIGN)),$(TILE_BUILD)/final/prf_tile.v $(FINAL).def $(TILE_BUILD)/final/prf_tile.spef flow/prf_top/write_views.tcl)
+ifeq ($(DESIGN),prf_top)
 	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$(filter-out $(call block_libs_prf_top,$*),$(CORNER_LIBS_$*))" \
 	  VIEW_NETLISTS="$(addprefix $(CURDIR)/,$(FLAT_NETLISTS))" VIEW_SPEFS="$(FLAT_SPEFS)" \
-	  VIEW_SDC=$< VIEW_LIBRARY=$(LEVEL)_$* VIEW_LIB=$@ \
+	  VIEW_SDC=$< VIEW_LIBRARY=$(DESIGN)_$* VIEW_LIB=$@ \
 	  $(call layout_script,$(CURDIR)/flow/prf_top/write_views.tcl,$(BUILD)/views/$*.log)
 else
 	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$(CORNER_LIBS_$*)" VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(FINAL).spef \
-	  VIEW_SDC=$< VIEW_LIBRARY=$(LEVEL)_$* VIEW_LIB=$@ VIEW_LEF=$(if $(filter slow,$*),$(VIEWS).lef) \
+	  VIEW_SDC=$< VIEW_LIBRARY=$(DESIGN)_$* VIEW_LIB=$@ VIEW_LEF=$(if $(filter slow,$*),$(VIEWS).lef) \
 	  $(call layout_script,$(CURDIR)/flow/write_views.tcl,$(BUILD)/views/$*.log)
 endif
 
-ifeq ($(LEVEL),prf_top)
+ifeq ($(DESIGN),prf_top)
 # The abstract alone, from the database, with the slow corner's cells
-$(VIEWS).lef: $(BUILD)/views/$(LEVEL).sdc
+$(VIEWS).lef: $(BUILD)/views/$(DESIGN).sdc
 	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$(CORNER_LIBS_slow)" VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(FINAL).spef \
-	  VIEW_SDC=$< VIEW_LIBRARY=$(LEVEL)_abstract VIEW_LIB=$(BUILD)/views/abstract.lib VIEW_LEF=$@ \
+	  VIEW_SDC=$< VIEW_LIBRARY=$(DESIGN)_abstract VIEW_LIB=$(BUILD)/views/abstract.lib VIEW_LEF=$@ \
 	  $(call layout_script,$(CURDIR)/flow/write_views.tcl,$(BUILD)/views/abstract.log)
 else
 $(VIEWS).lef: $(VIEWS)_slow.lib
@@ -208,7 +236,7 @@ ci-place: $(PLACED)
 
 # EQUIVALENCE OF THE PLACED NETLIST
 equiv-place:
-	$(call equivalence,$(LEVEL),$(RTL),$(BLACKBOXES),$(BUILD)/place/$(LEVEL).v,$(call flow_value,WC_NLDM_LIB_FILES),$(BUILD)/equivalence,$(clocks_$(LEVEL)))
+	$(call equivalence,$(DESIGN),$(RTL),$(BLACKBOXES),$(BUILD)/place/$(DESIGN).v,$(call flow_value,WC_NLDM_LIB_FILES),$(BUILD)/equivalence,$(clocks_$(LEVEL)))
 
 clean:
 	rm -rf $(BUILD)
