@@ -48,12 +48,12 @@ clocks_prf_top_950 := clk fab_clk
 floorplan_script_prf_tile_950 := flow/floorplan.py
 floorplan_script_prf_top_950 := flow/prf_top/floorplan.py
 floorplan_inputs_prf_tile_950 = $(floorplan_inputs_prf_tile)
-place_inputs_prf_tile_950 = $(place_inputs_prf_tile) $(wildcard flow/prf_tile_950/*.tcl)
-cts_inputs_prf_tile_950 = $(cts_inputs_prf_tile) $(wildcard flow/prf_tile_950/*.tcl)
+place_inputs_prf_tile_950 = $(place_inputs_prf_tile) $(wildcard flow/prf_tile_950/*.tcl) $(wildcard flow/grade_950/*.tcl)
+cts_inputs_prf_tile_950 = $(cts_inputs_prf_tile) $(wildcard flow/prf_tile_950/*.tcl) $(wildcard flow/grade_950/*.tcl)
 final_inputs_prf_tile_950 = $(final_inputs_prf_tile)
 floorplan_inputs_prf_top_950 = $(floorplan_inputs_prf_top)
-place_inputs_prf_top_950 = $(place_inputs_prf_top) $(wildcard flow/prf_top_950/*.tcl)
-cts_inputs_prf_top_950 = $(cts_inputs_prf_top) $(wildcard flow/prf_top_950/*.tcl)
+place_inputs_prf_top_950 = $(place_inputs_prf_top) $(wildcard flow/prf_top_950/*.tcl) $(wildcard flow/grade_950/*.tcl)
+cts_inputs_prf_top_950 = $(cts_inputs_prf_top) $(wildcard flow/prf_top_950/*.tcl) $(wildcard flow/grade_950/*.tcl)
 final_inputs_prf_top_950 = $(final_inputs_prf_top)
 
 RTL := $(rtl_$(LEVEL))

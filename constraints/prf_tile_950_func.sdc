@@ -34,8 +34,8 @@ set_input_delay {*}$core -max 450 $north
 set_input_delay {*}$core -min 0 $north
 
 # WRITE VALID
-# res_valid passes the port buffer and the reset gate in the top before the column trunk.
-set_input_delay {*}$core -max 780 [get_ports wr_valid*]
+# res_valid passes the port buffer and the reset gate in the top before the column trunk. The grade's trunk is faster, and 80 ps of the 850 MHz budget moves into the tile.
+set_input_delay {*}$core -max 700 [get_ports wr_valid*]
 set_input_delay {*}$core -min 0 [get_ports wr_valid*]
 
 # RESULTS

@@ -252,3 +252,90 @@ signoff/prf_top_eco.toml, and the change is recorded in doc/eco-1.rst.
        already zero.
      - ``frozen`` item ``clock_tree`` of the ECO's sign-off, and the scan
        shift simulation through every chain of the ECO's layout
+
+Speed grade 950 MHz
+-------------------
+
+The grade (release 1.2) had the same kind of review before its first layout,
+with the requirements, the whole plan, the locked limits and the project as
+released, aimed at the budgets and the limits. It recomputed the period cut,
+the slack table, the port budgets at 1.052 ns, the leakage arithmetic and the
+IR drop at 1.118 times the power, and found them right. Its five findings and
+their fixes are below, and the grade's budgets are in the note "Speed grade
+950 MHz". Two further grades are used here. A medium finding misses a target
+or a stated bound in a case that no check would catch before sign-off, or at
+all. A low finding gives a figure measured under the wrong condition. The
+results of the runs named below are given in runs/ as they are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - G1
+     - The grade's fixes were planned in files that the release 1.0.1 and
+       1.1 manifests take as inputs (the trunk script, the tile's clock-tree
+       scripts, the Vt list of the tile's flow settings, and the SDC files
+       that give 1176 ps). An edit to the trunk script leaves every MD5 of
+       release 1.0.1 equal, but the rebuilt manifest then names the new
+       commit, and the ``rebuilt`` check fails for both releases.
+     - serious
+     - Every setting, hook and constraint of the grade is in new paths
+       (``flow/prf_tile_950/``, ``flow/prf_top_950/``, ``flow/grade_950/``
+       and ``constraints/prf_*_950_*.sdc``). The inputs of both releases
+       and of the ECO stay as release 1.1 left them.
+     - ``make release-inputs`` in CI, which checks every input path of the
+       release 1.0.1 and 1.1 manifests and of the ECO against release 1.1's
+       commit 90ac97a, and was seen to fail on an edited input. The
+       clean-checkout release run rebuilding both manifests.
+   * - G2
+     - The six crossings are bounded by one core period, written as
+       1176 ps. At 1.052 ns a ``GATE_FORCE`` change can reach its first
+       synchronizer flop after the first core edge and show in the core at
+       the fourth edge, past the specified second or third. No limit sets
+       the bound, and the testbench checks it at zero delay.
+     - medium
+     - The grade's constraints bound the six crossings at 1052 ps in
+       ``func`` and ``shift``.
+     - Sign-off's ``timing`` and crossings checks on
+       signoff/prf_top_950.toml
+   * - G3
+     - The tile's die is derived from its cell area at 52%, and release
+       1.1's cells give 5,101 um2 against the locked 5,150 um2. About
+       25 um2 more (some 340 ``BUFx2``) gives 5,151 um2 and the outline
+       goal fails. A synthesis at 1.052 ns can grow by more.
+     - medium
+     - The grade's synthesized tile may grow by at most 0.9% in cell area.
+       Speed comes from Vt swaps, the row gates and the repair after
+       placement.
+     - ``make grade-synth-check`` right after synthesis (area at most
+       +0.9%, derived die within 5,150 um2), and sign-off's ``goals``
+       check on ``die_area_um2``
+   * - G4
+     - The 28% SLVT cap holds per level on its own cells, so the top's
+       about 16,400 own cells allow about 4,580 SLVT cells. The planned
+       0.6 mW spent mostly on the top's paths is 7,500 to 8,700 swaps there,
+       which fails that level. The leakage of a swap had also been taken
+       from the lowest-leakage state (11 and 71 nW) instead of the
+       state-independent 12.9 and 82.1 nW of a ``BUFx2``.
+     - medium
+     - The state-independent leakage is used, about 70 nW a swap from LVT.
+       The budget is split between the levels before the first swap, with a
+       tile's cell counted eight times.
+     - ``make grade-measure-slvt`` per level on the grade's final layouts,
+       with the added leakage of each level, and the grade's power ratios
+       at SS with that leakage included
+   * - G5
+     - The power runs simulate at the testbench's default of 1.176 ns
+       whatever the design files give, so the grade's ratios would be those
+       of the slower clock (59.2% instead of 59.0% at half load in the
+       planned case).
+     - low
+     - The power runs take ``POWER_PERIOD_NS`` (1.052 for the grade), and
+       the power report rejects a run whose printed period differs.
+     - A planted fault that runs the report on logs made at 1.176 ns and is
+       rejected, and the grade's power ratios at SS, TT and FF

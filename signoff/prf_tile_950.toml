@@ -31,7 +31,7 @@ input_ns = [0.0, 0.450]
 [[timing.port]]                # res_valid after the top's port buffer, reset gate and column trunk
 name = ["wr_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.780]
+input_ns = [0.0, 0.700]
 
 [[timing.port]]                # results from the top's west ports and port buffers
 name = ["res_data"]

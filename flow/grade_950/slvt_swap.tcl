@@ -15,7 +15,7 @@ proc slvt_swap {margin_ps rounds list_file} {
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics {*}$::slvt_parasitics
     set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max [expr {$margin_ps * 1e-12}]]
+      -slack_max $margin_ps]
     set found 0
     foreach path $paths {
       foreach point [get_property $path points] {
@@ -36,7 +36,11 @@ proc slvt_swap {margin_ps rounds list_file} {
         set twin [slvt_twin [$master getName]]
         if {$twin eq "" || $twin == "NULL"} { continue }
         dict set swapped $inst_name [list [$master getName] [$twin getName]]
+        # Port buffers are dont_touch for placement; the swap keeps their footprint.
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst swapMaster $twin
+        $inst setDoNotTouch $kept
         incr found
       }
     }

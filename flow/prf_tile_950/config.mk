@@ -5,9 +5,12 @@ export DESIGN_NICKNAME = prf_tile_950
 export PLATFORM = asap7
 
 flow_dir := $(abspath $(dir $(DESIGN_CONFIG))..)
+export GRADE_DIR = $(flow_dir)/prf_tile_950
+export GRADE_SHARED_DIR = $(flow_dir)/grade_950
 
 # LIBRARIES AND CORNERS
 # RVT comes first, so flops, clock buffers and ties are RVT and LVT serves the late paths.
+# SLVT is loaded for the swap stage after the tree, and barred from the flow's own repair.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = WC BC
@@ -16,7 +19,7 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # DFFHQx4 has no scan twin. The platform sets this list later, so it is overridden.
 # Repair took clock inverters (CKINVDC) into the scan_en tree, so they are barred too.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* CKINVDC*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* CKINVDC* *_ASAP7_75t_SL
 
 # CONSTRAINTS
 # scan_en stays free in the flow, so that shift paths get hold repair too.
@@ -47,7 +50,12 @@ export PLACE_DENSITY_LB_ADDON = 0.0
 export PRE_CTS_TCL = $(flow_dir)/clock_tree_setup.tcl
 export CTS_ARGS = -max_slew 60 -max_skew 20 -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(flow_dir)/clock_tree_repair.tcl
+export POST_CTS_TCL = $(GRADE_DIR)/clock_tree_repair.tcl
+# Each row gate drives its 16 flops without a tree buffer. The SLVT gate has
+# the shortest enable setup (38 ps against 58 for ICGx1 in RVT).
+export ROW_GATE_CELL = ICGx3_ASAP7_75t_SL
+export SLVT_MARGIN_PS = 15
+export SLVT_ROUNDS = 8
 export TILE_SDC_FILE := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5

@@ -9,6 +9,8 @@ export PLATFORM = asap7
 flow_dir := $(abspath $(dir $(DESIGN_CONFIG))..)
 level_dir := $(flow_dir)/prf_top
 grade_dir := $(abspath $(dir $(DESIGN_CONFIG)))
+export RELEASE_LEVEL_DIR = $(level_dir)
+export GRADE_SHARED_DIR = $(flow_dir)/grade_950
 
 # TILE VIEWS
 # The views of the hardened tile. A run before the tile's own views exist
@@ -22,7 +24,8 @@ export ADDITIONAL_GDS = $(abspath $(WORK_HOME)/../prf_tile_950/final/prf_tile.gd
 
 # LIBRARIES AND CORNERS
 # RVT comes first, so flops, clock buffers and ties are RVT and LVT serves the late paths.
-export ASAP7_USE_VT = RVT LVT
+# SLVT is loaded for the swap stage after the tree, and barred from the flow's own repair.
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB)
@@ -30,7 +33,7 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
 export ADDITIONAL_LIBS = $(TILE_SLOW_LIB)
 
 # DFFHQx4 has no scan twin. The platform sets this list later, so it is overridden.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 
 # CONSTRAINTS
 # scan_en stays free in the flow, so that shift paths get hold repair too.
@@ -83,7 +86,9 @@ export PLACE_DENSITY = 0.65
 # registers leave the window around the mean arrival.
 export CTS_ARGS = -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(level_dir)/cts_repair.tcl
+export POST_CTS_TCL = $(grade_dir)/cts_repair.tcl
+export SLVT_MARGIN_PS = 15
+export SLVT_ROUNDS = 8
 export TOP_SDC = $(abspath $(flow_dir)/../constraints/prf_top_950_func.sdc)
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
