@@ -47,14 +47,17 @@ clocks_prf_tile_950 := clk
 clocks_prf_top_950 := clk fab_clk
 floorplan_script_prf_tile_950 := flow/floorplan.py
 floorplan_script_prf_top_950 := flow/prf_top/floorplan.py
-floorplan_inputs_prf_tile_950 = $(floorplan_inputs_prf_tile)
+floorplan_inputs_prf_tile_950 = $(floorplan_inputs_prf_tile) $(wildcard flow/grade_950/*.tcl)
 place_inputs_prf_tile_950 = $(place_inputs_prf_tile) $(wildcard flow/prf_tile_950/*.tcl) $(wildcard flow/grade_950/*.tcl)
 cts_inputs_prf_tile_950 = $(cts_inputs_prf_tile) $(wildcard flow/prf_tile_950/*.tcl) $(wildcard flow/grade_950/*.tcl)
 final_inputs_prf_tile_950 = $(final_inputs_prf_tile)
-floorplan_inputs_prf_top_950 = $(floorplan_inputs_prf_top)
+floorplan_inputs_prf_top_950 = $(floorplan_inputs_prf_top) $(wildcard flow/grade_950/*.tcl)
 place_inputs_prf_top_950 = $(place_inputs_prf_top) $(wildcard flow/prf_top_950/*.tcl) $(wildcard flow/grade_950/*.tcl)
 cts_inputs_prf_top_950 = $(cts_inputs_prf_top) $(wildcard flow/prf_top_950/*.tcl) $(wildcard flow/grade_950/*.tcl)
 final_inputs_prf_top_950 = $(final_inputs_prf_top)
+# The grade's last setup misses are taken by SLVT swaps on the routed database.
+route_eco_prf_tile_950 = $(call run_flow,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/grade_950/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+route_eco_prf_top_950 = $(route_eco_prf_tile_950)
 
 RTL := $(rtl_$(LEVEL))
 BLACKBOXES := $(blackboxes_$(LEVEL))
@@ -72,7 +75,7 @@ PLACED := $(BUILD)/place/$(DESIGN).def
 flow_value = $(shell $(call run_flow,$(LEVEL),print-$(1)) | sed -n 's/^$(1): //p')
 DONT_USE = $(call flow_value,DONT_USE_CELLS)
 
-.PHONY: synth floorplan place ci-place equiv-place picture clean ci trace-check pictures check-top-chains handoff signoff eco-signoff FORCE
+.PHONY: synth floorplan place ci-place equiv-place picture clean ci trace-check pictures check-top-chains handoff signoff eco-signoff grade-signoff FORCE
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(PLACED)
@@ -168,6 +171,7 @@ $(CTS_DB): $(STAMPS)/cts
 # ROUTING
 $(ROUTED_DB): $(STAMPS)/route
 	$(call run_flow,$(LEVEL),do-route)
+	$(route_eco_$(LEVEL))
 
 # FINAL LAYOUT
 $(FINAL).def: $(STAMPS)/final
@@ -268,6 +272,7 @@ CI := build/ci
 
 ci:
 	rm -rf $(CI) && mkdir -p $(CI)
+	$(MAKE) release-inputs
 	$(PYTHON) -m unittest discover -s model
 	$(MAKE) trace-check
 	$(SIGNOFF) run signoff/prf_top.toml --only lock,design,bench,mutants,coverage --out $(CI)/prf_top
@@ -280,6 +285,10 @@ ci:
 	$(MAKE) eco-src LEVEL=prf_top
 	$(SIGNOFF) run signoff/prf_top_eco.toml --only lock,design,bench --out $(CI)/prf_top_eco
 	$(MAKE) eco-bench-checks eco-trace-check
+	$(MAKE) synth LEVEL=prf_tile_950
+	$(MAKE) grade-synth-check
+	$(SIGNOFF) run signoff/prf_tile_950.toml --only lock,design,bench --out $(CI)/prf_tile_950
+	$(SIGNOFF) run signoff/prf_top_950.toml --only lock,design,bench --out $(CI)/prf_top_950
 include scripts/power.mk
 
 # PICTURES FOR THE DOCUMENTS
@@ -331,6 +340,7 @@ signoff:
 	$(MAKE) power-ratio POWER_CORNER=SS
 	$(MAKE) power-ratio POWER_CORNER=FF
 	$(MAKE) eco-signoff
+	$(MAKE) grade-signoff
 
 # Engineering change 1 on the frozen top, then its views, its own checks and
 # its sign-off with the release bars. Power at SS reads the parasitics that
@@ -343,8 +353,28 @@ eco-signoff:
 	$(MAKE) eco-checks ECO_OWN_CHECKS="$(filter-out eco-power,$(ECO_OWN_CHECKS))"
 	$(SIGNOFF) run signoff/prf_top_eco.toml --release
 	$(MAKE) eco-power
+
+# The 950 MHz grade: both levels built again at 1.052 ns beside release 1.1,
+# the synthesis checked against the tile's area bound, the views and own
+# checks, and the sign-off of each level with the release bars. The power
+# runs at SS and FF read the parasitics that its sign-off extracts, and the
+# run at TT comes first because a planted fault reads it.
+grade-signoff:
+	$(MAKE) eco-src LEVEL=prf_top
+	$(MAKE) synth LEVEL=prf_tile_950
+	$(MAKE) grade-synth-check
+	$(MAKE) final views LEVEL=prf_tile_950
+	$(MAKE) final views LEVEL=prf_top_950
+	$(MAKE) grade-power-ratio POWER_CORNER=TT
+	$(MAKE) grade-own-checks
+	$(SIGNOFF) run signoff/prf_tile_950.toml --release
+	$(SIGNOFF) run signoff/prf_top_950.toml --release
+	$(MAKE) grade-power-ratio POWER_CORNER=SS
+	$(MAKE) grade-power-ratio POWER_CORNER=FF
 include scripts/gate_force.mk
 include scripts/mutant_runs.mk
 include scripts/eco.mk
 include scripts/eco_bench.mk
 include scripts/eco_checks.mk
+include scripts/grade_guard.mk
+include scripts/grade_checks.mk

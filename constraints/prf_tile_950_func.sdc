@@ -50,5 +50,6 @@ set_output_delay {*}$core -min 0 [get_ports opd_data*]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -max [expr {0.4 * 1052}] $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max [expr {0.4 * 1052}] [get_ports scan_out*]
+# The tiles' scan outputs run up the column to the top's ports, which keep 40% of the period outside the block, so the tile's share of that path is held to 30% of the period.
+set_output_delay {*}$core -max [expr {0.7 * 1052}] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

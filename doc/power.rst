@@ -77,6 +77,46 @@ tile and 6% less in the top. TT keeps the flow's SPEF, and
 ``POWER_PARASITICS=signoff`` runs TT on sign-off's extraction as a
 cross-check.
 
+Clock period
+~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so every simulation of the measurement
+runs the testbench at ``POWER_PERIOD_NS`` (``+period_ns``), which is the
+testbench's own 1.176 ns by default. The testbench prints the period in the
+line that opens each run (``test workload seed 1 period_ns 1.176 ...``). The
+report reads that line in the window run and in the three runs behind the
+dumps, and stops with ``FAIL period RUN`` before any figure when one of them
+ran at another period. A change of the period redoes the dumps.
+
+The 950 MHz grade runs the same measurement at 1.052 ns with ``make
+grade-power-ratio`` (``POWER_CORNER`` as above) into ``build/power_950``. It
+reads the final layouts in ``build/prf_tile_950/final`` and
+``build/prf_top_950/final``, the testbench of release 1.1 from the patched
+copy (``make eco-src LEVEL=prf_top``), the grade's functional constraints, and
+for SS and FF the extraction of the grade's sign-off runs
+(``build/signoff/prf_tile_950`` and ``build/signoff/prf_top_950``). Its
+libraries and LEF are those of the grade's tile flow, which loads SLVT. The
+grade's row gates are ``ICGx3_ASAP7_75t_SL``, and every clock gate other than
+``ICGx1_ASAP7_75t_R`` is simulated with the hand-written model of that cell
+under its own name. ``make grade-power-report`` runs the report alone on the
+grade's runs as they stand.
+
+Release 1.1's layouts (the tile of release 1.0.1 and the top of the ECO) run
+through the grade's target at 1.052 ns gave these figures at SS, against the
+runs at 1.176 ns:
+
+==========  ==================  ==================  ========================
+run         1.176 ns            1.052 ns            1.052 ns, scaled
+==========  ==================  ==================  ========================
+workload    30.349 mW           33.857 mW           33.86 mW
+half        17.712 mW (58.4%)   19.728 mW (58.3%)   19.73 mW (58.3%)
+idle        1.708 mW (5.6%)     1.832 mW (5.4%)     1.84 mW (5.4%)
+==========  ==================  ==================  ========================
+
+The last column scales the dynamic power of the 1.176 ns runs by 1176/1052
+and keeps their leakage. The window was 103.622 to 1156.674 ns, again 1,001
+periods.
+
 Results
 ~~~~~~~
 
@@ -152,6 +192,10 @@ We checked that the report fails on bad inputs, each time with exit 1 or 2:
   layout build/prf_top/final/prf_top.def``.
 - With the TT reports judged as SS it stopped with ``error: ... read Liberty
   of another corner than SS``.
+- With the ECO's runs at 1.176 ns judged at 1.052 ns
+  (``POWER_PERIOD_NS=1.052``) it printed ``FAIL period workload: the bench
+  ran at 1.176 ns, not 1.052 ns`` for the window run and the three runs, and
+  no figures.
 
 Glitch power
 ~~~~~~~~~~~~

@@ -84,11 +84,24 @@ def model(name, body):
     return "\n".join([f"module {name} (", ",\n".join(ports), ");", *registers, *lines, "endmodule", ""])
 
 
+def gate_model(name, body, template):
+    """The hand-written clock gate's model under the name of another gate of the same pins and kind."""
+    if attribute(body, "clock_gating_integrated_cell") != "latch_posedge_precontrol":
+        raise ValueError(f"{name} is not a clock gate of the template's kind")
+    pins = sorted(pin for pin, pin_body in groups(body, "pin") if attribute(pin_body, "direction") in ("input", "output"))
+    module = re.search(r"^module (\w+)\s*\((.*?)\);", template, re.S | re.M)
+    ports = sorted(re.findall(r"\b(?:input|output)\s+(\w+)", module.group(2)))
+    if pins != ports:
+        raise ValueError(f"{name} has pins {pins}, the template {ports}")
+    return re.sub(rf"^module {module.group(1)}\b", f"module {name}", template, flags=re.M)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--netlist", nargs="+", required=True)
     parser.add_argument("--skip", nargs="*", default=[], help="cells that have a model of their own")
+    parser.add_argument("--gate-model", help="hand-written model of a clock gate, written again for every other gate used")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -101,7 +114,10 @@ def main():
     if missing:
         sys.exit(f"error: no Liberty cell for {missing}")
 
-    Path(args.out).write_text(HEADER + "\n" + "\n".join(model(n, cells[n]) for n in sorted(cells)))
+    template = Path(args.gate_model).read_text() if args.gate_model else None
+    gates = {n for n in cells if template and n.startswith("ICG")}
+    models = [gate_model(n, cells[n], template) if n in gates else model(n, cells[n]) for n in sorted(cells)]
+    Path(args.out).write_text(HEADER + "\n" + "\n".join(models))
     print(f"{len(cells)} cell models written to {args.out}")
 
 

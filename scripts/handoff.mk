@@ -7,6 +7,7 @@ HANDOFF_COMMITTED := handoff
 HANDOFF_LEVELS := prf_tile prf_top
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+HANDOFF_TILE ?= build/prf_tile/final/prf_tile
 HANDOFF_TOP ?= build/prf_top/final/prf_top
 # Netlists and Liberty stay out of the repository with the GDS, DEF and SPEF:
 # make handoff builds them, and the committed manifest pins their MD5.
@@ -30,18 +31,18 @@ handoff-copy: handoff-views
 
 # ONE LEVEL
 HANDOFF_DB := $(RESULTS)/6_final.odb
-HANDOFF_SPEF = $(HANDOFF)/$(LEVEL)_$(1).spef
+HANDOFF_SPEF = $(HANDOFF)/$(DESIGN)_$(1).spef
 handoff_bumps_prf_top := $(HANDOFF)/prf_top_bumps.txt
 
 HANDOFF_CURRENT ?= handoff-current
 
 handoff-level: $(HANDOFF_CURRENT) $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_SPEF,$(corner))) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc) $(handoff_bumps_$(LEVEL))
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) $(handoff_bumps_$(LEVEL))
 	cp $(FINAL).gds $(FINAL).def $(HANDOFF)/
-	cp $(BUILD)/place/scan_chains.txt $(HANDOFF)/$(LEVEL)_scan_chains.txt
-	$(call handoff_text,$(FINAL).v,$(HANDOFF)/$(LEVEL).v)
-	$(call handoff_text,$(VIEWS).lef,$(HANDOFF)/$(LEVEL).lef)
-	for corner in $(HANDOFF_CORNERS); do $(call handoff_text,$(VIEWS)_$$corner.lib,$(HANDOFF)/$(LEVEL)_$$corner.lib); done
+	cp $(BUILD)/place/scan_chains.txt $(HANDOFF)/$(DESIGN)_scan_chains.txt
+	$(call handoff_text,$(FINAL).v,$(HANDOFF)/$(DESIGN).v)
+	$(call handoff_text,$(VIEWS).lef,$(HANDOFF)/$(DESIGN).lef)
+	for corner in $(HANDOFF_CORNERS); do $(call handoff_text,$(VIEWS)_$$corner.lib,$(HANDOFF)/$(DESIGN)_$$corner.lib); done
 	{ git log -1 --format=%h -- $(handoff_inputs_$(LEVEL)); \
 	  git status --porcelain -- $(handoff_inputs_$(LEVEL)) | grep -q . && echo "+changes" || true; } | paste -sd '' > $(HANDOFF)/$(LEVEL).commit
 
@@ -80,10 +81,10 @@ handoff-current:
 	$(call newer,$(CTS_DB),$(STAMPS)/cts)
 	$(call newer,$(ROUTED_DB),$(STAMPS)/route)
 	$(call newer,$(FINAL).def,$(STAMPS)/final)
-	$(call newer,$(BUILD)/views/$(LEVEL).sdc,$(FINAL).def)
-	cmp -s <(grep -v '^set_driving_cell' $(SDC)) $(BUILD)/views/$(LEVEL).sdc \
+	$(call newer,$(BUILD)/views/$(DESIGN).sdc,$(FINAL).def)
+	cmp -s <(grep -v '^set_driving_cell' $(SDC)) $(BUILD)/views/$(DESIGN).sdc \
 	  || { echo "$(LEVEL): the views were written from other constraints, run make handoff"; exit 1; }
-	$(foreach corner,$(HANDOFF_CORNERS),$(call newer,$(VIEWS)_$(corner).lib,$(BUILD)/views/$(LEVEL).sdc);)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call newer,$(VIEWS)_$(corner).lib,$(BUILD)/views/$(DESIGN).sdc);)
 	$(call newer,$(VIEWS).lef,$(FINAL).def)
 	mkdir -p $(HANDOFF)
 
@@ -99,14 +100,17 @@ $(HANDOFF_STAMPS)/$(LEVEL)_spef: FORCE
 $(HANDOFF_STAMPS)/$(LEVEL)_sdc: $(call HANDOFF_SPEF,slow) FORCE
 	$(call stamp,$(call HANDOFF_SPEF,slow) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc scripts/handoff_sdc.tcl)
 
+HANDOFF_FLOORPLAN ?= build/prf_top/floorplan/floorplan.mk
+HANDOFF_CONFIG ?= signoff/prf_top.toml
+
 $(HANDOFF_STAMPS)/prf_top_bumps: FORCE
-	$(call stamp,$(HANDOFF_TOP).def build/prf_top/floorplan/floorplan.mk signoff/prf_top.toml flow/bumps.py \
+	$(call stamp,$(HANDOFF_TOP).def $(HANDOFF_FLOORPLAN) $(HANDOFF_CONFIG) flow/bumps.py \
 	  scripts/handoff_bumps.py)
 
 # PARASITICS
 # One extraction for each corner that sign-off times, each in a session with
 # that corner's cells.
-$(HANDOFF)/$(LEVEL)_%.spef: $(HANDOFF_STAMPS)/$(LEVEL)_spef
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_STAMPS)/$(LEVEL)_spef
 	mkdir -p $(@D)
 	HANDOFF_LIBS="$(CORNER_LIBS_$*)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SET_RC=$(call flow_value,SET_RC_TCL) \
 	  HANDOFF_RULES=$(call flow_value,RCX_RULES) HANDOFF_SPEF=$@.new \
@@ -116,7 +120,7 @@ $(HANDOFF)/$(LEVEL)_%.spef: $(HANDOFF_STAMPS)/$(LEVEL)_spef
 # CONSTRAINTS
 # Each mode's SDC as the timer reads it on the final layout at SS, so that
 # the port delays name their reference registers and the file stands alone.
-$(HANDOFF)/$(LEVEL)_%.sdc: $(HANDOFF_STAMPS)/$(LEVEL)_sdc
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_STAMPS)/$(LEVEL)_sdc
 	unset SCAN_EN_FREE; HANDOFF_LIBS="$(CORNER_LIBS_slow)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(call HANDOFF_SPEF,slow) \
 	  HANDOFF_MODE_SDC=constraints/$(LEVEL)_$*.sdc HANDOFF_OUT=$@.new \
 	  $(call layout_script,$(CURDIR)/scripts/handoff_sdc.tcl,$(HANDOFF)/$(LEVEL)_$*_sdc.log)
@@ -127,8 +131,8 @@ $(HANDOFF)/$(LEVEL)_%.sdc: $(HANDOFF_STAMPS)/$(LEVEL)_sdc
 # The DEF is hashed by the stamp but is no prerequisite, since as one it
 # would bring in the stages that make it.
 $(HANDOFF)/prf_top_bumps.txt: $(HANDOFF_STAMPS)/prf_top_bumps
-	$(PYTHON) scripts/handoff_bumps.py --def $(HANDOFF_TOP).def --floorplan build/prf_top/floorplan/floorplan.mk \
-	  --config signoff/prf_top.toml --out $@
+	$(PYTHON) scripts/handoff_bumps.py --def $(HANDOFF_TOP).def --floorplan $(HANDOFF_FLOORPLAN) \
+	  --config $(HANDOFF_CONFIG) --out $@
 
 # LIBERTY ARCS AGAINST FLAT TIMING
 # Every signal port of each level is timed twice under the same conditions:
@@ -146,10 +150,10 @@ arcs_view_FF := fast
 arcs_libs_SS = $(call tile_flow_value,WC_NLDM_LIB_FILES)
 arcs_libs_FF = $(call tile_flow_value,BC_NLDM_LIB_FILES)
 arcs_lefs = $(call tile_flow_value,TECH_LEF) $(call tile_flow_value,SC_LEF) $(call tile_flow_value,ADDITIONAL_LEFS)
-arcs_netlists_prf_tile := build/prf_tile/final/prf_tile.v
-arcs_netlists_prf_top := build/prf_tile/final/prf_tile.v $(HANDOFF_TOP).v
-arcs_spef_prf_tile := - build/prf_tile/final/prf_tile.spef
-arcs_spef_prf_top := $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile) build/prf_tile/final/prf_tile.spef) - $(HANDOFF_TOP).spef
+arcs_netlists_prf_tile := $(HANDOFF_TILE).v
+arcs_netlists_prf_top := $(HANDOFF_TILE).v $(HANDOFF_TOP).v
+arcs_spef_prf_tile := - $(HANDOFF_TILE).spef
+arcs_spef_prf_top := $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile) $(HANDOFF_TILE).spef) - $(HANDOFF_TOP).spef
 # The clock of each port, first match first, as the functional SDC sets them.
 # scan_en is held by case analysis in that mode and has no arc.
 arcs_clocks_prf_tile := clk {*}
@@ -165,11 +169,13 @@ handoff-arcs: $(ARCS_RUNS)
 
 # The flat run reads the functional SDC without its driving cells, as the
 # views were written; the harness reads only its clocks and derates.
-$(ARCS)/%_func.sdc: constraints/%_func.sdc
+ARCS_CONSTRAINTS ?= constraints/%_func.sdc
+
+$(ARCS)/%_func.sdc: $(ARCS_CONSTRAINTS)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(ARCS)/%_view.sdc: constraints/%_func.sdc
+$(ARCS)/%_view.sdc: $(ARCS_CONSTRAINTS)
 	mkdir -p $(@D)
 	grep -E '^\s*(create_clock|set_timing_derate|set_propagated_clock)' $< | sed 's/^ *//' > $@
 

@@ -12,7 +12,7 @@ HANDOFF_RUN = "make handoff-views"
 PLACE_RUN = "make place LEVEL={level}"
 
 
-def describe(name, level, layout_run=LAYOUT_RUN):
+def describe(name, level, layout_run=LAYOUT_RUN, handoff_run=HANDOFF_RUN, place_run=PLACE_RUN):
     """View, corner or mode, and the run that made a gathered file."""
     base = Path(name).stem[len(level):].lstrip("_")
     if name.endswith(".gds"):
@@ -26,13 +26,13 @@ def describe(name, level, layout_run=LAYOUT_RUN):
     if name.endswith(".lib"):
         return "Liberty", CORNERS[base], layout_run
     if name.endswith(".spef"):
-        return "SPEF", CORNERS[base], HANDOFF_RUN
+        return "SPEF", CORNERS[base], handoff_run
     if name.endswith(".sdc"):
-        return "SDC", base, HANDOFF_RUN
+        return "SDC", base, handoff_run
     if name.endswith("_bumps.txt"):
-        return "bumps", "", HANDOFF_RUN
+        return "bumps", "", handoff_run
     if name.endswith("_scan_chains.txt"):
-        return "scan chains", "", PLACE_RUN
+        return "scan chains", "", place_run
     raise SystemExit(f"{name}: no view of that kind is handed off")
 
 
@@ -50,11 +50,15 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="LEVEL:COMMIT of the layout's inputs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--layout-run", action="append", default=[], help="LEVEL:COMMAND that made a level's layout and views")
+    parser.add_argument("--place-run", action="append", default=[], help="LEVEL:COMMAND that made a level's scan chains")
+    parser.add_argument("--handoff-run", default=HANDOFF_RUN, help="command that gathers the views")
+    parser.add_argument("--title", default="Hand-off views of prf_tile and prf_top")
     args = parser.parse_args()
 
     folder = Path(args.folder)
     levels = dict(item.split(":", 1) for item in args.level)
     layout_runs = dict(item.split(":", 1) for item in args.layout_run)
+    place_runs = dict(item.split(":", 1) for item in args.place_run)
     for level, commit in levels.items():
         if not re.fullmatch(r"[0-9a-f]{7,40}(\+changes)?", commit):
             raise SystemExit(f"{level}: no commit read ('{commit}')")
@@ -67,7 +71,8 @@ def main():
         for path in files:
             if path.stat().st_size == 0:
                 raise SystemExit(f"{path}: empty")
-            view, corner, run = describe(path.name, level, layout_runs.get(level, LAYOUT_RUN))
+            view, corner, run = describe(path.name, level, layout_runs.get(level, LAYOUT_RUN), args.handoff_run,
+                                         place_runs.get(level, PLACE_RUN))
             rows.append((path.name, path.stat().st_size, md5(path), level, view, corner,
                          levels[level].removesuffix("+changes"), run.format(level=level)))
 
@@ -76,7 +81,7 @@ def main():
         if view == "SPEF":
             spef.setdefault(level, set()).add(digest)
 
-    lines = ["Hand-off views of prf_tile and prf_top", ""]
+    lines = [args.title, ""]
     for level, commit in levels.items():
         layout = next(row for row in rows if row[3] == level and row[4] == "DEF")
         state = "with uncommitted changes to its inputs" if commit.endswith("+changes") else "with its inputs as committed"

@@ -4,7 +4,8 @@ TILE_PLACED := build/prf_tile/place
 TOP_PLACED := build/prf_top/place
 CELL_MODELS := $(MEASURE)/asap7_cells.v tests/models/ICGx1_ASAP7_75t_R.v
 
-tile_flow_value = $(shell $(call run_flow,prf_tile,print-$(1)) | sed -n 's/^$(1): //p')
+TILE_FLOW ?= prf_tile
+tile_flow_value = $(shell $(call run_flow,$(TILE_FLOW),print-$(1)) | sed -n 's/^$(1): //p')
 
 .PHONY: measure measure-slvt measure-gating measure-utilization scan-shift reset-sim reset-sim-placed \
   scan-broken-netlist reset-bad-rtl cell-models
@@ -41,11 +42,13 @@ SCAN_TILE_NETLIST ?= $(TILE_PLACED)/prf_tile.v
 SCAN_DIR := $(MEASURE)/scan_$(SCAN_LEVEL)
 scan_files_prf_tile = $(SCAN_NETLIST) tests/scan/scan_dut_tile.sv
 scan_files_prf_top = $(SCAN_TILE_NETLIST) $(SCAN_NETLIST) tests/scan/scan_dut_top.sv
-scan_chains_prf_top = --tile-chains $(TILE_PLACED)/scan_chains.txt
+SCAN_CHAINS ?= build/$(SCAN_LEVEL)/place/scan_chains.txt
+SCAN_TILE_CHAINS ?= $(TILE_PLACED)/scan_chains.txt
+scan_chains_prf_top = --tile-chains $(SCAN_TILE_CHAINS)
 
 scan-shift: $(MEASURE)/asap7_cells.v
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	$(PYTHON) scripts/scan_shift.py lengths --chains build/$(SCAN_LEVEL)/place/scan_chains.txt \
+	$(PYTHON) scripts/scan_shift.py lengths --chains $(SCAN_CHAINS) \
 	  $(scan_chains_$(SCAN_LEVEL)) --out $(SCAN_DIR)/lengths.mem
 	status=0; \
 	$(call simulate_threads,$(CELL_MODELS) $(scan_files_$(SCAN_LEVEL)) tests/scan/scan_tb.sv,scan_tb,+lengths=$(SCAN_DIR)/lengths.mem,$(SCAN_DIR)/sim.log) || status=$$?; \
@@ -92,4 +95,4 @@ cell-models: $(MEASURE)/asap7_cells.v
 $(MEASURE)/asap7_cells.v: $(MODEL_NETLISTS) scripts/cell_models.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/cell_models.py --liberty $(call tile_flow_value,WC_NLDM_LIB_FILES) \
-	  --netlist $(MODEL_NETLISTS) --skip ICGx1_ASAP7_75t_R --out $@
+	  --netlist $(MODEL_NETLISTS) --skip ICGx1_ASAP7_75t_R $(CELL_MODEL_OPTIONS) --out $@

@@ -7,6 +7,17 @@ POWER_TB ?= tb/prf_tb.sv
 POWER_BENCH := $(POWER)/asap7_cells.v tests/models/ICGx1_ASAP7_75t_R.v $(POWER_NETLISTS) $(POWER_TB)
 POWER_RUNS := workload half idle
 POWER_TILES ?= $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile))
+POWER_SDC ?= constraints/prf_top_func.sdc
+
+# PERIOD
+# Every simulation runs the bench at this clock period, and the report
+# rejects a run whose bench printed another one. A run at the bench's own
+# default keeps the stamp that it had before the period was a setting, so
+# its dumps stay current.
+POWER_BENCH_PERIOD_NS := 1.176
+POWER_PERIOD_NS ?= $(POWER_BENCH_PERIOD_NS)
+power_period = +period_ns=$(POWER_PERIOD_NS)
+power_period_stamp = $(filter-out $(POWER_BENCH_PERIOD_NS),$(POWER_PERIOD_NS))
 
 # CORNER
 # Sign-off extracts one set of parasitics for ASAP7 and times every corner
@@ -45,34 +56,44 @@ endif
 # workload) checks that the verdict fails.
 POWER_REPORT_ORDER ?= $(POWER_RUNS)
 
-.PHONY: power-ratio ir-maps
+.PHONY: power-ratio power-report ir-maps
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(power_dumps)/$(run).vcd $(POWER_OUT)/$(run).power.log)
 
+# The bench logs are those of the window run and of the runs whose dumps
+# the reports read.
+power_report = $(PYTHON) scripts/power_ratio.py report --corner $(POWER_CORNER) \
+  --period-ns $(POWER_PERIOD_NS) $(foreach log,$(POWER)/window.log $(foreach run,$(POWER_RUNS),$(power_dumps)/$(run).sim.log),--bench-log $(log)) \
+  $(foreach run,$(POWER_REPORT_ORDER),$(POWER_OUT)/$(run).power.log)
+
 power-ratio: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).power.log)
-	$(PYTHON) scripts/power_ratio.py report --corner $(POWER_CORNER) $(foreach run,$(POWER_REPORT_ORDER),$(POWER_OUT)/$(run).power.log)
+	$(power_report)
+
+# The report alone, on the runs as they stand
+power-report:
+	$(power_report)
 
 # DUMP INPUTS
 # The dumps are redone when the content of the netlists or the bench
 # changes, not when a checkout only touches them.
 $(POWER)/stamps/dumps: FORCE
-	$(call stamp,$(POWER_NETLISTS) tests/models/ICGx1_ASAP7_75t_R.v $(POWER_TB) scripts/cell_models.py scripts/power_window.py)
+	$(call stamp,$(POWER_NETLISTS) tests/models/ICGx1_ASAP7_75t_R.v $(POWER_TB) scripts/cell_models.py scripts/power_window.py,$(power_period_stamp))
 
 $(POWER)/asap7_cells.v: $(POWER)/stamps/dumps
 	mkdir -p $(@D)
 	$(PYTHON) scripts/cell_models.py --liberty $(call tile_flow_value,WC_NLDM_LIB_FILES) \
-	  --netlist $(POWER_NETLISTS) --skip ICGx1_ASAP7_75t_R --out $@
+	  --netlist $(POWER_NETLISTS) --skip ICGx1_ASAP7_75t_R $(CELL_MODEL_OPTIONS) --out $@
 
 # WINDOW
 # The workload run on the netlists sets the window, and every dump is cut to it.
 $(POWER)/window.log: $(POWER)/stamps/dumps $(POWER)/asap7_cells.v
-	$(call simulate_threads,$(POWER_BENCH),prf_tb,+test=workload +seed=1,$@)
+	$(call simulate_threads,$(POWER_BENCH),prf_tb,+test=workload +seed=1 $(power_period),$@)
 
 $(POWER)/window.sv: $(POWER)/window.log
 	$(PYTHON) scripts/power_window.py window --log $< --out $@
 
 # ACTIVITY
 $(POWER)/%.vcd: $(POWER)/window.sv $(POWER)/stamps/dumps $(POWER)/asap7_cells.v
-	$(call simulate_tops,$(POWER_BENCH) $<,prf_tb power_window,+test=$* +seed=1 +power_vcd=$(POWER)/$*.full.vcd,$(POWER)/$*.sim.log)
+	$(call simulate_tops,$(POWER_BENCH) $<,prf_tb power_window,+test=$* +seed=1 $(power_period) +power_vcd=$(POWER)/$*.full.vcd,$(POWER)/$*.sim.log)
 	$(PYTHON) scripts/power_window.py cut --window-log $(POWER)/window.log --log $(POWER)/$*.sim.log \
 	  --vcd $(POWER)/$*.full.vcd --out $@
 	rm -f $(POWER)/$*.full.vcd
@@ -93,7 +114,7 @@ $(POWER_OUT)/parasitics.log: FORCE
 # POWER
 $(POWER_OUT)/%.power.log: $(power_dumps)/%.vcd $(POWER_OUT)/parasitics.log scripts/power_report.tcl
 	POWER_LEF="$(call tile_flow_value,TECH_LEF) $(call tile_flow_value,SC_LEF) $(call tile_flow_value,ADDITIONAL_LEFS)" \
-	  POWER_LIBERTY="$(power_libs_$(POWER_CORNER))" POWER_SDC=constraints/prf_top_func.sdc \
+	  POWER_LIBERTY="$(power_libs_$(POWER_CORNER))" POWER_SDC=$(POWER_SDC) \
 	  POWER_TILE_NETLIST=$(POWER_TILE)/prf_tile.v POWER_TOP_NETLIST=$(POWER_TOP)/prf_top.v \
 	  POWER_TILES="$(POWER_TILES)" POWER_TILE_SPEF=$(POWER_TILE_SPEF) POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
 	  POWER_SCOPE=prf_tb/dut POWER_VCD=$< \
@@ -128,7 +149,7 @@ $(POWER_DELAYS)/cells.v: $(POWER)/stamps/dumps scripts/power_delay_cells.py
 $(POWER_SDF): $(POWER)/stamps/dumps $(POWER_OUT)/parasitics.log scripts/power_report.tcl scripts/power_ideal_clocks.py
 	mkdir -p $(@D)
 	POWER_LEF="$(call tile_flow_value,TECH_LEF) $(call tile_flow_value,SC_LEF) $(call tile_flow_value,ADDITIONAL_LEFS)" \
-	  POWER_LIBERTY="$(power_libs_$(POWER_CORNER))" POWER_SDC=constraints/prf_top_func.sdc \
+	  POWER_LIBERTY="$(power_libs_$(POWER_CORNER))" POWER_SDC=$(POWER_SDC) \
 	  POWER_TILE_NETLIST=$(POWER_TILE)/prf_tile.v POWER_TOP_NETLIST=$(POWER_TOP)/prf_top.v \
 	  POWER_TILES="$(POWER_TILES)" POWER_TILE_SPEF=$(POWER_TILE_SPEF) POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
 	  POWER_SDF=$@.raw $(call layout_script,$(CURDIR)/scripts/power_report.tcl,$(@:.sdf=.sdf.log))
@@ -142,7 +163,7 @@ $(POWER_SDF): $(POWER)/stamps/dumps $(POWER_OUT)/parasitics.log scripts/power_re
 $(POWER_DELAYS)/$(POWER_CORNER)-$(POWER_PARASITICS)/%.vcd: $(POWER)/window.sv $(POWER_DELAYS)/cells.v $(POWER_SDF) tests/power_delays.sv
 	mkdir -p $(@D)
 	start=$$(date +%s); \
-	  $(call simulate_tops,$(power_delay_bench) $<,prf_tb power_window power_delays,+test=$* +seed=1 +power_sdf=$(POWER_SDF) +power_vcd=$(@D)/$*.full.vcd,$(@D)/$*.sim.log); \
+	  $(call simulate_tops,$(power_delay_bench) $<,prf_tb power_window power_delays,+test=$* +seed=1 $(power_period) +power_sdf=$(POWER_SDF) +power_vcd=$(@D)/$*.full.vcd,$(@D)/$*.sim.log); \
 	  status=$$?; echo "wall $$(( $$(date +%s) - start )) s, exit $$status" > $(@D)/$*.time.log
 	$(PYTHON) scripts/power_window.py cut --window-log $(POWER)/window.log --log $(@D)/$*.sim.log \
 	  --vcd $(@D)/$*.full.vcd --out $@
@@ -150,7 +171,7 @@ $(POWER_DELAYS)/$(POWER_CORNER)-$(POWER_PARASITICS)/%.vcd: $(POWER)/window.sv $(
 
 power-delay-trial: $(POWER_DELAYS)/cells.v $(POWER_SDF)
 	start=$$(date +%s); \
-	  $(call simulate_tops,$(power_delay_bench),prf_tb power_delays,+test=workload +seed=1 +power_sdf=$(POWER_SDF) +power_stop_ns=$(POWER_TRIAL_NS),$(POWER_DELAYS)/trial.log); \
+	  $(call simulate_tops,$(power_delay_bench),prf_tb power_delays,+test=workload +seed=1 $(power_period) +power_sdf=$(POWER_SDF) +power_stop_ns=$(POWER_TRIAL_NS),$(POWER_DELAYS)/trial.log); \
 	  status=$$?; echo "wall $$(( $$(date +%s) - start )) s, exit $$status" >> $(POWER_DELAYS)/trial.log
 	tail -5 $(POWER_DELAYS)/trial.log
 	grep -qx 'TRIAL STOP at .*' $(POWER_DELAYS)/trial.log

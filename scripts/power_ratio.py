@@ -108,7 +108,38 @@ def read_power(log, corner):
     }
 
 
+# BENCH PERIOD
+# The bench prints its clock period in the line that opens every run. Each
+# run behind the dumps must have used the period of the report, since
+# dynamic power scales with the clock.
+def bench_period(log):
+    text = Path(log).read_text()
+    found = re.findall(rf"^test (\w+) seed \d+ period_ns ({NUMBER}) ", text, re.M)
+    if len(found) != 1:
+        sys.exit(f"error: {log} has {len(found)} lines that open a bench run, not one")
+    return found[0][0], float(found[0][1])
+
+
+def check_periods(logs, period):
+    wrong = 0
+    tests = set()
+    for log in logs:
+        test, printed = bench_period(log)
+        tests.add(test)
+        if abs(printed - period) > 0.0005:
+            print(f"FAIL period {test}: the bench ran at {printed:.3f} ns, not {period:.3f} ns ({log})")
+            wrong += 1
+    missing = [run for run in RUNS if run not in tests]
+    if missing:
+        sys.exit(f"error: no bench log of the {' and '.join(missing)} run")
+    if not wrong:
+        print(f"period {period:.3f} ns in every bench run ({len(logs)} logs)")
+    return wrong == 0
+
+
 def report(args):
+    if not check_periods(args.bench_logs, args.period_ns):
+        return 1
     power = {run: read_power(log, args.corner) for run, log in zip(RUNS, args.power_logs)}
     failed = False
 
@@ -195,6 +226,9 @@ def main():
 
     ratio = commands.add_parser("report", help="totals and ratios from the power reports")
     ratio.add_argument("--corner", required=True, choices=("TT", "SS", "FF"))
+    ratio.add_argument("--period-ns", type=float, required=True, help="clock period that every bench run must print")
+    ratio.add_argument("--bench-log", dest="bench_logs", action="append", required=True, metavar="LOG",
+                       help="simulation log of the window run or of one of the three runs, once for each")
     ratio.add_argument("power_logs", nargs=3, metavar="LOG", help="power reports of the workload, half and idle runs")
 
     cells = commands.add_parser("cells", help="blocks and cells of a run against full load")

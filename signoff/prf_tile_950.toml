@@ -69,3 +69,51 @@ reason = "scan flops are swapped in and stitched by placement after the floorpla
 
 [power]
 workload = "test=workload,seed=1"
+
+# FAULTS
+# The grade's own checks on the tile, each planted with a fault in a copy of
+# the build.
+[[fault]]
+name = "grade_tile_flop_one_gate"
+build = "python3 tests/faults/skip_row_gate.py --netlist build/prf_tile_950/final/prf_tile.v"
+command = "make grade-measure-gating THREADS=4"
+says = "flops with other than 2 gate levels: 1"
+needs = ["build/prf_tile_950/final/prf_tile.v", "build/prf_top_950/final/prf_top.v"]
+
+[[fault]]
+name = "grade_tile_third_slvt"
+build = "python3 tests/faults/slvt_cells.py --def build/prf_tile_950/final/prf_tile.def"
+command = "make grade-measure-slvt THREADS=4"
+says = "limit 28% at every level: FAIL"
+needs = ["build/prf_tile_950/final/prf_tile.def", "build/prf_top_950/final/prf_top.def"]
+
+[[fault]]
+name = "grade_tile_slvt_leakage"
+build = "python3 tests/faults/slvt_cells.py --def build/prf_tile_950/final/prf_tile.def --every 8"
+command = "make grade-measure-slvt THREADS=4"
+says = "limit 1.46 mW: FAIL"
+needs = ["build/prf_tile_950/final/prf_tile.def", "build/prf_top_950/final/prf_top.def"]
+
+[[fault]]
+name = "grade_tile_scan_inputs_swapped"
+build = "python3 scripts/break_chain.py --netlist build/prf_tile_950/final/prf_tile.v --chains build/prf_tile_950/place/scan_chains.txt --chain 0 --position 100 --out build/prf_tile_950/final/prf_tile.v"
+command = "make grade-scan-shift THREADS=4"
+says = "FAIL chain 0 has"
+needs = ["build/prf_tile_950/final/prf_tile.v", "build/prf_top_950/final/prf_top.v", "build/prf_tile_950/place/scan_chains.txt", "build/prf_top_950/place/scan_chains.txt"]
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+[[rebuilt]]
+committed = "handoff/release-1.2/prf_tile.lef"
+built = "build/handoff_950/prf_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/release-1.2/prf_tile_scan_chains.txt"
+built = "build/handoff_950/prf_tile_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/release-1.2/prf_tile_func.sdc"
+built = "build/handoff_950/prf_tile_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.2/prf_tile_shift.sdc"
+built = "build/handoff_950/prf_tile_shift.sdc"

@@ -82,8 +82,82 @@ reason = "the registered fabric reset resets the core side of the snapshot hands
 
 
 # POWER
-# The bump array comes from flow/bumps.py with the die of the floorplan, 127.386 x 424.71 um.
+# The bump array comes from flow/bumps.py with the die of the grade's floorplan, 127.494 x 427.14 um.
 [power]
 workload = "test=workload,seed=1"
-sources.VDD = [["M9", 27.755, 26.355], ["M9", 27.755, 30.022], ["M9", 27.755, 33.688], ["M9", 27.755, 37.355], ["M9", 27.755, 41.022], ["M9", 27.755, 44.688], ["M9", 27.755, 48.355], ["M9", 34.005, 26.355], ["M9", 34.005, 30.022], ["M9", 34.005, 33.688], ["M9", 34.005, 37.355], ["M9", 34.005, 41.022], ["M9", 34.005, 44.688], ["M9", 34.005, 48.355], ["M9", 40.255, 26.355], ["M9", 40.255, 30.022], ["M9", 40.255, 33.688], ["M9", 40.255, 37.355], ["M9", 40.255, 41.022], ["M9", 40.255, 44.688], ["M9", 40.255, 48.355], ["M9", 46.505, 26.355], ["M9", 46.505, 30.022], ["M9", 46.505, 33.688], ["M9", 46.505, 37.355], ["M9", 46.505, 41.022], ["M9", 46.505, 44.688], ["M9", 46.505, 48.355], ["M9", 27.755, 126.355], ["M9", 27.755, 130.022], ["M9", 27.755, 133.688], ["M9", 27.755, 137.355], ["M9", 27.755, 141.022], ["M9", 27.755, 144.688], ["M9", 27.755, 148.355], ["M9", 34.005, 126.355], ["M9", 34.005, 130.022], ["M9", 34.005, 133.688], ["M9", 34.005, 137.355], ["M9", 34.005, 141.022], ["M9", 34.005, 144.688], ["M9", 34.005, 148.355], ["M9", 40.255, 126.355], ["M9", 40.255, 130.022], ["M9", 40.255, 133.688], ["M9", 40.255, 137.355], ["M9", 40.255, 141.022], ["M9", 40.255, 144.688], ["M9", 40.255, 148.355], ["M9", 46.505, 126.355], ["M9", 46.505, 130.022], ["M9", 46.505, 133.688], ["M9", 46.505, 137.355], ["M9", 46.505, 141.022], ["M9", 46.505, 144.688], ["M9", 46.505, 148.355], ["M9", 27.755, 226.355], ["M9", 27.755, 230.022], ["M9", 27.755, 233.688], ["M9", 27.755, 237.355], ["M9", 27.755, 241.022], ["M9", 27.755, 244.688], ["M9", 27.755, 248.355], ["M9", 34.005, 226.355], ["M9", 34.005, 230.022], ["M9", 34.005, 233.688], ["M9", 34.005, 237.355], ["M9", 34.005, 241.022], ["M9", 34.005, 244.688], ["M9", 34.005, 248.355], ["M9", 40.255, 226.355], ["M9", 40.255, 230.022], ["M9", 40.255, 233.688], ["M9", 40.255, 237.355], ["M9", 40.255, 241.022], ["M9", 40.255, 244.688], ["M9", 40.255, 248.355], ["M9", 46.505, 226.355], ["M9", 46.505, 230.022], ["M9", 46.505, 233.688], ["M9", 46.505, 237.355], ["M9", 46.505, 241.022], ["M9", 46.505, 244.688], ["M9", 46.505, 248.355], ["M9", 27.755, 326.355], ["M9", 27.755, 330.022], ["M9", 27.755, 333.688], ["M9", 27.755, 337.355], ["M9", 27.755, 341.022], ["M9", 27.755, 344.688], ["M9", 27.755, 348.355], ["M9", 34.005, 326.355], ["M9", 34.005, 330.022], ["M9", 34.005, 333.688], ["M9", 34.005, 337.355], ["M9", 34.005, 341.022], ["M9", 34.005, 344.688], ["M9", 34.005, 348.355], ["M9", 40.255, 326.355], ["M9", 40.255, 330.022], ["M9", 40.255, 333.688], ["M9", 40.255, 337.355], ["M9", 40.255, 341.022], ["M9", 40.255, 344.688], ["M9", 40.255, 348.355], ["M9", 46.505, 326.355], ["M9", 46.505, 330.022], ["M9", 46.505, 333.688], ["M9", 46.505, 337.355], ["M9", 46.505, 341.022], ["M9", 46.505, 344.688], ["M9", 46.505, 348.355], ["M9", 77.755, 76.355], ["M9", 77.755, 80.022], ["M9", 77.755, 83.688], ["M9", 77.755, 87.355], ["M9", 77.755, 91.022], ["M9", 77.755, 94.688], ["M9", 77.755, 98.355], ["M9", 84.005, 76.355], ["M9", 84.005, 80.022], ["M9", 84.005, 83.688], ["M9", 84.005, 87.355], ["M9", 84.005, 91.022], ["M9", 84.005, 94.688], ["M9", 84.005, 98.355], ["M9", 90.255, 76.355], ["M9", 90.255, 80.022], ["M9", 90.255, 83.688], ["M9", 90.255, 87.355], ["M9", 90.255, 91.022], ["M9", 90.255, 94.688], ["M9", 90.255, 98.355], ["M9", 96.505, 76.355], ["M9", 96.505, 80.022], ["M9", 96.505, 83.688], ["M9", 96.505, 87.355], ["M9", 96.505, 91.022], ["M9", 96.505, 94.688], ["M9", 96.505, 98.355], ["M9", 77.755, 176.355], ["M9", 77.755, 180.022], ["M9", 77.755, 183.688], ["M9", 77.755, 187.355], ["M9", 77.755, 191.022], ["M9", 77.755, 194.688], ["M9", 77.755, 198.355], ["M9", 84.005, 176.355], ["M9", 84.005, 180.022], ["M9", 84.005, 183.688], ["M9", 84.005, 187.355], ["M9", 84.005, 191.022], ["M9", 84.005, 194.688], ["M9", 84.005, 198.355], ["M9", 90.255, 176.355], ["M9", 90.255, 180.022], ["M9", 90.255, 183.688], ["M9", 90.255, 187.355], ["M9", 90.255, 191.022], ["M9", 90.255, 194.688], ["M9", 90.255, 198.355], ["M9", 96.505, 176.355], ["M9", 96.505, 180.022], ["M9", 96.505, 183.688], ["M9", 96.505, 187.355], ["M9", 96.505, 191.022], ["M9", 96.505, 194.688], ["M9", 96.505, 198.355], ["M9", 77.755, 276.355], ["M9", 77.755, 280.022], ["M9", 77.755, 283.688], ["M9", 77.755, 287.355], ["M9", 77.755, 291.022], ["M9", 77.755, 294.688], ["M9", 77.755, 298.355], ["M9", 84.005, 276.355], ["M9", 84.005, 280.022], ["M9", 84.005, 283.688], ["M9", 84.005, 287.355], ["M9", 84.005, 291.022], ["M9", 84.005, 294.688], ["M9", 84.005, 298.355], ["M9", 90.255, 276.355], ["M9", 90.255, 280.022], ["M9", 90.255, 283.688], ["M9", 90.255, 287.355], ["M9", 90.255, 291.022], ["M9", 90.255, 294.688], ["M9", 90.255, 298.355], ["M9", 96.505, 276.355], ["M9", 96.505, 280.022], ["M9", 96.505, 283.688], ["M9", 96.505, 287.355], ["M9", 96.505, 291.022], ["M9", 96.505, 294.688], ["M9", 96.505, 298.355], ["M9", 77.755, 376.355], ["M9", 77.755, 380.022], ["M9", 77.755, 383.688], ["M9", 77.755, 387.355], ["M9", 77.755, 391.022], ["M9", 77.755, 394.688], ["M9", 77.755, 398.355], ["M9", 84.005, 376.355], ["M9", 84.005, 380.022], ["M9", 84.005, 383.688], ["M9", 84.005, 387.355], ["M9", 84.005, 391.022], ["M9", 84.005, 394.688], ["M9", 84.005, 398.355], ["M9", 90.255, 376.355], ["M9", 90.255, 380.022], ["M9", 90.255, 383.688], ["M9", 90.255, 387.355], ["M9", 90.255, 391.022], ["M9", 90.255, 394.688], ["M9", 90.255, 398.355], ["M9", 96.505, 376.355], ["M9", 96.505, 380.022], ["M9", 96.505, 383.688], ["M9", 96.505, 387.355], ["M9", 96.505, 391.022], ["M9", 96.505, 394.688], ["M9", 96.505, 398.355]]
-sources.VSS = [["M9", 30.880, 76.355], ["M9", 30.880, 80.022], ["M9", 30.880, 83.688], ["M9", 30.880, 87.355], ["M9", 30.880, 91.022], ["M9", 30.880, 94.688], ["M9", 30.880, 98.355], ["M9", 37.130, 76.355], ["M9", 37.130, 80.022], ["M9", 37.130, 83.688], ["M9", 37.130, 87.355], ["M9", 37.130, 91.022], ["M9", 37.130, 94.688], ["M9", 37.130, 98.355], ["M9", 43.380, 76.355], ["M9", 43.380, 80.022], ["M9", 43.380, 83.688], ["M9", 43.380, 87.355], ["M9", 43.380, 91.022], ["M9", 43.380, 94.688], ["M9", 43.380, 98.355], ["M9", 49.630, 76.355], ["M9", 49.630, 80.022], ["M9", 49.630, 83.688], ["M9", 49.630, 87.355], ["M9", 49.630, 91.022], ["M9", 49.630, 94.688], ["M9", 49.630, 98.355], ["M9", 30.880, 176.355], ["M9", 30.880, 180.022], ["M9", 30.880, 183.688], ["M9", 30.880, 187.355], ["M9", 30.880, 191.022], ["M9", 30.880, 194.688], ["M9", 30.880, 198.355], ["M9", 37.130, 176.355], ["M9", 37.130, 180.022], ["M9", 37.130, 183.688], ["M9", 37.130, 187.355], ["M9", 37.130, 191.022], ["M9", 37.130, 194.688], ["M9", 37.130, 198.355], ["M9", 43.380, 176.355], ["M9", 43.380, 180.022], ["M9", 43.380, 183.688], ["M9", 43.380, 187.355], ["M9", 43.380, 191.022], ["M9", 43.380, 194.688], ["M9", 43.380, 198.355], ["M9", 49.630, 176.355], ["M9", 49.630, 180.022], ["M9", 49.630, 183.688], ["M9", 49.630, 187.355], ["M9", 49.630, 191.022], ["M9", 49.630, 194.688], ["M9", 49.630, 198.355], ["M9", 30.880, 276.355], ["M9", 30.880, 280.022], ["M9", 30.880, 283.688], ["M9", 30.880, 287.355], ["M9", 30.880, 291.022], ["M9", 30.880, 294.688], ["M9", 30.880, 298.355], ["M9", 37.130, 276.355], ["M9", 37.130, 280.022], ["M9", 37.130, 283.688], ["M9", 37.130, 287.355], ["M9", 37.130, 291.022], ["M9", 37.130, 294.688], ["M9", 37.130, 298.355], ["M9", 43.380, 276.355], ["M9", 43.380, 280.022], ["M9", 43.380, 283.688], ["M9", 43.380, 287.355], ["M9", 43.380, 291.022], ["M9", 43.380, 294.688], ["M9", 43.380, 298.355], ["M9", 49.630, 276.355], ["M9", 49.630, 280.022], ["M9", 49.630, 283.688], ["M9", 49.630, 287.355], ["M9", 49.630, 291.022], ["M9", 49.630, 294.688], ["M9", 49.630, 298.355], ["M9", 30.880, 376.355], ["M9", 30.880, 380.022], ["M9", 30.880, 383.688], ["M9", 30.880, 387.355], ["M9", 30.880, 391.022], ["M9", 30.880, 394.688], ["M9", 30.880, 398.355], ["M9", 37.130, 376.355], ["M9", 37.130, 380.022], ["M9", 37.130, 383.688], ["M9", 37.130, 387.355], ["M9", 37.130, 391.022], ["M9", 37.130, 394.688], ["M9", 37.130, 398.355], ["M9", 43.380, 376.355], ["M9", 43.380, 380.022], ["M9", 43.380, 383.688], ["M9", 43.380, 387.355], ["M9", 43.380, 391.022], ["M9", 43.380, 394.688], ["M9", 43.380, 398.355], ["M9", 49.630, 376.355], ["M9", 49.630, 380.022], ["M9", 49.630, 383.688], ["M9", 49.630, 387.355], ["M9", 49.630, 391.022], ["M9", 49.630, 394.688], ["M9", 49.630, 398.355], ["M9", 80.880, 26.355], ["M9", 80.880, 30.022], ["M9", 80.880, 33.688], ["M9", 80.880, 37.355], ["M9", 80.880, 41.022], ["M9", 80.880, 44.688], ["M9", 80.880, 48.355], ["M9", 87.130, 26.355], ["M9", 87.130, 30.022], ["M9", 87.130, 33.688], ["M9", 87.130, 37.355], ["M9", 87.130, 41.022], ["M9", 87.130, 44.688], ["M9", 87.130, 48.355], ["M9", 93.380, 26.355], ["M9", 93.380, 30.022], ["M9", 93.380, 33.688], ["M9", 93.380, 37.355], ["M9", 93.380, 41.022], ["M9", 93.380, 44.688], ["M9", 93.380, 48.355], ["M9", 99.630, 26.355], ["M9", 99.630, 30.022], ["M9", 99.630, 33.688], ["M9", 99.630, 37.355], ["M9", 99.630, 41.022], ["M9", 99.630, 44.688], ["M9", 99.630, 48.355], ["M9", 80.880, 126.355], ["M9", 80.880, 130.022], ["M9", 80.880, 133.688], ["M9", 80.880, 137.355], ["M9", 80.880, 141.022], ["M9", 80.880, 144.688], ["M9", 80.880, 148.355], ["M9", 87.130, 126.355], ["M9", 87.130, 130.022], ["M9", 87.130, 133.688], ["M9", 87.130, 137.355], ["M9", 87.130, 141.022], ["M9", 87.130, 144.688], ["M9", 87.130, 148.355], ["M9", 93.380, 126.355], ["M9", 93.380, 130.022], ["M9", 93.380, 133.688], ["M9", 93.380, 137.355], ["M9", 93.380, 141.022], ["M9", 93.380, 144.688], ["M9", 93.380, 148.355], ["M9", 99.630, 126.355], ["M9", 99.630, 130.022], ["M9", 99.630, 133.688], ["M9", 99.630, 137.355], ["M9", 99.630, 141.022], ["M9", 99.630, 144.688], ["M9", 99.630, 148.355], ["M9", 80.880, 226.355], ["M9", 80.880, 230.022], ["M9", 80.880, 233.688], ["M9", 80.880, 237.355], ["M9", 80.880, 241.022], ["M9", 80.880, 244.688], ["M9", 80.880, 248.355], ["M9", 87.130, 226.355], ["M9", 87.130, 230.022], ["M9", 87.130, 233.688], ["M9", 87.130, 237.355], ["M9", 87.130, 241.022], ["M9", 87.130, 244.688], ["M9", 87.130, 248.355], ["M9", 93.380, 226.355], ["M9", 93.380, 230.022], ["M9", 93.380, 233.688], ["M9", 93.380, 237.355], ["M9", 93.380, 241.022], ["M9", 93.380, 244.688], ["M9", 93.380, 248.355], ["M9", 99.630, 226.355], ["M9", 99.630, 230.022], ["M9", 99.630, 233.688], ["M9", 99.630, 237.355], ["M9", 99.630, 241.022], ["M9", 99.630, 244.688], ["M9", 99.630, 248.355], ["M9", 80.880, 326.355], ["M9", 80.880, 330.022], ["M9", 80.880, 333.688], ["M9", 80.880, 337.355], ["M9", 80.880, 341.022], ["M9", 80.880, 344.688], ["M9", 80.880, 348.355], ["M9", 87.130, 326.355], ["M9", 87.130, 330.022], ["M9", 87.130, 333.688], ["M9", 87.130, 337.355], ["M9", 87.130, 341.022], ["M9", 87.130, 344.688], ["M9", 87.130, 348.355], ["M9", 93.380, 326.355], ["M9", 93.380, 330.022], ["M9", 93.380, 333.688], ["M9", 93.380, 337.355], ["M9", 93.380, 341.022], ["M9", 93.380, 344.688], ["M9", 93.380, 348.355], ["M9", 99.630, 326.355], ["M9", 99.630, 330.022], ["M9", 99.630, 333.688], ["M9", 99.630, 337.355], ["M9", 99.630, 341.022], ["M9", 99.630, 344.688], ["M9", 99.630, 348.355]]
+sources.VDD = [["M9", 27.809, 27.570], ["M9", 27.809, 31.237], ["M9", 27.809, 34.903], ["M9", 27.809, 38.570], ["M9", 27.809, 42.237], ["M9", 27.809, 45.903], ["M9", 27.809, 49.570], ["M9", 34.059, 27.570], ["M9", 34.059, 31.237], ["M9", 34.059, 34.903], ["M9", 34.059, 38.570], ["M9", 34.059, 42.237], ["M9", 34.059, 45.903], ["M9", 34.059, 49.570], ["M9", 40.309, 27.570], ["M9", 40.309, 31.237], ["M9", 40.309, 34.903], ["M9", 40.309, 38.570], ["M9", 40.309, 42.237], ["M9", 40.309, 45.903], ["M9", 40.309, 49.570], ["M9", 46.559, 27.570], ["M9", 46.559, 31.237], ["M9", 46.559, 34.903], ["M9", 46.559, 38.570], ["M9", 46.559, 42.237], ["M9", 46.559, 45.903], ["M9", 46.559, 49.570], ["M9", 27.809, 127.570], ["M9", 27.809, 131.237], ["M9", 27.809, 134.903], ["M9", 27.809, 138.570], ["M9", 27.809, 142.237], ["M9", 27.809, 145.903], ["M9", 27.809, 149.570], ["M9", 34.059, 127.570], ["M9", 34.059, 131.237], ["M9", 34.059, 134.903], ["M9", 34.059, 138.570], ["M9", 34.059, 142.237], ["M9", 34.059, 145.903], ["M9", 34.059, 149.570], ["M9", 40.309, 127.570], ["M9", 40.309, 131.237], ["M9", 40.309, 134.903], ["M9", 40.309, 138.570], ["M9", 40.309, 142.237], ["M9", 40.309, 145.903], ["M9", 40.309, 149.570], ["M9", 46.559, 127.570], ["M9", 46.559, 131.237], ["M9", 46.559, 134.903], ["M9", 46.559, 138.570], ["M9", 46.559, 142.237], ["M9", 46.559, 145.903], ["M9", 46.559, 149.570], ["M9", 27.809, 227.570], ["M9", 27.809, 231.237], ["M9", 27.809, 234.903], ["M9", 27.809, 238.570], ["M9", 27.809, 242.237], ["M9", 27.809, 245.903], ["M9", 27.809, 249.570], ["M9", 34.059, 227.570], ["M9", 34.059, 231.237], ["M9", 34.059, 234.903], ["M9", 34.059, 238.570], ["M9", 34.059, 242.237], ["M9", 34.059, 245.903], ["M9", 34.059, 249.570], ["M9", 40.309, 227.570], ["M9", 40.309, 231.237], ["M9", 40.309, 234.903], ["M9", 40.309, 238.570], ["M9", 40.309, 242.237], ["M9", 40.309, 245.903], ["M9", 40.309, 249.570], ["M9", 46.559, 227.570], ["M9", 46.559, 231.237], ["M9", 46.559, 234.903], ["M9", 46.559, 238.570], ["M9", 46.559, 242.237], ["M9", 46.559, 245.903], ["M9", 46.559, 249.570], ["M9", 27.809, 327.570], ["M9", 27.809, 331.237], ["M9", 27.809, 334.903], ["M9", 27.809, 338.570], ["M9", 27.809, 342.237], ["M9", 27.809, 345.903], ["M9", 27.809, 349.570], ["M9", 34.059, 327.570], ["M9", 34.059, 331.237], ["M9", 34.059, 334.903], ["M9", 34.059, 338.570], ["M9", 34.059, 342.237], ["M9", 34.059, 345.903], ["M9", 34.059, 349.570], ["M9", 40.309, 327.570], ["M9", 40.309, 331.237], ["M9", 40.309, 334.903], ["M9", 40.309, 338.570], ["M9", 40.309, 342.237], ["M9", 40.309, 345.903], ["M9", 40.309, 349.570], ["M9", 46.559, 327.570], ["M9", 46.559, 331.237], ["M9", 46.559, 334.903], ["M9", 46.559, 338.570], ["M9", 46.559, 342.237], ["M9", 46.559, 345.903], ["M9", 46.559, 349.570], ["M9", 77.809, 77.570], ["M9", 77.809, 81.237], ["M9", 77.809, 84.903], ["M9", 77.809, 88.570], ["M9", 77.809, 92.237], ["M9", 77.809, 95.903], ["M9", 77.809, 99.570], ["M9", 84.059, 77.570], ["M9", 84.059, 81.237], ["M9", 84.059, 84.903], ["M9", 84.059, 88.570], ["M9", 84.059, 92.237], ["M9", 84.059, 95.903], ["M9", 84.059, 99.570], ["M9", 90.309, 77.570], ["M9", 90.309, 81.237], ["M9", 90.309, 84.903], ["M9", 90.309, 88.570], ["M9", 90.309, 92.237], ["M9", 90.309, 95.903], ["M9", 90.309, 99.570], ["M9", 96.559, 77.570], ["M9", 96.559, 81.237], ["M9", 96.559, 84.903], ["M9", 96.559, 88.570], ["M9", 96.559, 92.237], ["M9", 96.559, 95.903], ["M9", 96.559, 99.570], ["M9", 77.809, 177.570], ["M9", 77.809, 181.237], ["M9", 77.809, 184.903], ["M9", 77.809, 188.570], ["M9", 77.809, 192.237], ["M9", 77.809, 195.903], ["M9", 77.809, 199.570], ["M9", 84.059, 177.570], ["M9", 84.059, 181.237], ["M9", 84.059, 184.903], ["M9", 84.059, 188.570], ["M9", 84.059, 192.237], ["M9", 84.059, 195.903], ["M9", 84.059, 199.570], ["M9", 90.309, 177.570], ["M9", 90.309, 181.237], ["M9", 90.309, 184.903], ["M9", 90.309, 188.570], ["M9", 90.309, 192.237], ["M9", 90.309, 195.903], ["M9", 90.309, 199.570], ["M9", 96.559, 177.570], ["M9", 96.559, 181.237], ["M9", 96.559, 184.903], ["M9", 96.559, 188.570], ["M9", 96.559, 192.237], ["M9", 96.559, 195.903], ["M9", 96.559, 199.570], ["M9", 77.809, 277.570], ["M9", 77.809, 281.237], ["M9", 77.809, 284.903], ["M9", 77.809, 288.570], ["M9", 77.809, 292.237], ["M9", 77.809, 295.903], ["M9", 77.809, 299.570], ["M9", 84.059, 277.570], ["M9", 84.059, 281.237], ["M9", 84.059, 284.903], ["M9", 84.059, 288.570], ["M9", 84.059, 292.237], ["M9", 84.059, 295.903], ["M9", 84.059, 299.570], ["M9", 90.309, 277.570], ["M9", 90.309, 281.237], ["M9", 90.309, 284.903], ["M9", 90.309, 288.570], ["M9", 90.309, 292.237], ["M9", 90.309, 295.903], ["M9", 90.309, 299.570], ["M9", 96.559, 277.570], ["M9", 96.559, 281.237], ["M9", 96.559, 284.903], ["M9", 96.559, 288.570], ["M9", 96.559, 292.237], ["M9", 96.559, 295.903], ["M9", 96.559, 299.570], ["M9", 77.809, 377.570], ["M9", 77.809, 381.237], ["M9", 77.809, 384.903], ["M9", 77.809, 388.570], ["M9", 77.809, 392.237], ["M9", 77.809, 395.903], ["M9", 77.809, 399.570], ["M9", 84.059, 377.570], ["M9", 84.059, 381.237], ["M9", 84.059, 384.903], ["M9", 84.059, 388.570], ["M9", 84.059, 392.237], ["M9", 84.059, 395.903], ["M9", 84.059, 399.570], ["M9", 90.309, 377.570], ["M9", 90.309, 381.237], ["M9", 90.309, 384.903], ["M9", 90.309, 388.570], ["M9", 90.309, 392.237], ["M9", 90.309, 395.903], ["M9", 90.309, 399.570], ["M9", 96.559, 377.570], ["M9", 96.559, 381.237], ["M9", 96.559, 384.903], ["M9", 96.559, 388.570], ["M9", 96.559, 392.237], ["M9", 96.559, 395.903], ["M9", 96.559, 399.570]]
+sources.VSS = [["M9", 30.934, 77.570], ["M9", 30.934, 81.237], ["M9", 30.934, 84.903], ["M9", 30.934, 88.570], ["M9", 30.934, 92.237], ["M9", 30.934, 95.903], ["M9", 30.934, 99.570], ["M9", 37.184, 77.570], ["M9", 37.184, 81.237], ["M9", 37.184, 84.903], ["M9", 37.184, 88.570], ["M9", 37.184, 92.237], ["M9", 37.184, 95.903], ["M9", 37.184, 99.570], ["M9", 43.434, 77.570], ["M9", 43.434, 81.237], ["M9", 43.434, 84.903], ["M9", 43.434, 88.570], ["M9", 43.434, 92.237], ["M9", 43.434, 95.903], ["M9", 43.434, 99.570], ["M9", 49.684, 77.570], ["M9", 49.684, 81.237], ["M9", 49.684, 84.903], ["M9", 49.684, 88.570], ["M9", 49.684, 92.237], ["M9", 49.684, 95.903], ["M9", 49.684, 99.570], ["M9", 30.934, 177.570], ["M9", 30.934, 181.237], ["M9", 30.934, 184.903], ["M9", 30.934, 188.570], ["M9", 30.934, 192.237], ["M9", 30.934, 195.903], ["M9", 30.934, 199.570], ["M9", 37.184, 177.570], ["M9", 37.184, 181.237], ["M9", 37.184, 184.903], ["M9", 37.184, 188.570], ["M9", 37.184, 192.237], ["M9", 37.184, 195.903], ["M9", 37.184, 199.570], ["M9", 43.434, 177.570], ["M9", 43.434, 181.237], ["M9", 43.434, 184.903], ["M9", 43.434, 188.570], ["M9", 43.434, 192.237], ["M9", 43.434, 195.903], ["M9", 43.434, 199.570], ["M9", 49.684, 177.570], ["M9", 49.684, 181.237], ["M9", 49.684, 184.903], ["M9", 49.684, 188.570], ["M9", 49.684, 192.237], ["M9", 49.684, 195.903], ["M9", 49.684, 199.570], ["M9", 30.934, 277.570], ["M9", 30.934, 281.237], ["M9", 30.934, 284.903], ["M9", 30.934, 288.570], ["M9", 30.934, 292.237], ["M9", 30.934, 295.903], ["M9", 30.934, 299.570], ["M9", 37.184, 277.570], ["M9", 37.184, 281.237], ["M9", 37.184, 284.903], ["M9", 37.184, 288.570], ["M9", 37.184, 292.237], ["M9", 37.184, 295.903], ["M9", 37.184, 299.570], ["M9", 43.434, 277.570], ["M9", 43.434, 281.237], ["M9", 43.434, 284.903], ["M9", 43.434, 288.570], ["M9", 43.434, 292.237], ["M9", 43.434, 295.903], ["M9", 43.434, 299.570], ["M9", 49.684, 277.570], ["M9", 49.684, 281.237], ["M9", 49.684, 284.903], ["M9", 49.684, 288.570], ["M9", 49.684, 292.237], ["M9", 49.684, 295.903], ["M9", 49.684, 299.570], ["M9", 30.934, 377.570], ["M9", 30.934, 381.237], ["M9", 30.934, 384.903], ["M9", 30.934, 388.570], ["M9", 30.934, 392.237], ["M9", 30.934, 395.903], ["M9", 30.934, 399.570], ["M9", 37.184, 377.570], ["M9", 37.184, 381.237], ["M9", 37.184, 384.903], ["M9", 37.184, 388.570], ["M9", 37.184, 392.237], ["M9", 37.184, 395.903], ["M9", 37.184, 399.570], ["M9", 43.434, 377.570], ["M9", 43.434, 381.237], ["M9", 43.434, 384.903], ["M9", 43.434, 388.570], ["M9", 43.434, 392.237], ["M9", 43.434, 395.903], ["M9", 43.434, 399.570], ["M9", 49.684, 377.570], ["M9", 49.684, 381.237], ["M9", 49.684, 384.903], ["M9", 49.684, 388.570], ["M9", 49.684, 392.237], ["M9", 49.684, 395.903], ["M9", 49.684, 399.570], ["M9", 80.934, 27.570], ["M9", 80.934, 31.237], ["M9", 80.934, 34.903], ["M9", 80.934, 38.570], ["M9", 80.934, 42.237], ["M9", 80.934, 45.903], ["M9", 80.934, 49.570], ["M9", 87.184, 27.570], ["M9", 87.184, 31.237], ["M9", 87.184, 34.903], ["M9", 87.184, 38.570], ["M9", 87.184, 42.237], ["M9", 87.184, 45.903], ["M9", 87.184, 49.570], ["M9", 93.434, 27.570], ["M9", 93.434, 31.237], ["M9", 93.434, 34.903], ["M9", 93.434, 38.570], ["M9", 93.434, 42.237], ["M9", 93.434, 45.903], ["M9", 93.434, 49.570], ["M9", 99.684, 27.570], ["M9", 99.684, 31.237], ["M9", 99.684, 34.903], ["M9", 99.684, 38.570], ["M9", 99.684, 42.237], ["M9", 99.684, 45.903], ["M9", 99.684, 49.570], ["M9", 80.934, 127.570], ["M9", 80.934, 131.237], ["M9", 80.934, 134.903], ["M9", 80.934, 138.570], ["M9", 80.934, 142.237], ["M9", 80.934, 145.903], ["M9", 80.934, 149.570], ["M9", 87.184, 127.570], ["M9", 87.184, 131.237], ["M9", 87.184, 134.903], ["M9", 87.184, 138.570], ["M9", 87.184, 142.237], ["M9", 87.184, 145.903], ["M9", 87.184, 149.570], ["M9", 93.434, 127.570], ["M9", 93.434, 131.237], ["M9", 93.434, 134.903], ["M9", 93.434, 138.570], ["M9", 93.434, 142.237], ["M9", 93.434, 145.903], ["M9", 93.434, 149.570], ["M9", 99.684, 127.570], ["M9", 99.684, 131.237], ["M9", 99.684, 134.903], ["M9", 99.684, 138.570], ["M9", 99.684, 142.237], ["M9", 99.684, 145.903], ["M9", 99.684, 149.570], ["M9", 80.934, 227.570], ["M9", 80.934, 231.237], ["M9", 80.934, 234.903], ["M9", 80.934, 238.570], ["M9", 80.934, 242.237], ["M9", 80.934, 245.903], ["M9", 80.934, 249.570], ["M9", 87.184, 227.570], ["M9", 87.184, 231.237], ["M9", 87.184, 234.903], ["M9", 87.184, 238.570], ["M9", 87.184, 242.237], ["M9", 87.184, 245.903], ["M9", 87.184, 249.570], ["M9", 93.434, 227.570], ["M9", 93.434, 231.237], ["M9", 93.434, 234.903], ["M9", 93.434, 238.570], ["M9", 93.434, 242.237], ["M9", 93.434, 245.903], ["M9", 93.434, 249.570], ["M9", 99.684, 227.570], ["M9", 99.684, 231.237], ["M9", 99.684, 234.903], ["M9", 99.684, 238.570], ["M9", 99.684, 242.237], ["M9", 99.684, 245.903], ["M9", 99.684, 249.570], ["M9", 80.934, 327.570], ["M9", 80.934, 331.237], ["M9", 80.934, 334.903], ["M9", 80.934, 338.570], ["M9", 80.934, 342.237], ["M9", 80.934, 345.903], ["M9", 80.934, 349.570], ["M9", 87.184, 327.570], ["M9", 87.184, 331.237], ["M9", 87.184, 334.903], ["M9", 87.184, 338.570], ["M9", 87.184, 342.237], ["M9", 87.184, 345.903], ["M9", 87.184, 349.570], ["M9", 93.434, 327.570], ["M9", 93.434, 331.237], ["M9", 93.434, 334.903], ["M9", 93.434, 338.570], ["M9", 93.434, 342.237], ["M9", 93.434, 345.903], ["M9", 93.434, 349.570], ["M9", 99.684, 327.570], ["M9", 99.684, 331.237], ["M9", 99.684, 334.903], ["M9", 99.684, 338.570], ["M9", 99.684, 342.237], ["M9", 99.684, 345.903], ["M9", 99.684, 349.570]]
+
+# FAULTS
+# The grade's own checks on the block, each planted with a fault in a copy
+# of the build.
+[[fault]]
+name = "grade_flat_late_path"
+build = "python3 tests/faults/heavy_net.py build/prf_top_950/final/prf_top.spef 'iss_dst_preg[5]' 30"
+command = "make grade-flat-timing THREADS=4"
+says = "flat SS: setup -"
+needs = ["build/prf_tile_950/final/prf_tile.v", "build/prf_top_950/final/prf_top.v", "build/prf_tile_950/final/prf_tile.spef", "build/prf_top_950/final/prf_top.spef"]
+release = true
+
+[[fault]]
+name = "grade_top_chain_inputs_swapped"
+build = "python3 scripts/break_chain.py --netlist build/prf_top_950/final/prf_top.v --chains build/prf_top_950/place/scan_chains.txt --chain 32 --position 100 --out build/prf_top_950/final/prf_top.v"
+command = "make grade-check-top-chains THREADS=4"
+says = "chain 32 breaks at position 100"
+needs = ["build/prf_top_950/final/prf_top.v", "build/prf_top_950/place/scan_chains.txt"]
+
+[[fault]]
+name = "grade_top_scan_inputs_swapped"
+build = "python3 scripts/break_chain.py --netlist build/prf_top_950/final/prf_top.v --chains build/prf_top_950/place/scan_chains.txt --chain 32 --position 100 --out build/prf_top_950/final/prf_top.v"
+command = "make grade-scan-shift THREADS=4"
+says = "FAIL chain 32 has"
+needs = ["build/prf_tile_950/final/prf_tile.v", "build/prf_top_950/final/prf_top.v", "build/prf_tile_950/place/scan_chains.txt", "build/prf_top_950/place/scan_chains.txt"]
+
+[[fault]]
+name = "grade_reset_output_unknown"
+build = "python3 tests/faults/hold_unknown.py --netlist build/prf_top_950/final/prf_top.v --port 'opd_valid[0]'"
+command = "make grade-reset-sim-final THREADS=4"
+says = "FAIL opd_valid unknown or wrong"
+needs = ["build/prf_tile_950/final/prf_tile.v", "build/prf_top_950/final/prf_top.v"]
+
+[[fault]]
+name = "grade_view_pin_capacitance_lost"
+build = "python3 tests/faults/lib_pin_capacitance.py --lib build/handoff_950/prf_top_slow.lib --pin ahb_hreadyout"
+command = "make grade-handoff-arcs THREADS=4"
+says = "FAULT SS ahb_hreadyout setup"
+needs = ["build/handoff_950/prf_top_slow.lib", "build/handoff_950/prf_top_fast.lib", "build/handoff_950/prf_tile_slow.lib", "build/handoff_950/prf_tile_fast.lib", "build/prf_tile_950/final/prf_tile.v", "build/prf_top_950/final/prf_top.v", "build/prf_tile_950/final/prf_tile.spef", "build/prf_top_950/final/prf_top.spef"]
+release = true
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+[[rebuilt]]
+committed = "handoff/release-1.2/prf_top.lef"
+built = "build/handoff_950/prf_top.lef"
+
+[[rebuilt]]
+committed = "handoff/release-1.2/prf_top_scan_chains.txt"
+built = "build/handoff_950/prf_top_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/release-1.2/prf_top_func.sdc"
+built = "build/handoff_950/prf_top_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.2/prf_top_shift.sdc"
+built = "build/handoff_950/prf_top_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-1.2/prf_top_bumps.txt"
+built = "build/handoff_950/prf_top_bumps.txt"
+
+[[rebuilt]]
+committed = "handoff/release-1.2/manifest.txt"
+built = "build/handoff_950/manifest.txt"
+
+# POWER AT THE GRADE'S PERIOD
+# The power report rejects bench runs made at release 1.1's period.
+[[fault]]
+name = "power_runs_at_release_period"
+build = "python3 tests/faults/bench_period.py --period-ns 1.176 build/power_950/window.log build/power_950/workload.sim.log build/power_950/half.sim.log build/power_950/idle.sim.log"
+command = "make grade-power-report THREADS=4"
+says = "FAIL period workload: the bench ran at 1.176 ns"
+needs = ["build/power_950/window.log", "build/power_950/workload.sim.log", "build/power_950/half.sim.log", "build/power_950/idle.sim.log", "build/power_950/TT-flow/workload.power.log", "build/power_950/TT-flow/half.power.log", "build/power_950/TT-flow/idle.power.log"]

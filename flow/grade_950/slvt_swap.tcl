@@ -13,7 +13,9 @@ proc slvt_twin {master_name} {
 proc slvt_swap {margin_ps rounds list_file} {
   set swapped [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics {*}$::slvt_parasitics
+    if {$::slvt_parasitics ne "extracted"} {
+      estimate_parasitics {*}$::slvt_parasitics
+    }
     set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $margin_ps]
     set found 0

@@ -29,7 +29,8 @@ export SCAN_EN_FREE = 1
 # The outline and the pins come from the synthesized netlist, so the file is
 # missing until the floorplan step writes it, and the floorplan then stops.
 -include $(WORK_HOME)/floorplan/floorplan.mk
-export FOOTPRINT_TCL = $(WORK_HOME)/floorplan/pins.tcl
+export GRADE_PINS_TCL = $(WORK_HOME)/floorplan/pins.tcl
+export FOOTPRINT_TCL = $(GRADE_SHARED_DIR)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
 export PDN_TCL = $(flow_dir)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -56,6 +57,8 @@ export POST_CTS_TCL = $(GRADE_DIR)/clock_tree_repair.tcl
 export ROW_GATE_CELL = ICGx3_ASAP7_75t_SL
 export SLVT_MARGIN_PS = 15
 export SLVT_ROUNDS = 8
+# The routed layout is swapped only where it still misses setup.
+export ROUTE_SLVT_MARGIN_PS = 0
 export TILE_SDC_FILE := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5

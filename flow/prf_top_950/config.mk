@@ -44,7 +44,8 @@ export SCAN_EN_FREE = 1
 # netlist and the tile's LEF, so the file is missing until the floorplan step
 # writes it, and the floorplan then stops.
 -include $(WORK_HOME)/floorplan/floorplan.mk
-export FOOTPRINT_TCL = $(level_dir)/pins.tcl
+export GRADE_PINS_TCL = $(level_dir)/pins.tcl
+export FOOTPRINT_TCL = $(GRADE_SHARED_DIR)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(level_dir)/tiles.tcl
 export POST_MACRO_PLACE_TCL = $(level_dir)/control_region.tcl
@@ -67,10 +68,10 @@ export POST_GLOBAL_PLACE_TCL = $(level_dir)/control_ports.tcl
 export CONTROL_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 # The trunks to the tiles are buffered again on M6 and M7 before the flow's
 # own repair, and setup is repaired once the cells are legal.
-export PRE_RESIZE_TCL = $(level_dir)/trunks.tcl
+export PRE_RESIZE_TCL = $(grade_dir)/trunks.tcl
 export TRUNK_ROUTING_TCL = $(abspath $(flow_dir)/../tools/hooks/trunk_layers.tcl)
 export TRUNK_LAYERS = M6-M7
-export POST_DETAIL_PLACE_TCL = $(level_dir)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(grade_dir)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The free area counts the channels and strips, which puts the stock lower
@@ -89,6 +90,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(grade_dir)/cts_repair.tcl
 export SLVT_MARGIN_PS = 15
 export SLVT_ROUNDS = 8
+# The routed layout is swapped on every path within 45 ps of a setup miss
+# by the top's own view, because flat timing of both levels read the paths
+# from the tiles' scan outputs to the ports up to 40 ps worse than that view.
+export ROUTE_SLVT_MARGIN_PS = 45
 export TOP_SDC = $(abspath $(flow_dir)/../constraints/prf_top_950_func.sdc)
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5

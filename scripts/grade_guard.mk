@@ -1,0 +1,62 @@
+# RELEASE INPUTS
+# Every file that the manifests of releases 1.0.1 and 1.1 or the ECO build
+# from stays as release 1.1 left it, because each manifest names the last
+# commit that touched its inputs. The check fails on a committed change since
+# release 1.1's commit and on a change in the checkout.
+RELEASE_COMMIT := 90ac97a5a411ccf9f9944dd01d16dc4fba343d42
+RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile) $(handoff_inputs_prf_top) $(ECO_LAYOUT_INPUTS) \
+  $(ECO_PATCHES) $(rtl_prf_top) tb/prf_tb.sv $(wildcard model/*.py))
+
+.PHONY: release-inputs grade-synth-check grade-power-ratio grade-power-report
+
+release-inputs:
+	$(PYTHON) scripts/release_inputs.py --commit $(RELEASE_COMMIT) $(RELEASE_INPUTS)
+
+# TILE AREA OF THE GRADE
+# The grade's tile keeps release 1.1's outline, and the floorplan derives the
+# die from the synthesized cell area, so the grade's synthesis may grow by
+# 0.9% at most. The die is derived here as the floorplan step would, into a
+# folder of its own. The grade's synthesis is read as it stands and never
+# rebuilt here, because its layout runs from it.
+GRADE_GUARD := build/grade_guard
+GRADE_TILE_REPORT ?= build/prf_tile_950/synth/results.rpt
+GRADE_TILE_NETLIST ?= build/prf_tile_950/synth/prf_tile.v
+GRADE_AREA_GROWTH_PCT := 0.9
+grade_tile_value = $(shell $(call run_flow,prf_tile_950,print-$(1)) | sed -n 's/^$(1): //p')
+
+grade-synth-check:
+	$(MAKE) synth LEVEL=prf_tile
+	test -s $(GRADE_TILE_NETLIST) || { echo "FAIL grade tile: $(GRADE_TILE_NETLIST) is missing"; exit 1; }
+	rm -rf $(GRADE_GUARD)/floorplan
+	$(PYTHON) $(floorplan_script_prf_tile_950) --netlist $(GRADE_TILE_NETLIST) --out $(GRADE_GUARD)/floorplan \
+	  --lef $(call grade_tile_value,SC_LEF) $(call grade_tile_value,ADDITIONAL_LEFS) > $(GRADE_GUARD)/floorplan.log
+	$(PYTHON) scripts/grade_area.py --grade $(GRADE_TILE_REPORT) --release build/prf_tile/synth/results.rpt \
+	  --growth-pct $(GRADE_AREA_GROWTH_PCT) --floorplan $(GRADE_GUARD)/floorplan/floorplan.json \
+	  --limits signoff/prf_tile.limits.toml
+
+# POWER OF THE GRADE
+# The three power runs on the grade's final layouts, with release 1.1's
+# patched top RTL and bench, at the grade's period. Libraries and LEF come
+# from the grade's tile flow, which loads SLVT, and every clock gate other
+# than the hand-modelled one gets a copy of that model.
+GRADE_POWER ?= build/power_950
+GRADE_PERIOD_NS := 1.052
+GRADE_POWER_TILE ?= build/prf_tile_950/final
+GRADE_POWER_TOP ?= build/prf_top_950/final
+GRADE_POWER_SIGNOFF_TILE ?= build/signoff/prf_tile_950
+GRADE_POWER_SIGNOFF_TOP ?= build/signoff/prf_top_950
+grade_power = POWER=$(GRADE_POWER) POWER_PERIOD_NS=$(GRADE_PERIOD_NS) \
+  POWER_TILE=$(GRADE_POWER_TILE) POWER_TOP=$(GRADE_POWER_TOP) \
+  POWER_SIGNOFF_TILE=$(GRADE_POWER_SIGNOFF_TILE) POWER_SIGNOFF_TOP=$(GRADE_POWER_SIGNOFF_TOP) \
+  POWER_TB=$(ECO_TB)/prf_tb.sv POWER_SDC=constraints/prf_top_950_func.sdc POWER_DELAYS=$(GRADE_POWER)/delays \
+  TILE_FLOW=prf_tile_950 CELL_MODEL_OPTIONS="--gate-model tests/models/ICGx1_ASAP7_75t_R.v"
+
+grade-power-ratio: $(ECO_SRC)/.patched
+	for file in $(foreach kind,v def spef,$(GRADE_POWER_TILE)/prf_tile.$(kind) $(GRADE_POWER_TOP)/prf_top.$(kind)); do \
+	  test -s $$file || { echo "FAIL grade power: $$file is missing"; exit 1; }; \
+	done
+	$(MAKE) power-ratio $(grade_power)
+
+# The report alone, on the grade's runs as they stand
+grade-power-report:
+	$(MAKE) power-report $(grade_power)
