@@ -69,7 +69,8 @@ north controls         input 450 ps          input 450 ps          567 ps
 ``wr_valid``           input 780 ps          input 700 ps          317 ps
 ``res_data``           input 480 ps          input 480 ps          537 ps
 ``opd_data``           output 590 ps         output 590 ps         427 ps
-``scan_*``             40% of the period     40% of the period
+``scan_in*``           40% of the period     40% of the period
+``scan_out*``          40% of the period     70% of the period     280.6 ps
 =====================  ====================  ====================  ===================
 
 The north controls are ``tile_en``, ``meta``, ``rd_en``, ``rd_preg``,
@@ -151,6 +152,23 @@ We use these in order:
    delay (``flow/prf_tile_950/row_gates.tcl``). Every flop is still behind
    exactly two gates.
 3. The 80 ps of ``wr_valid`` budget described above.
+
+The first full layouts showed that the flow's own repair also swapped
+cells to SLVT, in three repairs that run before their step sets the
+dont-use list, and that flat timing read the tiles' scan outputs worse than
+the top did through the tile's model. Four more levers followed
+(runs/grade_950_closure.rst):
+
+4. The grade's hooks set the dont-use list before those repairs, so every
+   SLVT cell comes from a listed swap.
+5. The tiles' scan outputs, which run up the column to the north ports, take
+   the trunks' layers (M6 and M7) at the top.
+6. The tile's scan outputs are constrained to 70% of the period outside the
+   tile, which holds the tile's share of the column path to 30%. The top's
+   ports keep the locked 40%.
+7. A last SLVT stage on the routed layout (``flow/grade_950/route_eco.tcl``)
+   reads extracted parasitics and swaps cells of paths within a margin of a
+   miss: 0 ps at the tile and 45 ps at the top, for flat timing.
 
 Every pin stays on the side it has in release 1.1.
 
@@ -252,4 +270,9 @@ checks. Our own checks at the grade are:
 Results
 -------
 
-The results are recorded in runs/ as the layouts are made.
+Both levels closed at the first full layouts, and the runs after them are in
+runs/grade_950_closure.rst. The release layouts (commit 0e9c3f8) spend
+0.373 mW of added leakage at SS (``make grade-measure-slvt``): 28.7 uW a
+tile for its 112 row gates, no logic cell of the tile, and 143.5 uW for the
+top's 1,523 SLVT cells. The sign-off runs of the release are in
+runs/release_1_2.rst.

@@ -25,3 +25,13 @@ ECO with the dead gate's one-pin net removed,prf_top_eco,ff2003b,ECO sign-off wi
 make signoff from a clean checkout of 92093e0 (release 1.1 attempt),prf_top_eco,92093e0,release sign-off (FAIL: power_mw recorded without the tiles),+71.3,0,+10.8,0,0,1956.5,release_1_1.rst
 make signoff from a clean checkout of 3889d4e (release 1.1 attempt),prf_top_eco,3889d4e,release sign-off (FAIL: rebuilt manifest named an older commit of the ECO's scripts),+71.3,0,+10.8,0,0,1956.5,release_1_1.rst
 make signoff from a clean checkout of release 1.1 (90ac97a),prf_top_eco,90ac97a,release sign-off of the tile, the frozen top and the ECO (PASS),+71.3,0,+10.8,0,0,1956.5,release_1_1.rst
+grade first placement and tree at 1.052 ns (release 1.1 settings),prf_tile_950,80b1369,clock tree,-142.1,-12738.6,+10.0,,,,grade_950_closure.rst
+grade first placement and tree at 1.052 ns (release 1.1 settings and tile views),prf_top_950,80b1369,clock tree,-65.3,-8154.1,+7.6,,,,grade_950_closure.rst
+tile levers on the tree: ICGx3 SLVT row gates without tree buffers and SLVT (scratch),prf_tile_950,80b1369,clock tree,-51.5,,,,,,grade_950_closure.rst
+grade first full layout (wr_valid 700 ps),prf_tile_950,63cca3f,whole sign-off (FAIL: record only),+21.0,0,+7.2,0,0,2736.7,grade_950_closure.rst
+grade first full layout,prf_top_950,63cca3f,sign-off --only (PASS on 28 checks),+22.8,0,+5.0,0,0,1861.0,grade_950_closure.rst
+dont-use list before every repair,prf_top_950,0e9c3f8 (draft),final (flow),-25.9,,,0,,,grade_950_closure.rst
+tiles' scan outputs on M6 and M7,prf_top_950,0e9c3f8 (draft),flat timing (FAIL),-9.9,,+6.3,0,,,grade_950_closure.rst
+every leaf gate of the tile as ICGx3 SLVT (reverted),prf_top_950,0e9c3f8 (draft),flat timing (FAIL),-14.8,,-6.1,0,,,grade_950_closure.rst
+routed top swapped within 45 ps,prf_top_950,0e9c3f8 (draft),flat timing,-0.0,,+6.3,0,,,grade_950_closure.rst
+tile's scan outputs held to 30% of the period,prf_top_950,0e9c3f8,flat timing (PASS),+35.4,0,+3.1,0,,,grade_950_closure.rst

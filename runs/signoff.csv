@@ -16,6 +16,23 @@ prf_tile,setup_slack_ns,0.022286
 prf_tile,synth_cells,16048
 prf_tile,timed_endpoints,8426
 prf_tile,wire_length_um,185739
+prf_tile_950,bench_cycles,1400
+prf_tile_950,bench_operands_per_cycle,8
+prf_tile_950,bench_window_end_ns,1156.67
+prf_tile_950,bench_window_start_ns,103.622
+prf_tile_950,bench_writes_per_cycle,4
+prf_tile_950,cell_area_um2,2769.47
+prf_tile_950,core_area_um2,4798.57
+prf_tile_950,die_area_um2,5136.48
+prf_tile_950,excepted_endpoints,0
+prf_tile_950,exceptions,2
+prf_tile_950,hold_slack_ns,0.01207
+prf_tile_950,period_ns,1.052
+prf_tile_950,power_mw,4.28923
+prf_tile_950,setup_slack_ns,0.01713
+prf_tile_950,synth_cells,16334
+prf_tile_950,timed_endpoints,8426
+prf_tile_950,wire_length_um,211340
 prf_top,bench_cycles,1400
 prf_top,bench_operands_per_cycle,8
 prf_top,bench_window_end_ns,1293.01

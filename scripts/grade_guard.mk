@@ -27,7 +27,7 @@ grade_tile_value = $(shell $(call run_flow,prf_tile_950,print-$(1)) | sed -n 's/
 grade-synth-check:
 	$(MAKE) synth LEVEL=prf_tile
 	test -s $(GRADE_TILE_NETLIST) || { echo "FAIL grade tile: $(GRADE_TILE_NETLIST) is missing"; exit 1; }
-	rm -rf $(GRADE_GUARD)/floorplan
+	rm -rf $(GRADE_GUARD)/floorplan && mkdir -p $(GRADE_GUARD)
 	$(PYTHON) $(floorplan_script_prf_tile_950) --netlist $(GRADE_TILE_NETLIST) --out $(GRADE_GUARD)/floorplan \
 	  --lef $(call grade_tile_value,SC_LEF) $(call grade_tile_value,ADDITIONAL_LEFS) > $(GRADE_GUARD)/floorplan.log
 	$(PYTHON) scripts/grade_area.py --grade $(GRADE_TILE_REPORT) --release build/prf_tile/synth/results.rpt \
