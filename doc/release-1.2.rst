@@ -48,7 +48,13 @@ No RTL change was needed, and the bench is equal to its locked copy.
 Sign-off
 --------
 
-RELEASE-RUN
+Both grade configurations gave SIGNOFF PASS on the grade's release layouts
+(commit 0e9c3f8), with their figures recorded: the tile with 29 checks and
+the top with 31, ``levels``, ``rebuilt``, ``goals`` and four planted faults
+among them. The grade's own checks passed on the same layouts. The release
+is signed off by ``make signoff`` from a clean checkout of its commit, with
+the release bars at every configuration, and that run is recorded in
+runs/release_1_2.rst.
 
 What stays open
 ---------------

@@ -51,6 +51,24 @@ prf_top,setup_slack_ns,0.07267
 prf_top,synth_cells,7969
 prf_top,timed_endpoints,14360
 prf_top,wire_length_um,168581
+prf_top_950,bench_cycles,1400
+prf_top_950,bench_operands_per_cycle,8
+prf_top_950,bench_window_end_ns,1156.67
+prf_top_950,bench_window_start_ns,103.622
+prf_top_950,bench_writes_per_cycle,4
+prf_top_950,cell_area_um2,1898.05
+prf_top_950,core_area_um2,53264.4
+prf_top_950,die_area_um2,54457.8
+prf_top_950,excepted_endpoints,1740
+prf_top_950,exceptions,26
+prf_top_950,hold_slack_ns,0.002563
+prf_top_950,max_delays_ns,1.052
+prf_top_950,period_ns,1.052
+prf_top_950,power_mw,39.2048
+prf_top_950,setup_slack_ns,0.024802
+prf_top_950,synth_cells,7885
+prf_top_950,timed_endpoints,14360
+prf_top_950,wire_length_um,163363
 prf_top_eco,bench_cycles,1400
 prf_top_eco,bench_operands_per_cycle,8
 prf_top_eco,bench_window_end_ns,1293.01

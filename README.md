@@ -22,53 +22,56 @@ of the top has no overflow and uses 10.2% of its capacity.
 
 ## Status
 
-**Release 1.1 is commit 90ac97a, signed off at every level with the release
-bars.** It is release 1.0.1 with
-engineering change 1 ([doc/eco-1.rst](doc/eco-1.rst)): the AHB-Lite slave
-answers ERROR to every transfer to an offset that holds no register, and
-`ID` reads version 2. The change is an ECO on the signed-off top of release
-1.0.1: 33 cells added beside the AHB slave, 6 dead gates removed, no start
-cell moved, and the new nets routed on M2 to M5 under an unchanged clock
-tree, unchanged scan chains and unchanged wiring on M6 to M9. The tiles are
-those of release 1.0.1, with the same GDS and views.
+**Release 1.2 holds the block in two speed grades of release 1.1's
+function: 850 MHz, which is release 1.1 (commit 90ac97a) unchanged, and a
+new 950 MHz grade** ([doc/release-1.2.rst](doc/release-1.2.rst)). The grade
+is a new synthesis and layout of both levels at `clk` 1.052 ns, built beside
+release 1.1 from the same sources and bench, with its own constraints,
+settings and sign-off configurations (`signoff/prf_tile_950.toml`,
+`signoff/prf_top_950.toml`). Its budgets are derived in
+[doc/grade-950.rst](doc/grade-950.rst) and its closure is recorded in
+[runs/grade_950_closure.rst](runs/grade_950_closure.rst).
 
-`make signoff` from a clean checkout of commit 90ac97a, with an empty build
-folder, an empty `HOME` and the locked limits beside it, ended with exit 0
-in 64 minutes ([runs/release_1_1.rst](runs/release_1_1.rst)). It rebuilt
-release 1.0.1 to all 27 MD5s of its manifest and gave SIGNOFF PASS with the
-release bars at the tile (30 checks) and the frozen top (32), then made the
-ECO, matched all 27 MD5s of the release 1.1 manifest, passed every own check
-and gave SIGNOFF PASS with the release bars for the changed top
-(`signoff/prf_top_eco.toml`, 33 checks, `frozen`, `goals`, `equiv`, `rtl`,
-`lock` and four planted faults among them). Two earlier attempts failed on
-bookkeeping alone and are recorded with it. CI (`.ci/run`, from a clean
-clone with an empty `HOME`) passed on commit caec87d in 616 s. The figures
-below come from that run and from the runs named in the last column.
+On the grade's release layouts (commit 0e9c3f8, pinned by
+`handoff/release-1.2/manifest.txt`), the tile gave SIGNOFF PASS with its
+figures recorded (29 checks) and the top's recorded run is described in
+[runs/release_1_2.rst](runs/release_1_2.rst), with every own check of the
+grade passing (`make grade-own-checks`). Release 1.2 is signed off only once
+`make signoff` has passed from a clean checkout of its commit, which
+rebuilds releases 1.0.1 and 1.1 to their manifests and then the grade;
+that run is recorded in [runs/release_1_2.rst](runs/release_1_2.rst). Until
+then release 1.1 stays the signed-off release at 850 MHz.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 850 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +71.3 ps, flat +61.9 ps setup | sign-off of `prf_tile` and `prf_top_eco`, `make eco-flat-timing` |
-| hold at SS and FF | 8 ps uncertainty | tile +10.3 ps, top +10.8 ps, flat +11.1 ps at FF | same |
-| port budgets | results 420 ps, operands 530 ps, issue 590 ps, AHB 1,250 ps | met in every mode and corner | sign-off `sdc`, `slack` |
-| port registers | within 5% of the period of their mean | 15,686 registers within 9.9 ps (flat) | `make eco-flat-timing` |
-| AHB ports after the change | slack at least 0 | setup +444.4 ps (`ahb_hrdata[1]`), hold +12.9 ps at FF | `make eco-port-slack`, [runs/eco_1.rst](runs/eco_1.rst) |
-| throughput | 8 operands and 4 writes a cycle | 8.000 and 4.000 | `+test=workload`, sign-off `goals` |
-| outline | tile at most 5,150 um2, top at most 54,650 um2 | 5,101 um2 and 54,102 um2 | sign-off `goals` |
-| SLVT share | at most 28% of cells | 0.0% of 163,062 cells | `make eco-slvt` |
-| gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels above every tile flop | `make eco-gating` |
-| idle power | at most 15% of full load | 5.6% at SS | `make eco-power` |
-| half-load power | at most 60% of full load | 58.4% at SS | same |
-| static IR drop, tile | 0.5% (its share of 3% at 1.25 times full load) | 0.331% VDD, 0.339% VSS | tile sign-off `ir` |
-| static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | `prf_top_eco` sign-off `ir` |
-| tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | `make ci-place` floorplan check |
-| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile, 163,062 in all, at the largest accepted 112 registers | doc/plan.rst, `make eco-slvt` |
-| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | `make handoff-eco-arcs` |
-| mutants | 85% of 30 drawn, 70% of 20 in control logic | 29 of 30 and 20 of 20 at each level; the two survivors fail their own runs | sign-off `mutants`, `make mutant-runs` |
-| ECO: cells moved | 0 | 0 | `prf_top_eco` sign-off `frozen`, `goals` |
-| ECO: cells added, removed | at most 97 and 155, from the synthesized cone | 33 and 6, each removed cell listed | same, [doc/eco-1.rst](doc/eco-1.rst) |
-| ECO: nets rerouted | at most 374 | 103 | same |
-| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement, M6 to M9 with V5 to V8 | no change | `prf_top_eco` sign-off `frozen` |
-| ECO: DRC of changed windows | every window that holds a changed cell or wire drawn | 17 of 17, each in four draws, all clean | `make eco-drc-windows`, [runs/eco_1_drc.rst](runs/eco_1_drc.rst) |
+The 850 MHz figures below come from the clean-checkout run of release 1.1
+(commit 90ac97a) and the runs named in the last column, as before. The 950
+MHz figures come from the grade's sign-off runs and own checks on the
+layouts of commit 0e9c3f8.
+
+| target | limit | 850 MHz (release 1.1) | 950 MHz grade | run |
+|---|---|---|---|---|
+| core clock at SS (0.63 V, 100 C) | 850 or 950 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +71.3 ps, flat +61.9 ps setup | tile +17.1 ps, top +24.8 ps, flat +35.4 ps setup | sign-off of each level; `make eco-flat-timing`, `make grade-flat-timing` |
+| hold at SS, TT and FF | 8 ps uncertainty | tile +10.3 ps, top +10.8 ps, flat +11.1 ps at FF | tile +12.1 ps, top +2.6 ps (TT), flat +3.1 ps at FF | same |
+| port budgets | results 420 ps, operands 530 ps, issue 590 ps, AHB 1,250 ps | met in every mode and corner | met in every mode and corner | sign-off `sdc`, `slack` |
+| crossings | bounded by one core period | 1176 ps | 1052 ps in both modes | sign-off `constrained`, `crossings` |
+| port registers | within 5% of the period of their mean | 15,686 registers within 9.9 ps (flat) | within 49.1 ps of a 52.6 ps limit (flat, SS) | `make eco-flat-timing`, `make grade-flat-timing` |
+| AHB ports after the change | slack at least 0 | setup +444.4 ps (`ahb_hrdata[1]`), hold +12.9 ps at FF | in the level's sign-off | `make eco-port-slack`, [runs/eco_1.rst](runs/eco_1.rst) |
+| throughput | 8 operands and 4 writes a cycle | 8.000 and 4.000 | 8.000 and 4.000 | `+test=workload`, sign-off `goals` |
+| outline | tile at most 5,150 um2, top at most 54,650 um2 | 5,101 um2 and 54,102 um2 | 5,136.5 um2 and 54,458 um2 | sign-off `goals`, `make grade-synth-check` |
+| SLVT share | at most 28% of cells | 0.0% of 163,062 cells | 1.4% of 169,856 cells, 0.373 mW added leakage at SS | `make eco-slvt`, `make grade-measure-slvt` |
+| gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | `make eco-gating`, `make grade-measure-gating` |
+| idle power | at most 15% of full load | 5.6% at SS | 6.5% at SS, 3.7% at TT, 3.6% at FF | `make eco-power`, `make grade-power-ratio` |
+| half-load power | at most 60% of full load | 58.4% at SS | 59.0% at SS, 57.5% at TT, 57.6% at FF | same |
+| static IR drop, tile | 0.5% (its share of 3% at 1.25 times full load) | 0.331% VDD, 0.339% VSS | 0.376% | tile sign-off `ir` |
+| static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | 1.219% | top sign-off `ir` |
+| tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | 52% at start, 58.1% routed, 2.496:1 | `make ci-place` floorplan check, [doc/grade-950.rst](doc/grade-950.rst) |
+| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile, 163,062 in all, at the largest accepted 112 registers | 19,290 a tile, 169,856 in all | doc/plan.rst, `make eco-slvt`, `make grade-measure-slvt` |
+| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF | `make handoff-eco-arcs`, `make grade-handoff-arcs` |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | 29 of 30 and 20 of 20 at each level; the two survivors fail their own runs | 29 of 30 and 20 of 20 at each level, the same survivors | sign-off `mutants`, `make mutant-runs` |
+| ECO: cells moved | 0 | 0 | no ECO | `prf_top_eco` sign-off `frozen`, `goals` |
+| ECO: cells added, removed | at most 97 and 155, from the synthesized cone | 33 and 6, each removed cell listed | no ECO | same, [doc/eco-1.rst](doc/eco-1.rst) |
+| ECO: nets rerouted | at most 374 | 103 | no ECO | same |
+| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement, M6 to M9 with V5 to V8 | no change | no ECO | `prf_top_eco` sign-off `frozen` |
+| ECO: DRC of changed windows | every window that holds a changed cell or wire drawn | 17 of 17, each in four draws, all clean | no ECO | `make eco-drc-windows`, [runs/eco_1_drc.rst](runs/eco_1_drc.rst) |
 
 Release 1.1 is described in [doc/release-1.1.rst](doc/release-1.1.rst),
 release 1.0.1 in [doc/release-1.0.1.rst](doc/release-1.0.1.rst), and
@@ -85,6 +88,15 @@ is checked by a bench of its own, in zero-delay RTL simulation only
 
 Open and weak, as listed in the documents:
 
+- At the 950 MHz grade, hold has little margin: +2.6 ps at the top (TT) and
+  +3.1 ps in flat timing at FF (an AHB input), and the port registers lie
+  within 49.1 ps of their mean at SS against a limit of 52.6 ps. The tile's
+  flops behind the row gates, which drive them without a tree buffer, are
+  clocked earlier than its operand and address flops
+  ([runs/grade_950_closure.rst](runs/grade_950_closure.rst)).
+- The grade's top takes SLVT on every routed path within 45 ps of a miss by
+  its own view, as a margin for flat timing rather than from a flat
+  analysis of its own.
 - The ECO keeps one dead gate (`remap8175`, an AND5) and its fan-in,
   because removing it would take a pin from a net that is wired on M6. Its
   output is left unconnected. It draws leakage only
@@ -154,7 +166,10 @@ judges every level.
 | `make eco-bench eco-bench-checks eco-trace-check` | the testbench of release 1.1, its deliberate bugs, and the model cross-check |
 | `make handoff-eco handoff-eco-arcs eco-checks` | the views of release 1.1 in `build/handoff_eco/`, held against flat timing, and the own checks on the changed top |
 | `signoff run signoff/prf_top_eco.toml` | sign-off of the changed top, with its `[frozen]` table and goals |
-| `make signoff` | rebuilds both levels and their views, runs the project's own checks, signs off the tile then the top with the release bars, then makes the ECO and signs it off with the release bars (`eco-signoff`) |
+| `make final views LEVEL=prf_tile_950` | the 950 MHz grade's tile, then `LEVEL=prf_top_950` for its top |
+| `make grade-synth-check grade-own-checks grade-power-ratio` | the grade's area bound after synthesis, its own checks and views, and its power ratios at 1.052 ns |
+| `make release-inputs` | fails if an input of release 1.0.1, 1.1 or the ECO changed since release 1.1's commit (run in CI) |
+| `make signoff` | rebuilds both levels and their views, runs the project's own checks, signs off the tile then the top with the release bars, then makes the ECO and signs it off with the release bars (`eco-signoff`), then builds and signs off the 950 MHz grade (`grade-signoff`) |
 
 Build output goes to `build/`, which can be a link to a scratch disk. The
 IR maps (`make ir-maps`) need Python's matplotlib.
@@ -173,7 +188,7 @@ The full-load IR maps are in [doc/images/](doc/images/) (`ir_prf_tile_*.png`,
 | `flow/` | floorplan, grid, scan, clock tree, routing and view scripts, by level, and the ECO script in `flow/eco/` |
 | `scripts/` | checks and measurements |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits, open items |
-| `handoff/` | the hand-off views that an integrator reads as text and the manifest with every view's MD5, generated by `make handoff-copy`, and those of release 1.1 in `handoff/release-1.1/` |
+| `handoff/` | the hand-off views that an integrator reads as text and the manifest with every view's MD5, generated by `make handoff-copy`, those of release 1.1 in `handoff/release-1.1/` and those of the 950 MHz grade in `handoff/release-1.2/` |
 | `eco/` | engineering change 1 as patches to the RTL, the testbench and the model, and the deliberate bugs of its bench |
 | `runs/` | run table and records |
 | `tools/` | everything that names a particular tool |
