@@ -126,3 +126,11 @@ handoff_inputs_prf_top_950 = $(sort $(handoff_inputs_prf_tile_950) $(rtl_prf_top
 grade-handoff-arcs:
 	$(MAKE) handoff-arcs HANDOFF=$(GRADE_HANDOFF) ARCS=$(GRADE_OUT)/handoff_arcs HANDOFF_TILE=$(GRADE_TILE_FINAL) \
 	  HANDOFF_TOP=$(GRADE_TOP_FINAL) TILE_FLOW=$(GRADE_FLOW) ARCS_CONSTRAINTS=constraints/%$(grade_sdc_suffix)_func.sdc
+
+# PICTURES
+# The committed pictures of the grade are its final layouts' pictures, scaled down.
+.PHONY: grade-pictures
+grade-pictures:
+	mkdir -p doc/images
+	convert $(GRADE_TILE_FINAL).png -resize 800x800 doc/images/prf_tile_950.png
+	convert $(GRADE_TOP_FINAL).png -resize 800x800 doc/images/prf_top_950.png

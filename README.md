@@ -20,6 +20,12 @@ M9 or the tiles. In the congestion map the tiles read as
 blocked, because the top has no tracks over them below M6. Global routing
 of the top has no overflow and uses 10.2% of its capacity.
 
+<img src="doc/images/prf_top_950.png" alt="Routed top of the 950 MHz grade: eight tiles in one column, control region at the north" height="420"> <img src="doc/images/prf_tile_950.png" alt="Routed tile of the 950 MHz grade" width="420">
+
+The routed top and tile of the 950 MHz grade of release 1.2
+(`make grade-pictures`, layouts of commit 0e9c3f8). The tile's die is
+113.238 x 45.36 um and the top's 127.494 x 427.14 um.
+
 ## Status
 
 **Release 1.2 holds the block in two speed grades of release 1.1's
