@@ -48,13 +48,12 @@ No RTL change was needed, and the bench is equal to its locked copy.
 Sign-off
 --------
 
-Both grade configurations gave SIGNOFF PASS on the grade's release layouts
-(commit 0e9c3f8), with their figures recorded: the tile with 29 checks and
-the top with 31, ``levels``, ``rebuilt``, ``goals`` and four planted faults
-among them. The grade's own checks passed on the same layouts. The release
-is signed off by ``make signoff`` from a clean checkout of its commit, with
-the release bars at every configuration, and that run is recorded in
-runs/release_1_2.rst.
+The release commit is c17a7c4. Its run of ``make signoff`` from a clean
+checkout ended with exit 0 in 98 minutes and gave SIGNOFF PASS with the
+release bars at all five configurations: the tile (30 checks), the frozen
+top (32) and the ECO's top (33) of release 1.1, and the grade's tile (30)
+and top (32). The three manifests matched MD5 for MD5, and the own checks of
+both grades passed. It is recorded in runs/release_1_2.rst.
 
 What stays open
 ---------------

@@ -35,3 +35,6 @@ tiles' scan outputs on M6 and M7,prf_top_950,0e9c3f8 (draft),flat timing (FAIL),
 every leaf gate of the tile as ICGx3 SLVT (reverted),prf_top_950,0e9c3f8 (draft),flat timing (FAIL),-14.8,,-6.1,0,,,grade_950_closure.rst
 routed top swapped within 45 ps,prf_top_950,0e9c3f8 (draft),flat timing,-0.0,,+6.3,0,,,grade_950_closure.rst
 tile's scan outputs held to 30% of the period,prf_top_950,0e9c3f8,flat timing (PASS),+35.4,0,+3.1,0,,,grade_950_closure.rst
+grade sign-off with --record,prf_tile_950,c8ee5f7,whole sign-off (PASS),+17.1,0,+12.1,0,0,2769.5,release_1_2.rst
+grade sign-off with --record,prf_top_950,76c563f,whole sign-off (PASS),+24.8,0,+2.6,0,0,1898.1,release_1_2.rst
+make signoff from a clean checkout of release 1.2 (c17a7c4),prf_top_950,c17a7c4,release sign-off of releases 1.0.1 and 1.1 and the 950 MHz grade (PASS),+24.8,0,+2.6,0,0,1898.1,release_1_2.rst

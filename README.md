@@ -38,20 +38,24 @@ settings and sign-off configurations (`signoff/prf_tile_950.toml`,
 [doc/grade-950.rst](doc/grade-950.rst) and its closure is recorded in
 [runs/grade_950_closure.rst](runs/grade_950_closure.rst).
 
-On the grade's release layouts (commit 0e9c3f8, pinned by
-`handoff/release-1.2/manifest.txt`), the tile gave SIGNOFF PASS with its
-figures recorded (29 checks) and the top's recorded run is described in
-[runs/release_1_2.rst](runs/release_1_2.rst), with every own check of the
-grade passing (`make grade-own-checks`). Release 1.2 is signed off only once
-`make signoff` has passed from a clean checkout of its commit, which
-rebuilds releases 1.0.1 and 1.1 to their manifests and then the grade;
-that run is recorded in [runs/release_1_2.rst](runs/release_1_2.rst). Until
-then release 1.1 stays the signed-off release at 850 MHz.
+**Release 1.2 is commit c17a7c4, signed off at both grades with the
+release bars.** `make signoff` from a clean checkout of c17a7c4, with an
+empty build folder, an empty `HOME` and the locked files beside it, ended
+with exit 0 in 98 minutes ([runs/release_1_2.rst](runs/release_1_2.rst)).
+It rebuilt releases 1.0.1 and 1.1 and gave SIGNOFF PASS with the release
+bars at the tile (30 checks), the frozen top (32) and the ECO's top (33),
+then built the 950 MHz grade from synthesis and gave SIGNOFF PASS with the
+release bars at its tile (30 checks) and its top (32, `levels`, `goals`,
+`rebuilt`, `record` and six planted faults among them). All 27 MD5s of each
+of the three manifests (`handoff/manifest.txt`,
+`handoff/release-1.1/manifest.txt`, `handoff/release-1.2/manifest.txt`)
+matched, and every own check of both grades passed. CI (`.ci/run`, from a
+clean clone with an empty `HOME`) passed on c17a7c4 in 681 s.
 
 The 850 MHz figures below come from the clean-checkout run of release 1.1
-(commit 90ac97a) and the runs named in the last column, as before. The 950
-MHz figures come from the grade's sign-off runs and own checks on the
-layouts of commit 0e9c3f8.
+(commit 90ac97a), which the run of c17a7c4 repeated, and the runs named in
+the last column. The 950 MHz figures come from the clean-checkout run of
+c17a7c4 (layouts of commit 0e9c3f8).
 
 | target | limit | 850 MHz (release 1.1) | 950 MHz grade | run |
 |---|---|---|---|---|
