@@ -378,3 +378,4 @@ include scripts/eco_bench.mk
 include scripts/eco_checks.mk
 include scripts/grade_guard.mk
 include scripts/grade_checks.mk
+include scripts/power_seeds.mk

@@ -19,6 +19,13 @@ POWER_PERIOD_NS ?= $(POWER_BENCH_PERIOD_NS)
 power_period = +period_ns=$(POWER_PERIOD_NS)
 power_period_stamp = $(filter-out $(POWER_BENCH_PERIOD_NS),$(POWER_PERIOD_NS))
 
+# SEED
+# The workload, half and idle runs and the window run take one seed of the
+# bench's traffic. Seed 1 keeps the stamp that it had before the seed was a
+# setting, and the report rejects a run whose bench printed another seed.
+POWER_SEED ?= 1
+power_seed_stamp = $(addprefix seed,$(filter-out 1,$(POWER_SEED)))
+
 # CORNER
 # Sign-off extracts one set of parasitics for ASAP7 and times every corner
 # with it. TT keeps the flow's routed SPEF, and SS and FF read sign-off's
@@ -52,6 +59,11 @@ ifeq ($(POWER_TILE_SPEF),)
 $(error POWER_PARASITICS is flow or signoff, not $(POWER_PARASITICS))
 endif
 
+# GOALS
+# A release can set goals beside the limits: a lower half-load ratio, and
+# caps in mW on the half-load and full-load runs (see the report's options).
+POWER_GOALS ?=
+
 # The report takes the full-load run first. Another order (idle half
 # workload) checks that the verdict fails.
 POWER_REPORT_ORDER ?= $(POWER_RUNS)
@@ -62,7 +74,7 @@ POWER_REPORT_ORDER ?= $(POWER_RUNS)
 # The bench logs are those of the window run and of the runs whose dumps
 # the reports read.
 power_report = $(PYTHON) scripts/power_ratio.py report --corner $(POWER_CORNER) \
-  --period-ns $(POWER_PERIOD_NS) $(foreach log,$(POWER)/window.log $(foreach run,$(POWER_RUNS),$(power_dumps)/$(run).sim.log),--bench-log $(log)) \
+  --period-ns $(POWER_PERIOD_NS) --seed $(POWER_SEED) $(POWER_GOALS) $(foreach log,$(POWER)/window.log $(foreach run,$(POWER_RUNS),$(power_dumps)/$(run).sim.log),--bench-log $(log)) \
   $(foreach run,$(POWER_REPORT_ORDER),$(POWER_OUT)/$(run).power.log)
 
 power-ratio: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).power.log)
@@ -76,7 +88,7 @@ power-report:
 # The dumps are redone when the content of the netlists or the bench
 # changes, not when a checkout only touches them.
 $(POWER)/stamps/dumps: FORCE
-	$(call stamp,$(POWER_NETLISTS) tests/models/ICGx1_ASAP7_75t_R.v $(POWER_TB) scripts/cell_models.py scripts/power_window.py,$(power_period_stamp))
+	$(call stamp,$(POWER_NETLISTS) tests/models/ICGx1_ASAP7_75t_R.v $(POWER_TB) scripts/cell_models.py scripts/power_window.py,$(power_period_stamp) $(power_seed_stamp))
 
 $(POWER)/asap7_cells.v: $(POWER)/stamps/dumps
 	mkdir -p $(@D)
@@ -86,14 +98,14 @@ $(POWER)/asap7_cells.v: $(POWER)/stamps/dumps
 # WINDOW
 # The workload run on the netlists sets the window, and every dump is cut to it.
 $(POWER)/window.log: $(POWER)/stamps/dumps $(POWER)/asap7_cells.v
-	$(call simulate_threads,$(POWER_BENCH),prf_tb,+test=workload +seed=1 $(power_period),$@)
+	$(call simulate_threads,$(POWER_BENCH),prf_tb,+test=workload +seed=$(POWER_SEED) $(power_period),$@)
 
 $(POWER)/window.sv: $(POWER)/window.log
 	$(PYTHON) scripts/power_window.py window --log $< --out $@
 
 # ACTIVITY
 $(POWER)/%.vcd: $(POWER)/window.sv $(POWER)/stamps/dumps $(POWER)/asap7_cells.v
-	$(call simulate_tops,$(POWER_BENCH) $<,prf_tb power_window,+test=$* +seed=1 $(power_period) +power_vcd=$(POWER)/$*.full.vcd,$(POWER)/$*.sim.log)
+	$(call simulate_tops,$(POWER_BENCH) $<,prf_tb power_window,+test=$* +seed=$(POWER_SEED) $(power_period) +power_vcd=$(POWER)/$*.full.vcd,$(POWER)/$*.sim.log)
 	$(PYTHON) scripts/power_window.py cut --window-log $(POWER)/window.log --log $(POWER)/$*.sim.log \
 	  --vcd $(POWER)/$*.full.vcd --out $@
 	rm -f $(POWER)/$*.full.vcd
@@ -163,7 +175,7 @@ $(POWER_SDF): $(POWER)/stamps/dumps $(POWER_OUT)/parasitics.log scripts/power_re
 $(POWER_DELAYS)/$(POWER_CORNER)-$(POWER_PARASITICS)/%.vcd: $(POWER)/window.sv $(POWER_DELAYS)/cells.v $(POWER_SDF) tests/power_delays.sv
 	mkdir -p $(@D)
 	start=$$(date +%s); \
-	  $(call simulate_tops,$(power_delay_bench) $<,prf_tb power_window power_delays,+test=$* +seed=1 $(power_period) +power_sdf=$(POWER_SDF) +power_vcd=$(@D)/$*.full.vcd,$(@D)/$*.sim.log); \
+	  $(call simulate_tops,$(power_delay_bench) $<,prf_tb power_window power_delays,+test=$* +seed=$(POWER_SEED) $(power_period) +power_sdf=$(POWER_SDF) +power_vcd=$(@D)/$*.full.vcd,$(@D)/$*.sim.log); \
 	  status=$$?; echo "wall $$(( $$(date +%s) - start )) s, exit $$status" > $(@D)/$*.time.log
 	$(PYTHON) scripts/power_window.py cut --window-log $(POWER)/window.log --log $(@D)/$*.sim.log \
 	  --vcd $(@D)/$*.full.vcd --out $@
@@ -171,7 +183,7 @@ $(POWER_DELAYS)/$(POWER_CORNER)-$(POWER_PARASITICS)/%.vcd: $(POWER)/window.sv $(
 
 power-delay-trial: $(POWER_DELAYS)/cells.v $(POWER_SDF)
 	start=$$(date +%s); \
-	  $(call simulate_tops,$(power_delay_bench),prf_tb power_delays,+test=workload +seed=1 $(power_period) +power_sdf=$(POWER_SDF) +power_stop_ns=$(POWER_TRIAL_NS),$(POWER_DELAYS)/trial.log); \
+	  $(call simulate_tops,$(power_delay_bench),prf_tb power_delays,+test=workload +seed=$(POWER_SEED) $(power_period) +power_sdf=$(POWER_SDF) +power_stop_ns=$(POWER_TRIAL_NS),$(POWER_DELAYS)/trial.log); \
 	  status=$$?; echo "wall $$(( $$(date +%s) - start )) s, exit $$status" >> $(POWER_DELAYS)/trial.log
 	tail -5 $(POWER_DELAYS)/trial.log
 	grep -qx 'TRIAL STOP at .*' $(POWER_DELAYS)/trial.log

@@ -114,31 +114,36 @@ def read_power(log, corner):
 # dynamic power scales with the clock.
 def bench_period(log):
     text = Path(log).read_text()
-    found = re.findall(rf"^test (\w+) seed \d+ period_ns ({NUMBER}) ", text, re.M)
+    found = re.findall(rf"^test (\w+) seed (\d+) period_ns ({NUMBER}) ", text, re.M)
     if len(found) != 1:
         sys.exit(f"error: {log} has {len(found)} lines that open a bench run, not one")
-    return found[0][0], float(found[0][1])
+    return found[0][0], int(found[0][1]), float(found[0][2])
 
 
-def check_periods(logs, period):
+# Every run behind one ratio must also have used the same seed, since the
+# three runs of a seed form one ratio.
+def check_periods(logs, period, seed):
     wrong = 0
     tests = set()
     for log in logs:
-        test, printed = bench_period(log)
+        test, printed_seed, printed = bench_period(log)
         tests.add(test)
         if abs(printed - period) > 0.0005:
             print(f"FAIL period {test}: the bench ran at {printed:.3f} ns, not {period:.3f} ns ({log})")
+            wrong += 1
+        if printed_seed != seed:
+            print(f"FAIL seed {test}: the bench ran with seed {printed_seed}, not {seed} ({log})")
             wrong += 1
     missing = [run for run in RUNS if run not in tests]
     if missing:
         sys.exit(f"error: no bench log of the {' and '.join(missing)} run")
     if not wrong:
-        print(f"period {period:.3f} ns in every bench run ({len(logs)} logs)")
+        print(f"period {period:.3f} ns and seed {seed} in every bench run ({len(logs)} logs)")
     return wrong == 0
 
 
 def report(args):
-    if not check_periods(args.bench_logs, args.period_ns):
+    if not check_periods(args.bench_logs, args.period_ns, args.seed):
         return 1
     power = {run: read_power(log, args.corner) for run, log in zip(RUNS, args.power_logs)}
     failed = False
@@ -180,6 +185,23 @@ def report(args):
         verdict = "PASS" if ratio <= limit else "FAIL"
         failed |= verdict == "FAIL"
         print(f"{verdict} {args.corner} {run} / workload = {ratio:.1f}% (limit {limit:.0f}%)")
+
+    # GOALS
+    # A release's goals are checked beside the limits: the half-load ratio,
+    # and the half-load and full-load power against caps in mW.
+    half = power["half"]["total_w"]
+    if args.half_goal_pct is not None:
+        ratio = 100.0 * half / full
+        verdict = "PASS" if ratio <= args.half_goal_pct else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} goal {args.corner} seed {args.seed} half / workload = {ratio:.2f}% (goal {args.half_goal_pct:g}%)")
+    for run, cap in (("half", args.half_cap_mw), ("workload", args.full_cap_mw)):
+        if cap is None:
+            continue
+        figure = power[run]["total_w"] * 1e3
+        verdict = "PASS" if figure <= cap else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} goal {args.corner} seed {args.seed} {run} = {figure:.3f} mW (goal at most {cap:.3f} mW)")
     return 1 if failed else 0
 
 
@@ -229,6 +251,10 @@ def main():
     ratio.add_argument("--period-ns", type=float, required=True, help="clock period that every bench run must print")
     ratio.add_argument("--bench-log", dest="bench_logs", action="append", required=True, metavar="LOG",
                        help="simulation log of the window run or of one of the three runs, once for each")
+    ratio.add_argument("--seed", type=int, default=1, help="bench seed that every run must print")
+    ratio.add_argument("--half-goal-pct", type=float, help="goal on the half-load ratio, beside its limit")
+    ratio.add_argument("--half-cap-mw", type=float, help="goal on the half-load power in mW")
+    ratio.add_argument("--full-cap-mw", type=float, help="goal on the full-load power in mW")
     ratio.add_argument("power_logs", nargs=3, metavar="LOG", help="power reports of the workload, half and idle runs")
 
     cells = commands.add_parser("cells", help="blocks and cells of a run against full load")

@@ -1,0 +1,54 @@
+Power at three seeds and three corners
+======================================
+
+The project's power report (``make power-ratio``) simulates the workload,
+half and idle runs of the locked bench on the final netlists, each with the
+same seed of the bench's traffic (``POWER_SEED``, passed as ``+seed=``), and
+reports them at one corner: TT with the router's SPEF, SS and FF with the
+parasitics of the level's sign-off run. The report checks that every bench
+run printed the period and the seed of the report. ``make power-seeds-1.1``
+and ``make power-seeds-1.2`` run the nine reports of a release (seeds 1, 2
+and 3 at TT, SS and FF, build/power_seeds/) and ``scripts/power_seeds.py``
+tabulates them; a ratio above its limit is listed as a miss of the release.
+
+Baseline, before any change for release 1.3
+-------------------------------------------
+
+Run on 2026-12-21 on the layouts of the releases as committed (DEF MD5s of
+the manifests: tile 413b73c4, ECO top 690492c0, grade tile b8be79aa, grade
+top adb994ab), with the parasitics of their last sign-off runs. Power in
+mW, ratios in % of the workload run; limits 60% (half) and 15% (idle).
+
+Release 1.1 (the release 1.0.1 tile under the ECO's top, 1.176 ns)::
+
+    seed corner  workload     half    idle  half %  idle %    tiles     top
+       1     TT    38.694   22.233   1.457   57.46    3.77   33.374   5.320
+       1     SS    30.349   17.712   1.708   58.36    5.63   26.103   4.246
+       1     FF    48.536   27.973   1.829   57.63    3.77   41.751   6.784
+       2     TT    38.650   22.244   1.457   57.55    3.77   33.339   5.311
+       2     SS    30.315   17.721   1.708   58.46    5.63   26.077   4.238
+       2     FF    48.482   27.985   1.829   57.72    3.77   41.709   6.772
+       3     TT    38.552   22.234   1.457   57.67    3.78   33.258   5.294
+       3     SS    30.239   17.714   1.708   58.58    5.65   26.014   4.225
+       3     FF    48.358   27.975   1.829   57.85    3.78   41.607   6.751
+    PASS release-1.1: 9 reports read, 0 ratios above their limits
+
+Release 1.2, the 950 MHz grade (1.052 ns)::
+
+    seed corner  workload     half    idle  half %  idle %    tiles     top
+       1     TT    45.312   26.038   1.670   57.46    3.69   39.813   5.499
+       1     SS    36.288   21.419   2.361   59.03    6.51   31.712   4.576
+       1     FF    56.776   32.709   2.048   57.61    3.61   49.794   6.982
+       2     TT    45.262   26.032   1.670   57.51    3.69   39.773   5.489
+       2     SS    36.249   21.416   2.361   59.08    6.51   31.681   4.568
+       2     FF    56.712   32.703   2.048   57.67    3.61   49.742   6.970
+       3     TT    45.160   26.013   1.670   57.60    3.70   39.686   5.473
+       3     SS    36.171   21.401   2.361   59.17    6.53   31.616   4.555
+       3     FF    56.588   32.679   2.048   57.75    3.62   49.638   6.950
+    PASS release-1.2: 9 reports read, 0 ratios above their limits
+
+Neither release misses a limit at any seed or corner. Release 1.1 at TT and
+FF on the ECO's top, never measured before, is 57.46% to 57.85% half and
+3.77% to 3.78% idle. The thinnest margins are at SS and seed 3: 1.42 points
+for release 1.1 and 0.83 point for the grade. Seed 1 at SS repeats the
+figures recorded for both releases (58.36% and 59.03%).
