@@ -339,3 +339,85 @@ results of the runs named below are given in runs/ as they are made.
        the power report rejects a run whose printed period differs.
      - A planted fault that runs the report on logs made at 1.176 ns and is
        rejected, and the grade's power ratios at SS, TT and FF
+
+Power recovery at 850 MHz
+-------------------------
+
+Release 1.3's plan had a review before its first release layout, with the
+requirements and the plan only. Its five findings and their fixes are below; the budget and goals are in the note "Power recovery at
+850 MHz". Severities are graded as for the grade above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - P1
+     - The plan said a saving that follows traffic barely moves the ratio.
+       It raises it by about 0.28 point per mW at full load: with 0.96 mW of
+       always-on saving (57.0%), a datapath downsizing stage that saves
+       1.26 mW at full load and 0.63 mW at half load leaves 57.3%. Buffers
+       removed below the gates have the same effect.
+     - serious
+     - The always-on saving needed is S >= 0.96 + 0.16 D mW at SS. Every
+       lever is judged on the ratio by group. The routed recovery stage
+       raises thresholds only (leakage, which every run keeps) and does no
+       downsizing; the buffers below the gates stay.
+     - The power report by group (``scripts/power_groups.py``) before and
+       after each lever (runs/power_recovery.rst); the ratios at three
+       seeds and three corners on the release layouts (``make
+       lp-power-seeds``).
+   * - P2
+     - New clock gates on the top's idle stages, enabled only by the
+       incoming valids, never open during reset with no traffic, so the 72
+       select flops stay unknown after reset; and a stage's own valid bit is
+       never cleared after its last load, so one read on port 0 delivers a
+       second, unrequested operand.
+     - serious
+     - The one new gate kind (``lp/rtl.patch``: a gate on each upper
+       8-bit segment of the 13 idle counters) is enabled by the idle
+       condition with the segment's carry flag, or by the internal reset,
+       so reset clears every segment. It gates payload flops only: the
+       carry flags and the lowest segment keep the counter's existing gate.
+       No valid bit or select is behind a new gate.
+     - The four-state reset simulation on the release layouts (``make
+       lp-reset-sim-final``); the locked bench on the patched RTL and the
+       netlists; the gating count (``make lp-measure-gating``).
+   * - P3
+     - A +10 ps setup floor let the routed recovery spend 55% of the tile's
+       margin, 86% of the top's and 84% of the flat margin, against the
+       plan's "no more than half".
+     - medium
+     - Floors at half of release 1.1's setup at SS: tile +11 ps, top
+       +35 ps, flat +31 ps; hold +5 ps at FF. The recovery stage keeps
+       +20 ps in the flow's extracted view at the tile and leaves the
+       tile's port paths as they are.
+     - ``[[goal]]`` entries on ``setup_slack_ns`` and ``hold_slack_ns`` in
+       signoff/prf_tile_lp.toml and signoff/prf_top_lp.toml; flat timing at
+       SS and FF (``make lp-flat-timing``).
+   * - P4
+     - The 950 MHz grade sits at 59.0% from one seed, closer to its limit
+       than the margin the plan rejects, and nothing measured other seeds or
+       corners of it.
+     - medium
+     - Release 1.2's grade was measured at seeds 1 to 3 at three corners
+       before any change: 57.46% to 59.17%, no limit missed. Its recovery is
+       a release of its own.
+     - runs/power_seeds.rst (``make power-seeds-1.1`` and
+       ``make power-seeds-1.2``)
+   * - P5
+     - A cap on full-load power at release 1.1's value still lets the ratio
+       be bought: cut 0.83 mW always-on, spend 0.83 mW of traffic power at
+       full load, and the ratio is 56.99% with half load 0.55 mW above the
+       intended route.
+     - low
+     - Half-load power in mW is held at most 57% of release 1.1's full load
+       at the same corner and seed (17.30 mW at SS, seed 1), beside the
+       ratio and the full-load cap.
+     - The power report's table against release 1.1's at each corner and
+       seed (``make lp-power-seeds``), with a planted fault in
+       signoff/prf_top_lp.toml
