@@ -9,8 +9,14 @@ RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile) $(handoff_inputs_prf_top) $(E
 
 .PHONY: release-inputs grade-synth-check grade-power-ratio grade-power-report
 
+# The inputs of the 950 MHz grade's layouts (release 1.2) stay as release
+# 1.2 left them, for the same reason.
+GRADE_RELEASE_COMMIT := c17a7c4fd5e4ac3d2af93182a3ecb9fe499cf3c7
+GRADE_RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile_950) $(handoff_inputs_prf_top_950))
+
 release-inputs:
 	$(PYTHON) scripts/release_inputs.py --commit $(RELEASE_COMMIT) $(RELEASE_INPUTS)
+	$(PYTHON) scripts/release_inputs.py --commit $(GRADE_RELEASE_COMMIT) $(GRADE_RELEASE_INPUTS)
 
 # TILE AREA OF THE GRADE
 # The grade's tile keeps release 1.1's outline, and the floorplan derives the
