@@ -1,7 +1,8 @@
 LEVEL ?= prf_tile
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
-SDC ?= constraints/$(LEVEL)_func.sdc
+# The power recovery (levels *_lp) keeps release 1.1's constraints.
+SDC ?= constraints/$(patsubst %_lp,%,$(LEVEL))_func.sdc
 PYTHON ?= python3
 comma := ,
 space := $(subst x,,x x)
@@ -59,6 +60,30 @@ final_inputs_prf_top_950 = $(final_inputs_prf_top)
 route_eco_prf_tile_950 = $(call run_flow,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/grade_950/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 route_eco_prf_top_950 = $(route_eco_prf_tile_950)
 
+# The power recovery at 850 MHz (release 1.3) builds each level again in a
+# folder of its own, with release 1.1's constraints and its own settings and
+# hooks; its design keeps the level's name.
+design_prf_tile_lp := prf_tile
+design_prf_top_lp := prf_top
+rtl_prf_tile_lp := $(rtl_prf_tile)
+rtl_prf_top_lp := $(addprefix build/lp/src/,$(rtl_prf_top))
+blackboxes_prf_tile_lp :=
+blackboxes_prf_top_lp := prf_tile
+clocks_prf_tile_lp := clk
+clocks_prf_top_lp := clk fab_clk
+floorplan_script_prf_tile_lp := flow/floorplan.py
+floorplan_script_prf_top_lp := flow/prf_top/floorplan.py
+floorplan_inputs_prf_tile_lp = $(floorplan_inputs_prf_tile)
+place_inputs_prf_tile_lp = $(place_inputs_prf_tile)
+cts_inputs_prf_tile_lp = $(cts_inputs_prf_tile) $(wildcard flow/prf_tile_lp/*.tcl)
+final_inputs_prf_tile_lp = $(final_inputs_prf_tile)
+floorplan_inputs_prf_top_lp = $(floorplan_inputs_prf_top)
+place_inputs_prf_top_lp = $(place_inputs_prf_top) $(wildcard flow/prf_top_lp/*.tcl)
+cts_inputs_prf_top_lp = $(cts_inputs_prf_top) $(wildcard flow/prf_top_lp/*.tcl)
+final_inputs_prf_top_lp = $(final_inputs_prf_top)
+route_eco_prf_tile_lp = $(if $(wildcard flow/prf_tile_lp/route_eco.tcl),$(call run_flow,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/prf_tile_lp/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
+route_eco_prf_top_lp = $(if $(wildcard flow/prf_top_lp/route_eco.tcl),$(call run_flow,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/prf_top_lp/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
+
 RTL := $(rtl_$(LEVEL))
 BLACKBOXES := $(blackboxes_$(LEVEL))
 FLOORPLAN_SCRIPT := $(floorplan_script_$(LEVEL))
@@ -75,7 +100,7 @@ PLACED := $(BUILD)/place/$(DESIGN).def
 flow_value = $(shell $(call run_flow,$(LEVEL),print-$(1)) | sed -n 's/^$(1): //p')
 DONT_USE = $(call flow_value,DONT_USE_CELLS)
 
-.PHONY: synth floorplan place ci-place equiv-place picture clean ci trace-check pictures check-top-chains handoff signoff eco-signoff grade-signoff FORCE
+.PHONY: synth floorplan place ci-place equiv-place picture clean ci trace-check pictures check-top-chains handoff signoff eco-signoff grade-signoff lp-signoff FORCE
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(PLACED)
@@ -145,6 +170,7 @@ VIEWS := $(BUILD)/views/$(DESIGN)
 # The top's views also need the tile's own model of the same corner.
 block_libs_prf_top = $(CURDIR)/$(TILE_BUILD)/views/prf_tile_$(1).lib
 block_libs_prf_top_950 = $(block_libs_prf_top)
+block_libs_prf_top_lp = $(block_libs_prf_top)
 CORNER_LIBS_slow = $(call flow_value,WC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),slow)
 CORNER_LIBS_typical = $(call flow_value,TC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),typical)
 CORNER_LIBS_fast = $(call flow_value,BC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),fast)
@@ -265,8 +291,10 @@ include scripts/measure.mk
 # CI
 # Runs on every landing: the testbench, its mutants and coverage, the model
 # cross-check, the tile through global placement with its checks and the
-# equivalence proof, early sign-off of both levels, and the testbench of
-# engineering change 1 with its deliberate bugs and model cross-check.
+# equivalence proof, early sign-off of both levels, the testbench of
+# engineering change 1 with its deliberate bugs and model cross-check, and
+# the lock, design and bench of the 950 MHz grade and of the power recovery
+# (the latter on the sources that its power change makes).
 SIGNOFF ?= signoff
 CI := build/ci
 
@@ -289,6 +317,9 @@ ci:
 	$(MAKE) grade-synth-check
 	$(SIGNOFF) run signoff/prf_tile_950.toml --only lock,design,bench --out $(CI)/prf_tile_950
 	$(SIGNOFF) run signoff/prf_top_950.toml --only lock,design,bench --out $(CI)/prf_top_950
+	$(MAKE) lp-src
+	$(SIGNOFF) run signoff/prf_tile_lp.toml --only lock,design,bench --out $(CI)/prf_tile_lp
+	$(SIGNOFF) run signoff/prf_top_lp.toml --only lock,design,bench --out $(CI)/prf_top_lp
 include scripts/power.mk
 
 # PICTURES FOR THE DOCUMENTS
@@ -341,6 +372,7 @@ signoff:
 	$(MAKE) power-ratio POWER_CORNER=FF
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
+	$(MAKE) lp-signoff
 
 # Engineering change 1 on the frozen top, then its views, its own checks and
 # its sign-off with the release bars. Power at SS reads the parasitics that
@@ -371,6 +403,25 @@ grade-signoff:
 	$(SIGNOFF) run signoff/prf_top_950.toml --release
 	$(MAKE) grade-power-ratio POWER_CORNER=SS
 	$(MAKE) grade-power-ratio POWER_CORNER=FF
+
+# The power recovery at 850 MHz (release 1.3): both levels built again for
+# power beside releases 1.1 and 1.2, with the top's power change applied to
+# a copy of the engineering change's sources. Release 1.1's nine power
+# reports come first, since the recovery's are held against them; the
+# recovery's reports at TT come before its sign-off, whose planted faults
+# read them, and those at SS and FF after it, since they read the
+# parasitics that it extracts.
+lp-signoff:
+	$(MAKE) eco-src LEVEL=prf_top
+	$(MAKE) lp-src
+	$(MAKE) final views LEVEL=prf_tile_lp
+	$(MAKE) final views LEVEL=prf_top_lp
+	$(MAKE) power-seeds-1.1
+	$(MAKE) lp-power-seeds POWER_CORNER_LIST=TT
+	$(MAKE) lp-own-checks
+	$(SIGNOFF) run signoff/prf_tile_lp.toml --release
+	$(SIGNOFF) run signoff/prf_top_lp.toml --release
+	$(MAKE) lp-power-seeds
 include scripts/gate_force.mk
 include scripts/mutant_runs.mk
 include scripts/eco.mk
@@ -379,3 +430,4 @@ include scripts/eco_checks.mk
 include scripts/grade_guard.mk
 include scripts/grade_checks.mk
 include scripts/power_seeds.mk
+include scripts/lp_checks.mk

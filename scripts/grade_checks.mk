@@ -13,7 +13,13 @@ GRADE_HANDOFF ?= build/handoff_950
 GRADE_RELEASE := $(HANDOFF_COMMITTED)/release-1.2
 GRADE_TILE_FINAL = $(GRADE_TILE)/final/prf_tile
 GRADE_TOP_FINAL = $(GRADE_TOP)/final/prf_top
-grade_sdc_suffix = $(patsubst prf_tile%,%,$(GRADE_TILE_LEVEL))
+# The suffix of the constraints' names, and the names that reports and the
+# manifest give the layouts; another build (the power recovery) sets its own.
+GRADE_SDC_SUFFIX ?= $(patsubst prf_tile%,%,$(GRADE_TILE_LEVEL))
+grade_sdc_suffix = $(GRADE_SDC_SUFFIX)
+GRADE_NAME ?= the 950 MHz grade
+GRADE_TITLE ?= 950 MHz grade
+GRADE_HANDOFF_RUN ?= make grade-handoff
 
 # The grade's tile flow loads every flavour, so its libraries and LEFs time
 # and model the SLVT cells of both levels.
@@ -43,7 +49,7 @@ grade-own-checks:
 # from the grade's constraints.
 grade-flat-timing:
 	$(MAKE) flat-timing FLAT=$(GRADE_OUT)/flat FLAT_TILE=$(GRADE_TILE_FINAL) FLAT_TOP=$(GRADE_TOP_FINAL) \
-	  FLAT_SDC=constraints/$(GRADE_TOP_LEVEL)_func.sdc TILE_FLOW=$(GRADE_FLOW)
+	  FLAT_SDC=constraints/prf_top$(grade_sdc_suffix)_func.sdc TILE_FLOW=$(GRADE_FLOW)
 
 # SCAN
 grade-scan-shift:
@@ -62,7 +68,7 @@ grade-check-top-chains:
 # Release 1.1's function, so the bench of the engineering change.
 grade-reset-sim-final: $(ECO_SRC)/.patched
 	$(MAKE) reset-sim-placed RESET_TILE_NETLIST=$(GRADE_TILE_FINAL).v RESET_TOP_NETLIST=$(GRADE_TOP_FINAL).v \
-	  RESET_BENCH=$(ECO_TB)/reset_tb.sv RESET_NAME="final prf_top of the 950 MHz grade" $(GRADE_MEASURE)
+	  RESET_BENCH=$(ECO_TB)/reset_tb.sv RESET_NAME="final prf_top of $(GRADE_NAME)" $(GRADE_MEASURE)
 
 # SLVT SHARE AND ITS LEAKAGE
 # The swap lists give the flavour that each SLVT cell replaced.
@@ -86,6 +92,7 @@ grade-measure-gating:
 # builds, under the module names. The top's bumps come from its own
 # floorplan and configuration.
 handoff_bumps_prf_top_950 = $(HANDOFF)/prf_top_bumps.txt
+handoff_bumps_prf_top_lp = $(HANDOFF)/prf_top_bumps.txt
 
 # The release's rule reads its list of bump files before this file is read,
 # so the grade's top adds its own here.
@@ -96,11 +103,11 @@ grade-handoff:
 	+$(MAKE) --no-print-directory handoff-level LEVEL=$(GRADE_TOP_LEVEL) HANDOFF=$(GRADE_HANDOFF) \
 	  HANDOFF_TOP=$(GRADE_TOP_FINAL) HANDOFF_FLOORPLAN=$(GRADE_TOP)/floorplan/floorplan.mk \
 	  HANDOFF_CONFIG=signoff/$(GRADE_TOP_LEVEL).toml
-	$(PYTHON) scripts/handoff_manifest.py --folder $(GRADE_HANDOFF) --title "Hand-off views of prf_tile and prf_top, 950 MHz grade" \
+	$(PYTHON) scripts/handoff_manifest.py --folder $(GRADE_HANDOFF) --title "Hand-off views of prf_tile and prf_top, $(GRADE_TITLE)" \
 	  --level prf_tile:$$(cat $(GRADE_HANDOFF)/$(GRADE_TILE_LEVEL).commit) --level prf_top:$$(cat $(GRADE_HANDOFF)/$(GRADE_TOP_LEVEL).commit) \
 	  --layout-run "prf_tile:make final views LEVEL=$(GRADE_TILE_LEVEL)" --layout-run "prf_top:make final views LEVEL=$(GRADE_TOP_LEVEL)" \
 	  --place-run "prf_tile:make place LEVEL=$(GRADE_TILE_LEVEL)" --place-run "prf_top:make place LEVEL=$(GRADE_TOP_LEVEL)" \
-	  --handoff-run "make grade-handoff" --out $(GRADE_HANDOFF)/manifest.txt
+	  --handoff-run "$(GRADE_HANDOFF_RUN)" --out $(GRADE_HANDOFF)/manifest.txt
 
 # The text views of release 1.2 are committed in handoff/release-1.2, and
 # the grade's sign-off holds them equal to the gathered ones.

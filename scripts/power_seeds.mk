@@ -7,7 +7,7 @@
 # figures and lists a ratio above its limit as a miss without stopping.
 POWER_SEEDS_OUT ?= build/power_seeds
 POWER_SEED_LIST := 1 2 3
-POWER_CORNER_LIST := TT SS FF
+POWER_CORNER_LIST ?= TT SS FF
 
 # RELEASE 1.1
 # The release 1.0.1 tile under the ECO's top, with the patched bench, and
@@ -46,15 +46,16 @@ power-seeds-1.2: $(ECO_SRC)/.patched
 # The recovery's layouts at release 1.1's period, with the parasitics of
 # their own sign-off at SS and FF. Each report also checks the goal on the
 # half-load ratio, and the table checks half and full load in mW against
-# release 1.1 at the same seed and corner, so release 1.1's nine reports
-# come first.
+# release 1.1 at the same seed and corner, so release 1.1's reports come
+# first. POWER_CORNER_LIST=TT runs the corner that needs no sign-off
+# extraction, which the planted faults read.
 LP_POWER_GOALS := --half-goal-pct 57
 LP_POWER_SEEDS := $(POWER_SEEDS_OUT)/release-1.3
 power_release_1_3 = POWER_TILE=build/prf_tile_lp/final POWER_TOP=build/prf_top_lp/final \
   POWER_SIGNOFF_TILE=build/signoff/prf_tile_lp POWER_SIGNOFF_TOP=build/signoff/prf_top_lp POWER_TB=$(ECO_TB)/prf_tb.sv \
   TILE_FLOW=prf_tile_lp CELL_MODEL_OPTIONS="--gate-model tests/models/ICGx1_ASAP7_75t_R.v"
 lp_power_table = $(PYTHON) scripts/power_seeds.py --release release-1.3 --folder $(LP_POWER_SEEDS) \
-  --reference $(POWER_SEEDS_OUT)/release-1.1
+  --reference $(POWER_SEEDS_OUT)/release-1.1 --corners $(POWER_CORNER_LIST)
 
 .PHONY: lp-power-seeds lp-power-table
 

@@ -57,14 +57,17 @@ def main():
     parser.add_argument("--baseline", action="store_true", help="list ratios above their limits as misses and pass")
     parser.add_argument("--reference", type=Path, help="folder of the release whose full load caps this one")
     parser.add_argument("--reference-share-pct", type=float, default=57.0)
+    parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS),
+                        help="corners whose reports the table reads, all three by default")
     args = parser.parse_args()
+    corners = [corner for corner in CORNERS if corner in args.corners]
 
     failed = []
     misses = []
     print(f"{args.release}: power in mW, ratios in % of the workload run")
     print(f"{'seed':>4} {'corner':>6} {'workload':>9} {'half':>8} {'idle':>7} {'half %':>7} {'idle %':>7} {'tiles':>8} {'top':>7}")
     for seed in SEEDS:
-        for corner in CORNERS:
+        for corner in corners:
             totals, verdicts, goals = read(args.folder / f"seed{seed}-{corner}.log", seed, corner)
             full, half, idle = (totals[run][0] for run in RUNS)
             print(f"{seed:4d} {corner:>6} {full:9.3f} {half:8.3f} {idle:7.3f} {100 * half / full:7.2f} "
@@ -95,7 +98,8 @@ def main():
     if args.reference:
         print(f"PASS {args.release}: half load at most {args.reference_share_pct:g}% and full load at most 100% "
               f"of {args.reference.name}'s full load at every seed and corner")
-    print(f"{'PASS' if not misses else 'DONE'} {args.release}: 9 reports read, {len(misses)} ratios above their limits")
+    print(f"{'PASS' if not misses else 'DONE'} {args.release}: {len(SEEDS) * len(corners)} reports read "
+          f"({' '.join(corners)}), {len(misses)} ratios above their limits")
     return 0
 
 

@@ -164,20 +164,22 @@ built = "build/handoff_lp/prf_top_bumps.txt"
 committed = "handoff/release-1.3/manifest.txt"
 built = "build/handoff_lp/manifest.txt"
 
-# POWER AT THREE SEEDS AND THREE CORNERS
-# The project's power report, run again on the recovery's power logs, fails
-# a half-load ratio above the goal, and half-load or full-load power above
-# its share of release 1.1's at the same seed and corner.
+# POWER AT THREE SEEDS
+# The project's power report, run again on the recovery's power logs at TT
+# (the corner that needs no sign-off extraction, so that it is made before
+# this run), fails a half-load ratio above the goal, and half-load or
+# full-load power above its share of release 1.1's at the same seed and
+# corner.
 [[fault]]
 name = "lp_power_ratio_above_goal"
-build = "python3 tests/faults/scale_power.py --factor 1.06 build/power_seeds/release-1.3/seed2/FF-signoff/half.power.log"
-command = "make lp-power-table THREADS=4"
-says = "FAIL goal FF seed 2 half / workload"
-needs = ["build/power_seeds/release-1.3/seed1/window.log", "build/power_seeds/release-1.3/seed1/workload.sim.log", "build/power_seeds/release-1.3/seed1/half.sim.log", "build/power_seeds/release-1.3/seed1/idle.sim.log", "build/power_seeds/release-1.3/seed1/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed1-TT.log", "build/power_seeds/release-1.3/seed1/SS-signoff/workload.power.log", "build/power_seeds/release-1.3/seed1/SS-signoff/half.power.log", "build/power_seeds/release-1.3/seed1/SS-signoff/idle.power.log", "build/power_seeds/release-1.1/seed1-SS.log", "build/power_seeds/release-1.3/seed1/FF-signoff/workload.power.log", "build/power_seeds/release-1.3/seed1/FF-signoff/half.power.log", "build/power_seeds/release-1.3/seed1/FF-signoff/idle.power.log", "build/power_seeds/release-1.1/seed1-FF.log", "build/power_seeds/release-1.3/seed2/window.log", "build/power_seeds/release-1.3/seed2/workload.sim.log", "build/power_seeds/release-1.3/seed2/half.sim.log", "build/power_seeds/release-1.3/seed2/idle.sim.log", "build/power_seeds/release-1.3/seed2/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed2-TT.log", "build/power_seeds/release-1.3/seed2/SS-signoff/workload.power.log", "build/power_seeds/release-1.3/seed2/SS-signoff/half.power.log", "build/power_seeds/release-1.3/seed2/SS-signoff/idle.power.log", "build/power_seeds/release-1.1/seed2-SS.log", "build/power_seeds/release-1.3/seed2/FF-signoff/workload.power.log", "build/power_seeds/release-1.3/seed2/FF-signoff/half.power.log", "build/power_seeds/release-1.3/seed2/FF-signoff/idle.power.log", "build/power_seeds/release-1.1/seed2-FF.log", "build/power_seeds/release-1.3/seed3/window.log", "build/power_seeds/release-1.3/seed3/workload.sim.log", "build/power_seeds/release-1.3/seed3/half.sim.log", "build/power_seeds/release-1.3/seed3/idle.sim.log", "build/power_seeds/release-1.3/seed3/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed3-TT.log", "build/power_seeds/release-1.3/seed3/SS-signoff/workload.power.log", "build/power_seeds/release-1.3/seed3/SS-signoff/half.power.log", "build/power_seeds/release-1.3/seed3/SS-signoff/idle.power.log", "build/power_seeds/release-1.1/seed3-SS.log", "build/power_seeds/release-1.3/seed3/FF-signoff/workload.power.log", "build/power_seeds/release-1.3/seed3/FF-signoff/half.power.log", "build/power_seeds/release-1.3/seed3/FF-signoff/idle.power.log", "build/power_seeds/release-1.1/seed3-FF.log"]
+build = "python3 tests/faults/scale_power.py --factor 1.06 build/power_seeds/release-1.3/seed2/TT-flow/half.power.log"
+command = "make lp-power-table POWER_CORNER_LIST=TT THREADS=4"
+says = "FAIL goal TT seed 2 half / workload"
+needs = ["build/power_seeds/release-1.3/seed1/window.log", "build/power_seeds/release-1.3/seed1/workload.sim.log", "build/power_seeds/release-1.3/seed1/half.sim.log", "build/power_seeds/release-1.3/seed1/idle.sim.log", "build/power_seeds/release-1.3/seed1/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed1-TT.log", "build/power_seeds/release-1.3/seed2/window.log", "build/power_seeds/release-1.3/seed2/workload.sim.log", "build/power_seeds/release-1.3/seed2/half.sim.log", "build/power_seeds/release-1.3/seed2/idle.sim.log", "build/power_seeds/release-1.3/seed2/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed2-TT.log", "build/power_seeds/release-1.3/seed3/window.log", "build/power_seeds/release-1.3/seed3/workload.sim.log", "build/power_seeds/release-1.3/seed3/half.sim.log", "build/power_seeds/release-1.3/seed3/idle.sim.log", "build/power_seeds/release-1.3/seed3/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed3-TT.log"]
 
 [[fault]]
 name = "lp_power_above_release_1_1"
-build = "python3 tests/faults/scale_power.py --factor 1.08 build/power_seeds/release-1.3/seed3/SS-signoff/workload.power.log build/power_seeds/release-1.3/seed3/SS-signoff/half.power.log build/power_seeds/release-1.3/seed3/SS-signoff/idle.power.log"
-command = "make lp-power-table THREADS=4"
-says = "FAIL release-1.3 seed 3 SS workload"
-needs = ["build/power_seeds/release-1.3/seed1/window.log", "build/power_seeds/release-1.3/seed1/workload.sim.log", "build/power_seeds/release-1.3/seed1/half.sim.log", "build/power_seeds/release-1.3/seed1/idle.sim.log", "build/power_seeds/release-1.3/seed1/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed1-TT.log", "build/power_seeds/release-1.3/seed1/SS-signoff/workload.power.log", "build/power_seeds/release-1.3/seed1/SS-signoff/half.power.log", "build/power_seeds/release-1.3/seed1/SS-signoff/idle.power.log", "build/power_seeds/release-1.1/seed1-SS.log", "build/power_seeds/release-1.3/seed1/FF-signoff/workload.power.log", "build/power_seeds/release-1.3/seed1/FF-signoff/half.power.log", "build/power_seeds/release-1.3/seed1/FF-signoff/idle.power.log", "build/power_seeds/release-1.1/seed1-FF.log", "build/power_seeds/release-1.3/seed2/window.log", "build/power_seeds/release-1.3/seed2/workload.sim.log", "build/power_seeds/release-1.3/seed2/half.sim.log", "build/power_seeds/release-1.3/seed2/idle.sim.log", "build/power_seeds/release-1.3/seed2/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed2-TT.log", "build/power_seeds/release-1.3/seed2/SS-signoff/workload.power.log", "build/power_seeds/release-1.3/seed2/SS-signoff/half.power.log", "build/power_seeds/release-1.3/seed2/SS-signoff/idle.power.log", "build/power_seeds/release-1.1/seed2-SS.log", "build/power_seeds/release-1.3/seed2/FF-signoff/workload.power.log", "build/power_seeds/release-1.3/seed2/FF-signoff/half.power.log", "build/power_seeds/release-1.3/seed2/FF-signoff/idle.power.log", "build/power_seeds/release-1.1/seed2-FF.log", "build/power_seeds/release-1.3/seed3/window.log", "build/power_seeds/release-1.3/seed3/workload.sim.log", "build/power_seeds/release-1.3/seed3/half.sim.log", "build/power_seeds/release-1.3/seed3/idle.sim.log", "build/power_seeds/release-1.3/seed3/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed3-TT.log", "build/power_seeds/release-1.3/seed3/SS-signoff/workload.power.log", "build/power_seeds/release-1.3/seed3/SS-signoff/half.power.log", "build/power_seeds/release-1.3/seed3/SS-signoff/idle.power.log", "build/power_seeds/release-1.1/seed3-SS.log", "build/power_seeds/release-1.3/seed3/FF-signoff/workload.power.log", "build/power_seeds/release-1.3/seed3/FF-signoff/half.power.log", "build/power_seeds/release-1.3/seed3/FF-signoff/idle.power.log", "build/power_seeds/release-1.1/seed3-FF.log"]
+build = "python3 tests/faults/scale_power.py --factor 1.08 build/power_seeds/release-1.3/seed3/TT-flow/workload.power.log build/power_seeds/release-1.3/seed3/TT-flow/half.power.log build/power_seeds/release-1.3/seed3/TT-flow/idle.power.log"
+command = "make lp-power-table POWER_CORNER_LIST=TT THREADS=4"
+says = "FAIL release-1.3 seed 3 TT workload"
+needs = ["build/power_seeds/release-1.3/seed1/window.log", "build/power_seeds/release-1.3/seed1/workload.sim.log", "build/power_seeds/release-1.3/seed1/half.sim.log", "build/power_seeds/release-1.3/seed1/idle.sim.log", "build/power_seeds/release-1.3/seed1/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed1-TT.log", "build/power_seeds/release-1.3/seed2/window.log", "build/power_seeds/release-1.3/seed2/workload.sim.log", "build/power_seeds/release-1.3/seed2/half.sim.log", "build/power_seeds/release-1.3/seed2/idle.sim.log", "build/power_seeds/release-1.3/seed2/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed2-TT.log", "build/power_seeds/release-1.3/seed3/window.log", "build/power_seeds/release-1.3/seed3/workload.sim.log", "build/power_seeds/release-1.3/seed3/half.sim.log", "build/power_seeds/release-1.3/seed3/idle.sim.log", "build/power_seeds/release-1.3/seed3/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed3-TT.log"]

@@ -1,0 +1,175 @@
+Power recovery at 850 MHz: closure runs
+=======================================
+
+Runs of release 1.3's layouts (build/prf_tile_lp, build/prf_top_lp), in
+order, each with what it decided. Setup and hold are the flow's own figures
+at SS with extracted parasitics unless a sign-off run is named. Power trials
+use the project's power report at SS, seed 1, with the router's SPEF for
+both levels (``POWER_PARASITICS=flow``), so they compare with release 1.1
+read the same way (31.176 mW full, 18.140 mW half, 58.19%), not with the
+recorded figures, which use sign-off's extraction.
+
+The upper-tree figure (STA) is the power of the tile gate and the tree above
+the gates in a tile-alone timer session at SS with the final SPEF and the
+timer's default clock activity; it serves only to compare trees (release
+1.1: 139.3 uW a tile).
+
+Lever 1: the tile's tree above the gates
+----------------------------------------
+
+Release 1.1's tile tree above the gates, read on its final database: 30
+buffers (7 BUFx24, 6 BUFx16f, 7 BUFx12 or BUFx12f, the rest smaller), 794 um
+of wire, 128 gate pins of 2.06 fF; below the gates 136 buffers and 3,143 um.
+The buffers' own power is 44% of the tree's at full load (116 of 261 uW a
+tile in the simulated workload).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - run
+     - change
+     - result and decision
+   * - T1
+     - The tree above the gates taken out after the tree builder and built
+       again: 8 groups of gates by k-means on their places, a BUFx6f at each
+       group's centre, the tile gate (ICGx3) driving them.
+     - Setup -41.3 ps after the tree. The tile gate drove 36 fF at 193 ps
+       of slew, and groups of 9 to 26 gates gave group delays 73 to 104 ps
+       apart. Rejected: groups must be equal and the trunk driven.
+   * - T2
+     - Groups of equal count (4 columns by x, 2 rows by y, 16 gates each),
+       BUFx8 at each group, a BUFx16f root beside the tile gate.
+     - Setup -29.3 ps after the tree: the row gates' clocks came 36 ps apart
+       between groups, and 65 ps of slew at the gates costs the enable
+       setup. Next: balance the groups.
+   * - T3
+     - For comparison, the stock tree builder with its buffers limited to
+       BUFx4f, BUFx6f and BUFx8, clustering 16 sinks within 40 um.
+     - 29 buffers above the gates; upper tree 108.6 uW (STA), -22%;
+       setup -3.7 ps at the end of the flow. Rejected: less saving than T4.
+   * - T4
+     - T2 with the group buffers sized (BUFx8 to BUFx16f) until the groups'
+       latest gate arrivals lie closest.
+     - Upper tree 89.7 uW (STA), -36%. Setup +11.8 ps after routing.
+       Power trial with release 1.1's top: 30.329 mW full, 17.346 mW half,
+       57.19%; the tree above the gates went from 2.101 to 1.347 mW. Kept;
+       next the row gates' enable timing and lever 3.
+   * - T5
+     - T4 with the leakage recovery stage (lever 3, first version).
+     - The stage stopped on its own check: a path that no swapped cell is on
+       lost 0.6 ps through a swapped load. The stage now puts back swapped
+       loads of a failing path's nets too.
+   * - T6
+     - Row gates ICGx2 driving their 16 flops without the buffer after them.
+     - Setup +9.1 ps: the gate's delay into 16 flops (77 ps at 95 ps slew)
+       is no shorter than gate and buffer, and the mean register arrival
+       that the port budgets count from moves with the row flops. Rejected.
+   * - T7
+     - The same with ICGx4.
+     - Setup +12.7 ps; leakage stage 3,429 swaps, 11.1 uW a tile at SS. But
+       the tile's registers then spread over 91 ps (Liberty clock-tree paths
+       188 to 280 ps against 231 to 264), and the top on these views missed
+       setup by 37.9 ps into the tiles. Rejected.
+   * - T8
+     - 16 groups of 8 gates with BUFx4f to BUFx10.
+     - Setup +6.0 ps. Rejected.
+   * - T9
+     - T4 with the row gates in LVT (ICGx1_ASAP7_75t_L): 14 to 16 ps less
+       enable setup at SS than RVT at the same slews, for 112 cells' leakage.
+     - Setup +20.4 ps after routing; sign-off's timing on this tile: setup
+       +20.8 ps, hold +10.5 ps. Kept.
+   * - T10
+     - The six gates whose tree below had two buffer levels (the tree
+       builder's make-up for its own tree above) get one BUFx6f below them.
+     - The operand flops of port 3, 40 ps late in T9, join the others.
+       Setup +14.5 ps after routing.
+   * - T11
+     - Leakage stage leaving cells on paths from and to the ports as they
+       are.
+     - The stage had taken the slack of the tile's input paths that the top
+       reads from the tile's views (``res_data`` setup arc 229 ps in release
+       1.1, 400 ps in T7), and the top missed by 23.9 ps into the tiles.
+       Now 2,987 swaps, 7.6 uW a tile at SS; setup +14.4 ps; the top on
+       these views closes at +40.9 ps. Sign-off of this tile (all checks
+       but the hand-off views and the record, which were not yet made):
+       setup +15.8 ps, hold +11.4 ps, IR drop 0.38%, ``power_mw`` 3.519.
+       Power trial with top P4: 30.557 mW full, 17.381 mW half, 56.88%. By
+       group, the 112 LVT row gates draw 0.18 mW more than RVT ones at every
+       load (gates 0.574 against 0.389 mW at full load), which gives back
+       much of lever 1.
+   * - T12
+     - Only the row gates whose enable has less than 30 ps of setup slack,
+       with the tree above built, take the LVT gate.
+     - See below.
+
+Lever 2: the top's own stages
+-----------------------------
+
+Read by group on release 1.1 at SS: the top's flops draw 0.350 mW at full
+load, 0.414 at half and 0.456 idle, and the tree below the top's gates
+0.106, 0.143 and 0.186. By module, the 13 idle counters' flops take
+0.012 mW at full load, 0.198 at half and 0.403 idle: they count idle
+cycles, and each counter's 35 flops are clocked in every idle cycle although
+its upper three bytes change once in 256 cycles or less often. This is the
+one stage that toggles at half load because traffic is absent, and a saving
+there lowers half load and idle but hardly full load.
+
+``lp/rtl.patch`` gives each upper byte of each counter a gate of its own,
+enabled by the idle condition with that byte's carry flag, or by the
+internal reset (39 gates, 312 flops behind them). The lowest byte and the
+carry flags keep the counter's gate. The count and every interface rule are
+unchanged; the locked bench passes on the patched RTL (sign-off ``bench``,
+16 of 16 items).
+
+The top's clock tree (109 buffers, 0.385 mW at every load) was not rebuilt:
+the top's setup margin at sign-off must stay at 35 ps or more, and the top
+is balanced against the tiles' Liberty clock-tree paths.
+
+Lever 3: leakage recovery on the routed database
+------------------------------------------------
+
+``flow/prf_tile_lp/route_eco.tcl``, run after routing on the tile: LVT logic
+cells with at least 20 ps of setup slack take the RVT cell of the same
+footprint, a batch at a time; cells on any path that then falls below
+20 ps, or on a path from or to a port, and swapped loads of such a path's
+nets, are put back until none is. Each swap is listed in
+build/prf_tile_lp/recovery_swaps.txt, and the stage reports the leakage at
+SS before and after. Downsizing was not run, since it saves power that
+follows traffic (P1).
+
+Tops
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - run
+     - change
+     - result and decision
+   * - P1
+     - Top from the ECO's sources on T4's views.
+     - Setup +30.7 ps in the flow.
+   * - P2
+     - With ``lp/rtl.patch``, on T7's views.
+     - Setup -37.9 ps into the tiles (T7's clock spread). Power trial with
+       T7: 29.954 mW full, 16.944 mW half, 56.57%.
+   * - P3
+     - On T9's views.
+     - Setup -23.9 ps into the tiles: the leakage stage's use of the tiles'
+       input paths (T11).
+   * - P4
+     - On T11's views.
+     - Setup +40.9 ps in the flow, no violation. By group, the top's flops
+       draw 0.359, 0.305 and 0.209 mW (full, half, idle) against release
+       1.1's 0.350, 0.414 and 0.456, and the tree below its gates 0.107,
+       0.083 and 0.050 against 0.106, 0.143 and 0.186: ``lp/rtl.patch``
+       takes 0.17 mW off half load and 0.38 mW off idle. The top's own
+       clock tree is 0.458 mW against release 1.1's 0.389.
+   * - P5
+     - The top's tree builder limited to BUFx4f to BUFx12f, clustering 16
+       sinks within 60 um.
+     - 89 buffers in the top's tree against about 110, but setup +29.6 ps
+       in the flow against +40.9, short of the top's goal of 35 ps at
+       sign-off. Rejected.

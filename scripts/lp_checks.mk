@@ -1,0 +1,65 @@
+# CHECKS OF THE POWER RECOVERY (RELEASE 1.3)
+# The own checks of release 1.1, as the 950 MHz grade runs them
+# (scripts/grade_checks.mk), on the recovery's final layouts of both levels,
+# with release 1.1's constraints. Outputs stay under build/lp_checks.
+# SOURCES
+# The recovery's power change to the top (lp/rtl.patch, segment gates on the
+# idle counters) applies to a copy of the engineering change's sources, so
+# release 1.1 and the grade keep theirs.
+LP := build/lp
+LP_SRC := $(LP)/src
+LP_PATCHES := lp/rtl.patch
+
+$(LP)/stamps/src: $(ECO_SRC)/.patched FORCE
+	$(call stamp,$(LP_PATCHES) $(ECO)/stamps/src,src)
+
+$(LP_SRC)/.patched: $(LP)/stamps/src
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(LP_SRC)/
+	for change in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$change || exit 1; done
+	touch $@
+
+.PHONY: lp-src
+lp-src: $(LP_SRC)/.patched
+
+LP_CHECK_VARS = GRADE_TILE_LEVEL=prf_tile_lp GRADE_TOP_LEVEL=prf_top_lp GRADE_OUT=build/lp_checks \
+  GRADE_HANDOFF=build/handoff_lp GRADE_RELEASE=$(HANDOFF_COMMITTED)/release-1.3 GRADE_FLOW=prf_tile_lp \
+  GRADE_SDC_SUFFIX= GRADE_NAME="the power recovery" GRADE_TITLE="power recovery at 850 MHz (release 1.3)" \
+  GRADE_HANDOFF_RUN="make lp-handoff"
+
+LP_OWN_CHECKS := lp-check-top-chains lp-measure-slvt lp-measure-gating lp-scan-shift \
+  lp-reset-sim-final lp-flat-timing lp-handoff lp-handoff-arcs
+
+.PHONY: lp-own-checks $(LP_OWN_CHECKS) lp-handoff-copy lp-pictures
+
+# Every check runs even after one has failed, and the failed ones are named
+# at the end. The hand-off comes last, since its arcs read the gathered views.
+lp-own-checks:
+	+failed=''; for check in $(LP_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	test -z "$$failed" || { echo "Recovery checks failed:$$failed"; exit 1; }
+
+lp-check-top-chains lp-measure-gating lp-scan-shift lp-reset-sim-final lp-flat-timing lp-handoff lp-handoff-arcs lp-handoff-copy:
+	+$(MAKE) --no-print-directory $(patsubst lp-%,grade-%,$@) $(LP_CHECK_VARS)
+
+# The recovery loads no SLVT; its share at each level is still measured.
+lp-measure-slvt:
+	$(MAKE) measure-slvt SLVT_LAYOUTS="build/prf_tile_lp/final/prf_tile.def build/prf_top_lp/final/prf_top.def"
+
+# INPUTS OF THE RECOVERY'S LAYOUTS
+# Its own settings, hooks and design files, and release 1.1's sources,
+# constraints and scripts that it reuses. The Makefile stays out, as in the
+# other lists.
+handoff_inputs_prf_tile_lp = $(sort $(rtl_prf_tile) constraints/prf_tile_func.sdc constraints/prf_tile_shift.sdc designs/prf_tile_lp.json \
+  flow/prf_tile_lp $(floorplan_script_prf_tile_lp) $(floorplan_inputs_prf_tile_lp) \
+  $(place_inputs_prf_tile_lp) $(cts_inputs_prf_tile_lp) $(final_inputs_prf_tile_lp) \
+  flow/route_layers.tcl flow/write_views.tcl tools/synth.tcl tools/tools.mk)
+handoff_inputs_prf_top_lp = $(sort $(handoff_inputs_prf_tile_lp) $(rtl_prf_top) eco/rtl.patch \
+  constraints/prf_top_func.sdc constraints/prf_top_shift.sdc designs/prf_top_lp.json flow/prf_top_lp flow/prf_top \
+  $(filter-out build/%,$(floorplan_inputs_prf_top_lp)) $(place_inputs_prf_top_lp) $(cts_inputs_prf_top_lp) \
+  $(final_inputs_prf_top_lp))
+
+# PICTURES
+lp-pictures:
+	mkdir -p doc/images
+	convert build/prf_tile_lp/final/prf_tile.png -resize 800x800 doc/images/prf_tile_lp.png
+	convert build/prf_top_lp/final/prf_top.png -resize 800x800 doc/images/prf_top_lp.png
