@@ -1,8 +1,7 @@
 LEVEL ?= prf_tile
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
-# The power recovery (levels *_lp) keeps release 1.1's constraints.
-SDC ?= constraints/$(patsubst %_lp,%,$(LEVEL))_func.sdc
+SDC ?= constraints/$(LEVEL)_func.sdc
 PYTHON ?= python3
 comma := ,
 space := $(subst x,,x x)
@@ -100,7 +99,7 @@ PLACED := $(BUILD)/place/$(DESIGN).def
 flow_value = $(shell $(call run_flow,$(LEVEL),print-$(1)) | sed -n 's/^$(1): //p')
 DONT_USE = $(call flow_value,DONT_USE_CELLS)
 
-.PHONY: synth floorplan place ci-place equiv-place picture clean ci trace-check pictures check-top-chains handoff signoff eco-signoff grade-signoff lp-signoff FORCE
+.PHONY: synth floorplan place ci-place equiv-place picture clean ci trace-check pictures check-top-chains handoff signoff signoff-releases eco-signoff grade-signoff lp-signoff FORCE
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(PLACED)
@@ -108,10 +107,12 @@ place: $(PLACED)
 # STAMPS
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
 # hash changes, so a stage is redone when the content of its inputs changes.
+# The new hash goes to a file of the shell's own, since release 1.3 is
+# signed off beside the other releases and both may stamp the same sources.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' $(2); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); printf '%s\n' $(2); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F) inputs changed"; fi
 endef
 
 config_before = sed '/^\# $(1)$$/,$$d' $(CONFIG)
@@ -353,10 +354,22 @@ include scripts/handoff.mk
 # release bars, the tile first. It runs outside CI.
 # The own checks come first, since the planted faults read their reports.
 # Power at SS and FF reads the parasitics that sign-off extracts.
+# Releases 1.0.1 to 1.2 and release 1.3 run side by side (make -j2), then
+# release 1.1's power is measured again against its committed table, and
+# release 1.3's at SS and FF.
 FINAL_TILE := build/prf_tile/final/prf_tile
 FINAL_TOP := build/prf_top/final/prf_top
 
 signoff:
+	$(MAKE) eco-src LEVEL=prf_top
+	$(MAKE) lp-src
+	$(MAKE) -j2 signoff-releases lp-signoff
+	$(MAKE) power-seeds-1.1-check
+	$(MAKE) lp-power-seeds
+
+# Releases 1.0.1, 1.1 and 1.2, one after the other. Release 1.3 runs beside
+# them, since it reads none of their builds.
+signoff-releases:
 	$(MAKE) handoff
 	$(MAKE) handoff-arcs
 	$(MAKE) flat-timing power-ratio reset-sim gate-force mutant-runs
@@ -372,7 +385,6 @@ signoff:
 	$(MAKE) power-ratio POWER_CORNER=FF
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
-	$(MAKE) lp-signoff
 
 # Engineering change 1 on the frozen top, then its views, its own checks and
 # its sign-off with the release bars. Power at SS reads the parasitics that
@@ -406,22 +418,19 @@ grade-signoff:
 
 # The power recovery at 850 MHz (release 1.3): both levels built again for
 # power beside releases 1.1 and 1.2, with the top's power change applied to
-# a copy of the engineering change's sources. Release 1.1's nine power
-# reports come first, since the recovery's are held against them; the
-# recovery's reports at TT come before its sign-off, whose planted faults
-# read them, and those at SS and FF after it, since they read the
-# parasitics that it extracts.
+# a copy of the engineering change's sources. Its power reports are held
+# against release 1.1's committed table. Those at TT come before its
+# sign-off, whose planted faults read them, and those at SS and FF after it
+# (in the sign-off target), since they read the parasitics that it extracts.
 lp-signoff:
 	$(MAKE) eco-src LEVEL=prf_top
 	$(MAKE) lp-src
 	$(MAKE) final views LEVEL=prf_tile_lp
 	$(MAKE) final views LEVEL=prf_top_lp
-	$(MAKE) power-seeds-1.1
 	$(MAKE) lp-power-seeds POWER_CORNER_LIST=TT
 	$(MAKE) lp-own-checks
 	$(SIGNOFF) run signoff/prf_tile_lp.toml --release
 	$(SIGNOFF) run signoff/prf_top_lp.toml --release
-	$(MAKE) lp-power-seeds
 include scripts/gate_force.mk
 include scripts/mutant_runs.mk
 include scripts/eco.mk

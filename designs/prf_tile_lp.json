@@ -54,7 +54,7 @@
   "flow": {
     "config": "flow/prf_tile_lp/config.mk",
     "sdc": [
-      "constraints/prf_tile_func.sdc"
+      "constraints/prf_tile_lp_func.sdc"
     ]
   },
   "goal": null,

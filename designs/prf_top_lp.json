@@ -71,7 +71,7 @@
   "flow": {
     "config": "flow/prf_top_lp/config.mk",
     "sdc": [
-      "constraints/prf_top_func.sdc"
+      "constraints/prf_top_lp_func.sdc"
     ]
   },
   "goal": null,

@@ -11,9 +11,13 @@ Names, sources and what stays
 -----------------------------
 
 The tile is built from ``rtl/`` and the top from the copy that
-``eco/rtl.patch`` makes, with ``lp/rtl.patch`` applied after it, and both
-with release 1.1's constraints
-(``constraints/prf_tile_*.sdc``, ``constraints/prf_top_*.sdc``). Modes,
+``eco/rtl.patch`` makes, with ``lp/rtl.patch`` applied after it
+Both take release 1.1's constraints, copied to ``constraints/prf_*_lp_*.sdc``
+with one change: the tile's ``wr_valid`` budget. Flat timing of the first
+candidate measured ``res_valid`` at the tiles' pins 698 ps after the mean
+register clock at SS, against the 780 ps that release 1.1's tile allows, so
+60 ps of it move into the tile (720 ps outside), where the row gates'
+enables need them. The top's constraints are release 1.1's unchanged. Modes,
 ports, pin sides, levels, instances and scan are release 1.1's. Every
 setting and hook of the recovery is in new paths, and no input of the
 manifests of releases 1.0.1, 1.1 and 1.2 or of the ECO changes
@@ -34,6 +38,13 @@ manifests of releases 1.0.1, 1.1 and 1.2 or of the ECO changes
        unchanged, with the goals below
    * - ``flow/prf_tile_lp/``, ``flow/prf_top_lp/``
      - flow settings and hooks of each level
+   * - ``constraints/prf_tile_lp_func.sdc``, ``prf_tile_lp_shift.sdc``,
+       ``prf_top_lp_func.sdc``, ``prf_top_lp_shift.sdc``
+     - constraints of each level by mode, release 1.1's with the tile's
+       ``wr_valid`` budget at 720 ps
+   * - ``lp/rtl.patch``
+     - the top's power change, applied after ``eco/rtl.patch`` to a copy
+       (``make lp-src``)
 
 Where half-load power goes
 --------------------------

@@ -98,9 +98,55 @@ tile in the simulated workload).
        group, the 112 LVT row gates draw 0.18 mW more than RVT ones at every
        load (gates 0.574 against 0.389 mW at full load), which gives back
        much of lever 1.
-   * - T12
-     - Only the row gates whose enable has less than 30 ps of setup slack,
-       with the tree above built, take the LVT gate.
+   * - T12 to T14
+     - Row gates back to RVT where their enables keep the margin: first by
+       slack before the repair (every one of the 112 was under 30 ps then),
+       then in the leakage stage with the enables' slack.
+     - The stage matched swaps by the database's names, which escape
+       brackets, against the timer's, which don't, so no bracketed cell was
+       ever put back (fixed: swaps are keyed by the timer's name). With that
+       fixed, no row gate stays RVT: in LVT 38 of 112 enables have 30 ps or
+       more, but each sits on nets of paths that the first pass puts back.
+       All row gates stay LVT.
+   * - T15
+     - T11 again with the corrected stage (candidate A).
+     - The same layout as T11 (setup +15.8 ps, hold +11.4 ps at tile
+       sign-off). With top P6 below, power at three seeds (sign-off
+       parasitics of this tile and of P6's timing run): TT 55.99% to
+       56.21%, FF 56.17% to 56.39%, SS 56.95%, 57.04% and 57.16%: the goal of
+       57% is missed at SS for seeds 2 and 3. By Vt, the 896 LVT row gates
+       draw 0.421 mW at half load at SS; RVT would save about 0.18 mW in
+       every run.
+   * - T16
+     - Row gates RVT again, and the buffer below each row gate a BUFx10
+       (BUFx5 and BUFx6f from the tree builder), whose shorter delay cuts
+       the lead of the row's clock over its flops, which comes off the
+       enables' setup.
+     - Setup +1.2 ps after routing. Rejected.
+   * - T17
+     - Read in flat timing of candidate A, the top delivers ``res_valid``
+       at the tiles' ``wr_valid`` pins 698 ps after the mean register clock
+       at SS (73.8 ps of slack on the worst row gate's enable with LVT
+       gates), while the tile's constraints allow 780 ps outside it. The
+       recovery's tile constraints move 60 ps of that budget into the tile
+       (720 ps outside; ``constraints/prf_tile_lp_func.sdc``), and the row
+       gates stay RVT. The tile is synthesized again with them (16,049
+       cells, 2,332.2 um2, against 16,048 and 2,332.5).
+     - Setup +34.9 ps after routing, +30.1 ps after the leakage stage
+       (3,356 swaps, 6.8 uW a tile at SS). Tile sign-off: setup +32.0 ps,
+       hold +11.4 ps, ``power_mw`` 3.568. With top P7 (candidate B), power
+       at TT 55.97%, 56.07% and 56.16% and at SS 56.89%, 56.98% and 57.08%
+       for seeds 1 to 3: the goal is still missed at SS for seed 3. By
+       group at TT, the RVT row gates saved what was expected, but the top's
+       clock tree grew to 195 buffers (0.634 mW at TT) and the tiles' own
+       traffic power rose 1.5% with the new synthesis.
+   * - T18
+     - No root buffer above the gates: the tile gate, an ICGx5, drives the
+       eight group buffers, which cuts the tile's own power and its clock
+       insertion, for which the top's tree adds delay to its own flops. The
+       leakage stage lets paths from and to the ports go down to 80 ps
+       (the top's worst path into a tile reads about 20 ps less than the
+       tile's view of it).
      - See below.
 
 Lever 2: the top's own stages
@@ -167,9 +213,22 @@ Tops
        0.083 and 0.050 against 0.106, 0.143 and 0.186: ``lp/rtl.patch``
        takes 0.17 mW off half load and 0.38 mW off idle. The top's own
        clock tree is 0.458 mW against release 1.1's 0.389.
+   * - P7
+     - Release 1.1's top settings on T17's views (candidate B).
+     - Setup +47.6 ps in the flow; sign-off timing: setup +55.4 ps at SS,
+       hold +10.2 ps at FF.
+   * - P8
+     - P5's tree settings again, on T17's views.
+     - 55 buffers in the top's tree against 171, but setup +14.6 ps in the
+       flow: the top's flops came 60 ps later against the tiles. Rejected.
    * - P5
      - The top's tree builder limited to BUFx4f to BUFx12f, clustering 16
        sinks within 60 um.
      - 89 buffers in the top's tree against about 110, but setup +29.6 ps
        in the flow against +40.9, short of the top's goal of 35 ps at
        sign-off. Rejected.
+   * - P6
+     - Release 1.1's top settings on T15's views (candidate A).
+     - Setup +32.4 ps in the flow. Sign-off timing: setup +37.4 ps at SS,
+       hold +7.2 ps at FF. Flat timing: setup +32.2 ps at SS, hold +7.7 ps
+       at FF, port registers within 33.0 ps of their mean (limit 58.8).

@@ -1,7 +1,7 @@
 # CHECKS OF THE POWER RECOVERY (RELEASE 1.3)
 # The own checks of release 1.1, as the 950 MHz grade runs them
 # (scripts/grade_checks.mk), on the recovery's final layouts of both levels,
-# with release 1.1's constraints. Outputs stay under build/lp_checks.
+# with the recovery's constraints. Outputs stay under build/lp_checks.
 # SOURCES
 # The recovery's power change to the top (lp/rtl.patch, segment gates on the
 # idle counters) applies to a copy of the engineering change's sources, so
@@ -24,7 +24,7 @@ lp-src: $(LP_SRC)/.patched
 
 LP_CHECK_VARS = GRADE_TILE_LEVEL=prf_tile_lp GRADE_TOP_LEVEL=prf_top_lp GRADE_OUT=build/lp_checks \
   GRADE_HANDOFF=build/handoff_lp GRADE_RELEASE=$(HANDOFF_COMMITTED)/release-1.3 GRADE_FLOW=prf_tile_lp \
-  GRADE_SDC_SUFFIX= GRADE_NAME="the power recovery" GRADE_TITLE="power recovery at 850 MHz (release 1.3)" \
+  GRADE_SDC_SUFFIX=_lp GRADE_NAME="the power recovery" GRADE_TITLE="power recovery at 850 MHz (release 1.3)" \
   GRADE_HANDOFF_RUN="make lp-handoff"
 
 LP_OWN_CHECKS := lp-check-top-chains lp-measure-slvt lp-measure-gating lp-scan-shift \
@@ -49,12 +49,12 @@ lp-measure-slvt:
 # Its own settings, hooks and design files, and release 1.1's sources,
 # constraints and scripts that it reuses. The Makefile stays out, as in the
 # other lists.
-handoff_inputs_prf_tile_lp = $(sort $(rtl_prf_tile) constraints/prf_tile_func.sdc constraints/prf_tile_shift.sdc designs/prf_tile_lp.json \
+handoff_inputs_prf_tile_lp = $(sort $(rtl_prf_tile) $(wildcard constraints/prf_tile_lp_*.sdc) designs/prf_tile_lp.json \
   flow/prf_tile_lp $(floorplan_script_prf_tile_lp) $(floorplan_inputs_prf_tile_lp) \
   $(place_inputs_prf_tile_lp) $(cts_inputs_prf_tile_lp) $(final_inputs_prf_tile_lp) \
   flow/route_layers.tcl flow/write_views.tcl tools/synth.tcl tools/tools.mk)
 handoff_inputs_prf_top_lp = $(sort $(handoff_inputs_prf_tile_lp) $(rtl_prf_top) eco/rtl.patch \
-  constraints/prf_top_func.sdc constraints/prf_top_shift.sdc designs/prf_top_lp.json flow/prf_top_lp flow/prf_top \
+  $(wildcard constraints/prf_top_lp_*.sdc) designs/prf_top_lp.json flow/prf_top_lp flow/prf_top \
   $(filter-out build/%,$(floorplan_inputs_prf_top_lp)) $(place_inputs_prf_top_lp) $(cts_inputs_prf_top_lp) \
   $(final_inputs_prf_top_lp))
 

@@ -36,7 +36,20 @@ endef
 
 power-seeds-1.1: $(ECO_SRC)/.patched
 	$(call power_seed_runs,release-1.1,$(power_release_1_1))
-	$(PYTHON) scripts/power_seeds.py --release release-1.1 --folder $(POWER_SEEDS_OUT)/release-1.1 --baseline
+	$(PYTHON) scripts/power_seeds.py --release release-1.1 --folder $(POWER_SEEDS_OUT)/release-1.1 --baseline \
+	  > $(POWER_SEEDS_OUT)/release-1.1.txt || { cat $(POWER_SEEDS_OUT)/release-1.1.txt; exit 1; }
+	cat $(POWER_SEEDS_OUT)/release-1.1.txt
+
+# Release 1.1's table is committed (lp/release-1.1-power.txt, written by the
+# target above), so that release 1.3's reports can be held against it
+# without building release 1.1 first. A new run of release 1.1's nine
+# reports must give the same table.
+LP_POWER_REFERENCE := lp/release-1.1-power.txt
+
+.PHONY: power-seeds-1.1-check
+power-seeds-1.1-check: power-seeds-1.1
+	grep -v '^#' $(LP_POWER_REFERENCE) | diff - $(POWER_SEEDS_OUT)/release-1.1.txt \
+	  && echo "PASS release 1.1's nine power reports equal $(LP_POWER_REFERENCE)"
 
 power-seeds-1.2: $(ECO_SRC)/.patched
 	$(call power_seed_runs,release-1.2,$(power_release_1_2))
@@ -46,16 +59,16 @@ power-seeds-1.2: $(ECO_SRC)/.patched
 # The recovery's layouts at release 1.1's period, with the parasitics of
 # their own sign-off at SS and FF. Each report also checks the goal on the
 # half-load ratio, and the table checks half and full load in mW against
-# release 1.1 at the same seed and corner, so release 1.1's reports come
-# first. POWER_CORNER_LIST=TT runs the corner that needs no sign-off
-# extraction, which the planted faults read.
+# release 1.1's committed table at the same seed and corner.
+# POWER_CORNER_LIST=TT runs the corner that needs no sign-off extraction,
+# which the planted faults read.
 LP_POWER_GOALS := --half-goal-pct 57
 LP_POWER_SEEDS := $(POWER_SEEDS_OUT)/release-1.3
 power_release_1_3 = POWER_TILE=build/prf_tile_lp/final POWER_TOP=build/prf_top_lp/final \
   POWER_SIGNOFF_TILE=build/signoff/prf_tile_lp POWER_SIGNOFF_TOP=build/signoff/prf_top_lp POWER_TB=$(ECO_TB)/prf_tb.sv \
   TILE_FLOW=prf_tile_lp CELL_MODEL_OPTIONS="--gate-model tests/models/ICGx1_ASAP7_75t_R.v"
 lp_power_table = $(PYTHON) scripts/power_seeds.py --release release-1.3 --folder $(LP_POWER_SEEDS) \
-  --reference $(POWER_SEEDS_OUT)/release-1.1 --corners $(POWER_CORNER_LIST)
+  --reference-table $(LP_POWER_REFERENCE) --corners $(POWER_CORNER_LIST)
 
 .PHONY: lp-power-seeds lp-power-table
 

@@ -50,12 +50,30 @@ def read(path, seed, corner):
     return totals, verdicts, goals
 
 
+# A RELEASE'S TABLE
+# The rows that this script prints: seed, corner, then full, half and idle
+# load in mW. Every seed and corner must have one row.
+def read_table(path):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    rows = {}
+    for seed, corner, full, half, idle in re.findall(
+            rf"^\s*(\d)\s+(TT|SS|FF)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s", path.read_text(), re.M):
+        rows[(int(seed), corner)] = {"workload": (float(full),), "half": (float(half),), "idle": (float(idle),)}
+    missing = [f"seed {seed} {corner}" for seed in SEEDS for corner in CORNERS if (seed, corner) not in rows]
+    if missing:
+        fail(f"{path} has no row of {', '.join(missing)}")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", required=True)
     parser.add_argument("--folder", required=True, type=Path)
     parser.add_argument("--baseline", action="store_true", help="list ratios above their limits as misses and pass")
     parser.add_argument("--reference", type=Path, help="folder of the release whose full load caps this one")
+    parser.add_argument("--reference-table", type=Path,
+                        help="that release's table as this script printed it, in place of its folder")
     parser.add_argument("--reference-share-pct", type=float, default=57.0)
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS),
                         help="corners whose reports the table reads, all three by default")
@@ -64,6 +82,8 @@ def main():
 
     failed = []
     misses = []
+    reference_rows = read_table(args.reference_table) if args.reference_table else None
+    reference_name = args.reference_table.name if args.reference_table else (args.reference.name if args.reference else "")
     print(f"{args.release}: power in mW, ratios in % of the workload run")
     print(f"{'seed':>4} {'corner':>6} {'workload':>9} {'half':>8} {'idle':>7} {'half %':>7} {'idle %':>7} {'tiles':>8} {'top':>7}")
     for seed in SEEDS:
@@ -78,8 +98,11 @@ def main():
             for verdict, text in goals:
                 if verdict == "FAIL":
                     failed.append(f"goal {text}")
-            if args.reference:
-                reference, _, _ = read(args.reference / f"seed{seed}-{corner}.log", seed, corner)
+            if args.reference or args.reference_table:
+                if args.reference_table:
+                    reference = reference_rows[(seed, corner)]
+                else:
+                    reference, _, _ = read(args.reference / f"seed{seed}-{corner}.log", seed, corner)
                 cap = reference["workload"][0] * args.reference_share_pct / 100.0
                 if half > cap:
                     failed.append(f"seed {seed} {corner} half = {half:.3f} mW, above {args.reference_share_pct:g}% "
@@ -95,9 +118,9 @@ def main():
         print(f"FAIL {args.release} {item}")
     if failed:
         return 1
-    if args.reference:
+    if args.reference or args.reference_table:
         print(f"PASS {args.release}: half load at most {args.reference_share_pct:g}% and full load at most 100% "
-              f"of {args.reference.name}'s full load at every seed and corner")
+              f"of {reference_name}'s full load at every seed and corner")
     print(f"{'PASS' if not misses else 'DONE'} {args.release}: {len(SEEDS) * len(corners)} reports read "
           f"({' '.join(corners)}), {len(misses)} ratios above their limits")
     return 0

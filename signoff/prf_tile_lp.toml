@@ -27,11 +27,11 @@ gds = "build/prf_tile_lp/final/prf_tile.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/prf_tile_func.sdc"]
+sdc = ["constraints/prf_tile_lp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/prf_tile_shift.sdc"]
+sdc = ["constraints/prf_tile_lp_shift.sdc"]
 
 # PORT BUDGETS
 [[timing.port]]                # controls from top flops, carried down the column to tile 0
@@ -39,10 +39,10 @@ name = ["tile_en", "meta", "rd_en", "rd_preg", "byp_sel", "opd_en", "res_int", "
 modes = ["func"]
 input_ns = [0.0, 0.450]
 
-[[timing.port]]                # res_valid after the top's port buffer, reset gate and column trunk
+[[timing.port]]                # res_valid after the top's port buffer, reset gate and column trunk, measured at 698 ps in flat timing
 name = ["wr_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.780]
+input_ns = [0.0, 0.720]
 
 [[timing.port]]                # results from the top's west ports and port buffers
 name = ["res_data"]

@@ -27,11 +27,11 @@ max = 33.524
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/prf_top_func.sdc"]
+sdc = ["constraints/prf_top_lp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/prf_top_shift.sdc"]
+sdc = ["constraints/prf_top_lp_shift.sdc"]
 
 # TILES
 [[macro]]
@@ -168,18 +168,18 @@ built = "build/handoff_lp/manifest.txt"
 # The project's power report, run again on the recovery's power logs at TT
 # (the corner that needs no sign-off extraction, so that it is made before
 # this run), fails a half-load ratio above the goal, and half-load or
-# full-load power above its share of release 1.1's at the same seed and
-# corner.
+# full-load power above its share of release 1.1's (lp/release-1.1-power.txt)
+# at the same seed and corner.
 [[fault]]
 name = "lp_power_ratio_above_goal"
 build = "python3 tests/faults/scale_power.py --factor 1.06 build/power_seeds/release-1.3/seed2/TT-flow/half.power.log"
 command = "make lp-power-table POWER_CORNER_LIST=TT THREADS=4"
 says = "FAIL goal TT seed 2 half / workload"
-needs = ["build/power_seeds/release-1.3/seed1/window.log", "build/power_seeds/release-1.3/seed1/workload.sim.log", "build/power_seeds/release-1.3/seed1/half.sim.log", "build/power_seeds/release-1.3/seed1/idle.sim.log", "build/power_seeds/release-1.3/seed1/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed1-TT.log", "build/power_seeds/release-1.3/seed2/window.log", "build/power_seeds/release-1.3/seed2/workload.sim.log", "build/power_seeds/release-1.3/seed2/half.sim.log", "build/power_seeds/release-1.3/seed2/idle.sim.log", "build/power_seeds/release-1.3/seed2/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed2-TT.log", "build/power_seeds/release-1.3/seed3/window.log", "build/power_seeds/release-1.3/seed3/workload.sim.log", "build/power_seeds/release-1.3/seed3/half.sim.log", "build/power_seeds/release-1.3/seed3/idle.sim.log", "build/power_seeds/release-1.3/seed3/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed3-TT.log"]
+needs = ["build/power_seeds/release-1.3/seed1/window.log", "build/power_seeds/release-1.3/seed1/workload.sim.log", "build/power_seeds/release-1.3/seed1/half.sim.log", "build/power_seeds/release-1.3/seed1/idle.sim.log", "build/power_seeds/release-1.3/seed1/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/idle.power.log", "build/power_seeds/release-1.3/seed2/window.log", "build/power_seeds/release-1.3/seed2/workload.sim.log", "build/power_seeds/release-1.3/seed2/half.sim.log", "build/power_seeds/release-1.3/seed2/idle.sim.log", "build/power_seeds/release-1.3/seed2/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/idle.power.log", "build/power_seeds/release-1.3/seed3/window.log", "build/power_seeds/release-1.3/seed3/workload.sim.log", "build/power_seeds/release-1.3/seed3/half.sim.log", "build/power_seeds/release-1.3/seed3/idle.sim.log", "build/power_seeds/release-1.3/seed3/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/idle.power.log"]
 
 [[fault]]
 name = "lp_power_above_release_1_1"
 build = "python3 tests/faults/scale_power.py --factor 1.08 build/power_seeds/release-1.3/seed3/TT-flow/workload.power.log build/power_seeds/release-1.3/seed3/TT-flow/half.power.log build/power_seeds/release-1.3/seed3/TT-flow/idle.power.log"
 command = "make lp-power-table POWER_CORNER_LIST=TT THREADS=4"
 says = "FAIL release-1.3 seed 3 TT workload"
-needs = ["build/power_seeds/release-1.3/seed1/window.log", "build/power_seeds/release-1.3/seed1/workload.sim.log", "build/power_seeds/release-1.3/seed1/half.sim.log", "build/power_seeds/release-1.3/seed1/idle.sim.log", "build/power_seeds/release-1.3/seed1/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed1-TT.log", "build/power_seeds/release-1.3/seed2/window.log", "build/power_seeds/release-1.3/seed2/workload.sim.log", "build/power_seeds/release-1.3/seed2/half.sim.log", "build/power_seeds/release-1.3/seed2/idle.sim.log", "build/power_seeds/release-1.3/seed2/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed2-TT.log", "build/power_seeds/release-1.3/seed3/window.log", "build/power_seeds/release-1.3/seed3/workload.sim.log", "build/power_seeds/release-1.3/seed3/half.sim.log", "build/power_seeds/release-1.3/seed3/idle.sim.log", "build/power_seeds/release-1.3/seed3/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/idle.power.log", "build/power_seeds/release-1.1/seed3-TT.log"]
+needs = ["build/power_seeds/release-1.3/seed1/window.log", "build/power_seeds/release-1.3/seed1/workload.sim.log", "build/power_seeds/release-1.3/seed1/half.sim.log", "build/power_seeds/release-1.3/seed1/idle.sim.log", "build/power_seeds/release-1.3/seed1/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/idle.power.log", "build/power_seeds/release-1.3/seed2/window.log", "build/power_seeds/release-1.3/seed2/workload.sim.log", "build/power_seeds/release-1.3/seed2/half.sim.log", "build/power_seeds/release-1.3/seed2/idle.sim.log", "build/power_seeds/release-1.3/seed2/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/idle.power.log", "build/power_seeds/release-1.3/seed3/window.log", "build/power_seeds/release-1.3/seed3/workload.sim.log", "build/power_seeds/release-1.3/seed3/half.sim.log", "build/power_seeds/release-1.3/seed3/idle.sim.log", "build/power_seeds/release-1.3/seed3/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/idle.power.log"]

@@ -51,11 +51,11 @@ export PRE_CTS_TCL = $(flow_dir)/clock_tree_setup.tcl
 export CTS_ARGS = -max_slew 60 -max_skew 20 -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LP_DIR)/clock_tree_repair.tcl
-# Row gates whose enables are within the slack below of a setup miss take
-# the LVT gate (flow/prf_tile_lp/row_gates.tcl). Before the repair every
-# enable is, and the leakage recovery after routing puts back the RVT gate
-# wherever the enable keeps its margin.
-export ROW_GATE_CELL = ICGx1_ASAP7_75t_L
+# Row gates whose enables are within the slack below of a setup miss can
+# take another cell (flow/prf_tile_lp/row_gates.tcl). The LVT gate draws
+# 0.18 mW more in the block at every load, and with the recovery's wr_valid
+# budget the RVT gates meet their enables' setup, so none is swapped.
+export ROW_GATE_CELL =
 export ROW_GATE_SLACK_PS = 30
 # The tree above the gates (flow/prf_tile_lp/upper_tree.tcl)
 export UPPER_TREE_COLUMNS = 4
@@ -66,6 +66,8 @@ export UPPER_TREE_SPREAD_PS = 4
 export UPPER_TREE_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
 export UPPER_TREE_GATE_CELL = ICGx3_ASAP7_75t_R
 export LOWER_TREE_BUFFER = BUFx6f_ASAP7_75t_R
+# A cell for the buffer below each row gate; empty keeps the tree builder's.
+export LOWER_TREE_ROW_BUFFER =
 export TILE_SDC_FILE := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5

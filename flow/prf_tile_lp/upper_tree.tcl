@@ -100,6 +100,30 @@ foreach name $pins {
   incr flattened
 }
 
+# BUFFERS BELOW THE ROW GATES
+# A row gate's clock leads its flops by the gate's and its buffer's delay,
+# and that lead comes off the setup of the gate's enable, whose path from
+# wr_valid is the tile's tightest. The buffer below each row gate is set to
+# LOWER_TREE_ROW_BUFFER, whose shorter delay lets the row gates keep the RVT
+# cell, whose clock pin draws less power in every cycle than the LVT one.
+if {$::env(LOWER_TREE_ROW_BUFFER) ne ""} {
+  set row_buffer [$db findMaster $::env(LOWER_TREE_ROW_BUFFER)]
+  set resized 0
+  foreach name $pins {
+    if {![string match *u_row_gate.u_icg $name]} { continue }
+    set gclk [[[$block findInst $name] findITerm GCLK] getNet]
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst swapMaster $row_buffer
+        incr resized
+      }
+    }
+  }
+  utl::info FLW 979 "$resized buffers below the row gates set to $::env(LOWER_TREE_ROW_BUFFER)"
+}
+
 # GROUPS
 # The gates are split by place into UPPER_TREE_COLUMNS columns of equal count
 # (by x), and each column into UPPER_TREE_ROWS groups of equal count (by y),

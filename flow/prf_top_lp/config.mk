@@ -83,7 +83,7 @@ export PLACE_DENSITY = 0.65
 export CTS_ARGS = -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(level_dir)/cts_repair.tcl
-export TOP_SDC = $(abspath $(flow_dir)/../constraints/prf_top_func.sdc)
+export TOP_SDC = $(abspath $(flow_dir)/../constraints/prf_top_lp_func.sdc)
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
 # The block's mean clock arrival at FF lies 5.8 ps before the top's own. With
