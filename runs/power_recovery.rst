@@ -147,7 +147,11 @@ tile in the simulated workload).
        leakage stage lets paths from and to the ports go down to 80 ps
        (the top's worst path into a tile reads about 20 ps less than the
        tile's view of it).
-     - See below.
+     - Tile setup +24.9 ps after routing, +20.3 ps after the leakage stage
+       (3,314 swaps, 8.9 uW a tile at SS). The tile's Liberty clock-tree
+       paths moved from 196 to 261 ps to 218 to 271 ps, and top P9 on these
+       views missed by far (below). Rejected; the release is candidate B
+       (T17 with P7), rebuilt from the same inputs to the same layouts.
 
 Lever 2: the top's own stages
 -----------------------------
@@ -213,14 +217,6 @@ Tops
        0.083 and 0.050 against 0.106, 0.143 and 0.186: ``lp/rtl.patch``
        takes 0.17 mW off half load and 0.38 mW off idle. The top's own
        clock tree is 0.458 mW against release 1.1's 0.389.
-   * - P7
-     - Release 1.1's top settings on T17's views (candidate B).
-     - Setup +47.6 ps in the flow; sign-off timing: setup +55.4 ps at SS,
-       hold +10.2 ps at FF.
-   * - P8
-     - P5's tree settings again, on T17's views.
-     - 55 buffers in the top's tree against 171, but setup +14.6 ps in the
-       flow: the top's flops came 60 ps later against the tiles. Rejected.
    * - P5
      - The top's tree builder limited to BUFx4f to BUFx12f, clustering 16
        sinks within 60 um.
@@ -232,3 +228,17 @@ Tops
      - Setup +32.4 ps in the flow. Sign-off timing: setup +37.4 ps at SS,
        hold +7.2 ps at FF. Flat timing: setup +32.2 ps at SS, hold +7.7 ps
        at FF, port registers within 33.0 ps of their mean (limit 58.8).
+   * - P7
+     - Release 1.1's top settings on T17's views (candidate B).
+     - Setup +47.6 ps in the flow; sign-off timing: setup +55.4 ps at SS,
+       hold +10.2 ps at FF.
+   * - P8
+     - P5's tree settings again, on T17's views.
+     - 55 buffers in the top's tree against 171, but setup +14.6 ps in the
+       flow: the top's flops came 60 ps later against the tiles. Rejected.
+   * - P9
+     - On T18's views, with the tile's leakage stage also run on the top
+       (floor 45 ps, port paths kept).
+     - The top's tree came out with 67 buffers against 171, but its own
+       flops at 313 to 614 ps against the tiles' clock pins at about 262 ps,
+       and setup +4.6 ps in the flow before the leakage stage. Rejected.

@@ -33,6 +33,23 @@ prf_tile_950,setup_slack_ns,0.01713
 prf_tile_950,synth_cells,16334
 prf_tile_950,timed_endpoints,8426
 prf_tile_950,wire_length_um,211340
+prf_tile_lp,bench_cycles,1400
+prf_tile_lp,bench_operands_per_cycle,8
+prf_tile_lp,bench_window_end_ns,1293.01
+prf_tile_lp,bench_window_start_ns,115.836
+prf_tile_lp,bench_writes_per_cycle,4
+prf_tile_lp,cell_area_um2,2701.98
+prf_tile_lp,core_area_um2,4763.94
+prf_tile_lp,die_area_um2,5101.03
+prf_tile_lp,excepted_endpoints,0
+prf_tile_lp,exceptions,2
+prf_tile_lp,hold_slack_ns,0.011426
+prf_tile_lp,period_ns,1.176
+prf_tile_lp,power_mw,3.56811
+prf_tile_lp,setup_slack_ns,0.03201
+prf_tile_lp,synth_cells,16049
+prf_tile_lp,timed_endpoints,8426
+prf_tile_lp,wire_length_um,191306
 prf_top,bench_cycles,1400
 prf_top,bench_operands_per_cycle,8
 prf_top,bench_window_end_ns,1293.01
@@ -87,3 +104,21 @@ prf_top_eco,setup_slack_ns,0.071296
 prf_top_eco,synth_cells,7993
 prf_top_eco,timed_endpoints,14360
 prf_top_eco,wire_length_um,169095
+prf_top_lp,bench_cycles,1400
+prf_top_lp,bench_operands_per_cycle,8
+prf_top_lp,bench_window_end_ns,1293.01
+prf_top_lp,bench_window_start_ns,115.836
+prf_top_lp,bench_writes_per_cycle,4
+prf_top_lp,cell_area_um2,1907.75
+prf_top_lp,core_area_um2,52914.2
+prf_top_lp,die_area_um2,54102.1
+prf_top_lp,excepted_endpoints,1740
+prf_top_lp,exceptions,26
+prf_top_lp,hold_slack_ns,0.010209
+prf_top_lp,max_delays_ns,1.176
+prf_top_lp,period_ns,1.176
+prf_top_lp,power_mw,33.0476
+prf_top_lp,setup_slack_ns,0.05536
+prf_top_lp,synth_cells,7899
+prf_top_lp,timed_endpoints,14438
+prf_top_lp,wire_length_um,168165

@@ -53,7 +53,7 @@ handoff_inputs_prf_tile_lp = $(sort $(rtl_prf_tile) $(wildcard constraints/prf_t
   flow/prf_tile_lp $(floorplan_script_prf_tile_lp) $(floorplan_inputs_prf_tile_lp) \
   $(place_inputs_prf_tile_lp) $(cts_inputs_prf_tile_lp) $(final_inputs_prf_tile_lp) \
   flow/route_layers.tcl flow/write_views.tcl tools/synth.tcl tools/tools.mk)
-handoff_inputs_prf_top_lp = $(sort $(handoff_inputs_prf_tile_lp) $(rtl_prf_top) eco/rtl.patch \
+handoff_inputs_prf_top_lp = $(sort $(handoff_inputs_prf_tile_lp) $(rtl_prf_top) eco/rtl.patch lp/rtl.patch \
   $(wildcard constraints/prf_top_lp_*.sdc) designs/prf_top_lp.json flow/prf_top_lp flow/prf_top \
   $(filter-out build/%,$(floorplan_inputs_prf_top_lp)) $(place_inputs_prf_top_lp) $(cts_inputs_prf_top_lp) \
   $(final_inputs_prf_top_lp))

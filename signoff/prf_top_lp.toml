@@ -174,7 +174,7 @@ built = "build/handoff_lp/manifest.txt"
 name = "lp_power_ratio_above_goal"
 build = "python3 tests/faults/scale_power.py --factor 1.06 build/power_seeds/release-1.3/seed2/TT-flow/half.power.log"
 command = "make lp-power-table POWER_CORNER_LIST=TT THREADS=4"
-says = "FAIL goal TT seed 2 half / workload"
+says = "FAIL release-1.3 goal TT seed 2 half / workload"
 needs = ["build/power_seeds/release-1.3/seed1/window.log", "build/power_seeds/release-1.3/seed1/workload.sim.log", "build/power_seeds/release-1.3/seed1/half.sim.log", "build/power_seeds/release-1.3/seed1/idle.sim.log", "build/power_seeds/release-1.3/seed1/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed1/TT-flow/idle.power.log", "build/power_seeds/release-1.3/seed2/window.log", "build/power_seeds/release-1.3/seed2/workload.sim.log", "build/power_seeds/release-1.3/seed2/half.sim.log", "build/power_seeds/release-1.3/seed2/idle.sim.log", "build/power_seeds/release-1.3/seed2/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed2/TT-flow/idle.power.log", "build/power_seeds/release-1.3/seed3/window.log", "build/power_seeds/release-1.3/seed3/workload.sim.log", "build/power_seeds/release-1.3/seed3/half.sim.log", "build/power_seeds/release-1.3/seed3/idle.sim.log", "build/power_seeds/release-1.3/seed3/TT-flow/workload.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/half.power.log", "build/power_seeds/release-1.3/seed3/TT-flow/idle.power.log"]
 
 [[fault]]
