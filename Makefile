@@ -354,16 +354,19 @@ include scripts/handoff.mk
 # release bars, the tile first. It runs outside CI.
 # The own checks come first, since the planted faults read their reports.
 # Power at SS and FF reads the parasitics that sign-off extracts.
-# Releases 1.0.1 to 1.2 and release 1.3 run side by side (make -j2), then
-# release 1.1's power is measured again against its committed table, and
-# release 1.3's at SS and FF.
+# Releases 1.0.1 to 1.2 and release 1.3 run side by side, as two makes with
+# no job server (the stock flow's steps must run in the order given), release
+# 1.3's output in build/lp-signoff.log. Then release 1.1's power is measured
+# again against its committed table, and release 1.3's at SS and FF.
 FINAL_TILE := build/prf_tile/final/prf_tile
 FINAL_TOP := build/prf_top/final/prf_top
 
 signoff:
 	$(MAKE) eco-src LEVEL=prf_top
 	$(MAKE) lp-src
-	$(MAKE) -j2 signoff-releases lp-signoff
+	status=0; $(MAKE) lp-signoff > build/lp-signoff.log 2>&1 & lp=$$!; \
+	  $(MAKE) signoff-releases || status=1; wait $$lp || { status=1; echo "lp-signoff failed"; }; \
+	  tail -40 build/lp-signoff.log; exit $$status
 	$(MAKE) power-seeds-1.1-check
 	$(MAKE) lp-power-seeds
 
