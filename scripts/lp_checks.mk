@@ -27,7 +27,7 @@ LP_CHECK_VARS = GRADE_TILE_LEVEL=prf_tile_lp GRADE_TOP_LEVEL=prf_top_lp GRADE_OU
   GRADE_SDC_SUFFIX=_lp GRADE_NAME="the power recovery" GRADE_TITLE="power recovery at 850 MHz (release 1.3)" \
   GRADE_HANDOFF_RUN="make lp-handoff"
 
-LP_OWN_CHECKS := lp-check-top-chains lp-measure-slvt lp-measure-gating lp-scan-shift \
+LP_OWN_CHECKS := lp-check-top-chains lp-measure-slvt lp-measure-gating lp-scan-shift lp-mutant-runs \
   lp-reset-sim-final lp-flat-timing lp-handoff lp-handoff-arcs
 
 .PHONY: lp-own-checks $(LP_OWN_CHECKS) lp-handoff-copy lp-pictures
@@ -63,3 +63,26 @@ lp-pictures:
 	mkdir -p doc/images
 	convert build/prf_tile_lp/final/prf_tile.png -resize 800x800 doc/images/prf_tile_lp.png
 	convert build/prf_top_lp/final/prf_top.png -resize 800x800 doc/images/prf_top_lp.png
+
+# MUTANT RUN
+# The top's one survivor in the sign-off's draw on release 1.3 is release
+# 1.1's: the reset term of idle counter 7's carry into bits 31:24 inverted,
+# which shows only after 2^24 idle cycles. Its carry flag now also opens that
+# byte's new gate, so the run written for it (tests/mutants/idle_carry_tb.sv,
+# which deposits the counters below the carry) is run on the recovery's
+# sources, where it must pass, and on a copy with the mutant, where it must
+# fail.
+LP_MUTANT_OUT := build/lp_checks/mutant_runs
+
+.PHONY: lp-mutant-runs
+lp-mutant-runs: $(LP_SRC)/.patched
+	rm -rf $(LP_MUTANT_OUT) && mkdir -p $(LP_MUTANT_OUT)/lp_idle_carry_reset_inverted
+	cp -r $(LP_SRC)/rtl $(LP_MUTANT_OUT)/lp_idle_carry_reset_inverted/rtl
+	patch -s -p1 -d $(LP_MUTANT_OUT)/lp_idle_carry_reset_inverted < tests/mutants/lp_idle_carry_reset_inverted.patch
+	$(MAKE) --no-print-directory lp-mutant-outcomes MUTANT_OUT=$(LP_MUTANT_OUT)
+
+lp-mutant-outcomes:
+	@rm -f $(MUTANT_OUTCOMES)
+	$(call own_run,idle_carry,idle_carry_tb,lp_rtl,$(LP_SRC)/rtl,PASS)
+	$(call own_run,idle_carry,idle_carry_tb,lp_idle_carry_reset_inverted,$(MUTANT_OUT)/lp_idle_carry_reset_inverted/rtl,FAIL)
+	@test $$(grep -c ', as expected$$' $(MUTANT_OUTCOMES)) -eq 2 || { echo 'mutant runs: some outcome is not as expected'; exit 1; }
