@@ -242,3 +242,55 @@ Tops
      - The top's tree came out with 67 buffers against 171, but its own
        flops at 313 to 614 ps against the tiles' clock pins at about 262 ps,
        and setup +4.6 ps in the flow before the leakage stage. Rejected.
+
+Release layouts and the goal at SS
+----------------------------------
+
+Release 1.3 is candidate B: tile T17 and top P7, rebuilt from commit f080ddc
+to the same DEFs (tile 1623951c, top 02e22fa1) in development and in the
+clean-checkout run. By group at SS, seed 1, with the parasitics of each
+release's sign-off (mW):
+
+==========================  ===============  ===============
+group                       release 1.1      release 1.3
+                            full / half      full / half
+==========================  ===============  ===============
+tile gates                  0.014 / 0.014    0.013 / 0.013
+tree above the gates        2.092 / 2.092    1.305 / 1.305
+row and port gates          0.387 / 0.348    0.403 / 0.365
+tree below the gates        0.773 / 0.390    0.715 / 0.360
+tile flops                  3.368 / 1.775    3.524 / 1.853
+tile datapath               19.469 / 10.168  19.950 / 10.449
+top clock tree              0.385 / 0.385    0.490 / 0.490
+top gates                   0.051 / 0.050    0.059 / 0.057
+top tree below its gates    0.106 / 0.143    0.119 / 0.084
+top flops                   0.350 / 0.414    0.352 / 0.300
+top logic                   3.353 / 1.934    3.046 / 1.777
+total                       30.349 / 17.712  29.977 / 17.053
+==========================  ===============  ===============
+
+Lever 1 took 0.79 mW off the always-on tree above the gates and lever 2
+0.17 mW off the top's half load; lever 3 took 6.8 uW of leakage off each
+tile. The top's own clock tree, which its tree builder balances against the
+tiles' clock insertion, came out 0.105 mW larger than release 1.1's, and
+the tiles' traffic power 0.6 mW larger at full load with the new synthesis.
+The ratio at SS is 56.89%, 56.98% and 57.08% for seeds 1 to 3.
+
+Three attempts at the goal of 57% at SS were made, each at a cause:
+
+1. Candidate A (T15 with P6): the tree above the gates, LVT row gates for
+   the enables' timing, the idle counters' gates and the leakage stage.
+   56.95%, 57.04% and 57.16%.
+2. Candidate B (T17 with P7): the row gates back to RVT (0.18 mW), with 60 ps
+   of the ``wr_valid`` budget moved into the tile after flat timing. 56.89%,
+   56.98% and 57.08%.
+3. T18 with P9: no root buffer above the gates (less tile power and less
+   clock insertion for the top's tree to match), more leakage recovery at
+   the tile's ports and a leakage stage at the top. The top's tree came out
+   with 67 buffers, but the top missed its own timing (+4.6 ps in the flow
+   against a goal of 35 ps at sign-off), so no power was measured.
+
+The goal stays open with its best figure, 57.08% at SS for seed 3, and the
+release goes on from candidate B. What would move it next is the top's own
+clock tree: a trunk to the tiles and the top's flops built for power, with
+the tiles' insertion matched by fewer buffers.

@@ -52,3 +52,32 @@ FF on the ECO's top, never measured before, is 57.46% to 57.85% half and
 3.77% to 3.78% idle. The thinnest margins are at SS and seed 3: 1.42 points
 for release 1.1 and 0.83 point for the grade. Seed 1 at SS repeats the
 figures recorded for both releases (58.36% and 59.03%).
+
+Release 1.3
+-----------
+
+``make lp-power-seeds`` on release 1.3's layouts (commit f080ddc, tile DEF
+MD5 1623951c, top 02e22fa1), with the parasitics of their sign-off runs
+with ``--record``. Each report also checks the goal of 57% on the half-load
+ratio, and the table holds half load at most 57%, and full load at most
+100%, of release 1.1's full load at the same seed and corner
+(``lp/release-1.1-power.txt``)::
+
+    release-1.3: power in mW, ratios in % of the workload run
+    seed corner  workload     half    idle  half %  idle %    tiles     top
+       1     TT    38.221   21.393   1.113   55.97    2.91   33.135   5.086
+       1     SS    29.977   17.053   1.429   56.89    4.77   25.911   4.065
+       1     FF    47.896   26.878   1.399   56.12    2.92   41.432   6.463
+       2     TT    38.171   21.402   1.113   56.07    2.92   33.092   5.078
+       2     SS    29.939   17.059   1.429   56.98    4.77   25.880   4.059
+       2     FF    47.835   26.887   1.399   56.21    2.92   41.381   6.454
+       3     TT    38.082   21.388   1.113   56.16    2.92   33.019   5.063
+       3     SS    29.869   17.049   1.429   57.08    4.78   25.822   4.047
+       3     FF    47.722   26.873   1.399   56.31    2.93   41.288   6.435
+    FAIL release-1.3 goal SS seed 3 half / workload = 57.08% (goal 57%)
+
+Half and full load are below their caps against release 1.1 at every seed
+and corner (no line of the table fails them), and every ratio is below the
+specification's limits. The goal of 57% is met at TT and FF for every seed
+and at SS for seeds 1 and 2, and missed at SS for seed 3 by 0.08 point. The
+goal stays open (runs/power_recovery.rst, ``signoff/pending``).

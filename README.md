@@ -20,6 +20,12 @@ M9 or the tiles. In the congestion map the tiles read as
 blocked, because the top has no tracks over them below M6. Global routing
 of the top has no overflow and uses 10.2% of its capacity.
 
+<img src="doc/images/prf_top_lp.png" alt="Routed top of release 1.3, the power recovery: eight tiles in one column, control region at the north" height="420"> <img src="doc/images/prf_tile_lp.png" alt="Routed tile of release 1.3" width="420">
+
+The routed top and tile of release 1.3, the power recovery at 850 MHz
+(`make lp-pictures`, layouts of commit f080ddc), with release 1.1's outlines:
+113.13 x 45.09 um and 127.386 x 424.71 um.
+
 <img src="doc/images/prf_top_950.png" alt="Routed top of the 950 MHz grade: eight tiles in one column, control region at the north" height="420"> <img src="doc/images/prf_tile_950.png" alt="Routed tile of the 950 MHz grade" width="420">
 
 The routed top and tile of the 950 MHz grade of release 1.2
@@ -28,60 +34,67 @@ The routed top and tile of the 950 MHz grade of release 1.2
 
 ## Status
 
-**Release 1.2 holds the block in two speed grades of release 1.1's
-function: 850 MHz, which is release 1.1 (commit 90ac97a) unchanged, and a
-new 950 MHz grade** ([doc/release-1.2.rst](doc/release-1.2.rst)). The grade
-is a new synthesis and layout of both levels at `clk` 1.052 ns, built beside
-release 1.1 from the same sources and bench, with its own constraints,
-settings and sign-off configurations (`signoff/prf_tile_950.toml`,
-`signoff/prf_top_950.toml`). Its budgets are derived in
-[doc/grade-950.rst](doc/grade-950.rst) and its closure is recorded in
-[runs/grade_950_closure.rst](runs/grade_950_closure.rst).
+**Release 1.3 is a power recovery of the 850 MHz block, built beside
+releases 1.1 and 1.2, which stand unchanged**
+([doc/release-1.3.rst](doc/release-1.3.rst)). It is release 1.1's function
+at `clk` 1.176 ns, laid out again for power in `build/prf_tile_lp` and
+`build/prf_top_lp` with its own sign-off configurations
+(`signoff/prf_tile_lp.toml`, `signoff/prf_top_lp.toml`). Its budget and
+goals are in [doc/power-recovery.rst](doc/power-recovery.rst), its runs in
+[runs/power_recovery.rst](runs/power_recovery.rst), and its power at three
+seeds and three corners, beside releases 1.1 and 1.2, in
+[runs/power_seeds.rst](runs/power_seeds.rst).
 
-**Release 1.2 is commit c17a7c4, signed off at both grades with the
-release bars.** `make signoff` from a clean checkout of c17a7c4, with an
-empty build folder, an empty `HOME` and the locked files beside it, ended
-with exit 0 in 98 minutes ([runs/release_1_2.rst](runs/release_1_2.rst)).
-It rebuilt releases 1.0.1 and 1.1 and gave SIGNOFF PASS with the release
-bars at the tile (30 checks), the frozen top (32) and the ECO's top (33),
-then built the 950 MHz grade from synthesis and gave SIGNOFF PASS with the
-release bars at its tile (30 checks) and its top (32, `levels`, `goals`,
-`rebuilt`, `record` and six planted faults among them). All 27 MD5s of each
-of the three manifests (`handoff/manifest.txt`,
-`handoff/release-1.1/manifest.txt`, `handoff/release-1.2/manifest.txt`)
-matched, and every own check of both grades passed. CI (`.ci/run`, from a
-clean clone with an empty `HOME`) passed on c17a7c4 in 681 s.
+**Release 1.3 misses one of its own goals: half-load power at most 57% of
+full load at SS for seed 3 of the bench's traffic, where it reads 57.08%**
+(56.89% and 56.98% for seeds 1 and 2). Every other goal and every limit of
+the specification is met, the 60% limit by at least 2.9 points. Two complete
+attempts, and a third that stopped on the top's timing, are recorded; the
+item is open in `signoff/pending` and below. **Release 1.1 stays the
+signed-off release at 850 MHz against that goal; release 1.3 meets every
+limit of the specification.**
 
-The 850 MHz figures below come from the clean-checkout run of release 1.1
-(commit 90ac97a), which the run of c17a7c4 repeated, and the runs named in
-the last column. The 950 MHz figures come from the clean-checkout run of
-c17a7c4 (layouts of commit 0e9c3f8).
+**The release commit is 6aa2180.** Its layouts are those of commit f080ddc,
+signed off with their figures recorded: SIGNOFF PASS at the tile (29
+checks) and every check of the top but one planted fault, whose expected
+line was then corrected and seen caught (runs/release_1_3.rst). The
+clean-checkout run of `make signoff` on 6aa2180, which rebuilds and signs
+off releases 1.0.1, 1.1 and 1.2 and then release 1.3, is recorded in
+[runs/release_1_3.rst](runs/release_1_3.rst).
 
-| target | limit | 850 MHz (release 1.1) | 950 MHz grade | run |
-|---|---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 850 or 950 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +71.3 ps, flat +61.9 ps setup | tile +17.1 ps, top +24.8 ps, flat +35.4 ps setup | sign-off of each level; `make eco-flat-timing`, `make grade-flat-timing` |
-| hold at SS, TT and FF | 8 ps uncertainty | tile +10.3 ps, top +10.8 ps, flat +11.1 ps at FF | tile +12.1 ps, top +2.6 ps (TT), flat +3.1 ps at FF | same |
-| port budgets | results 420 ps, operands 530 ps, issue 590 ps, AHB 1,250 ps | met in every mode and corner | met in every mode and corner | sign-off `sdc`, `slack` |
-| crossings | bounded by one core period | 1176 ps | 1052 ps in both modes | sign-off `constrained`, `crossings` |
-| port registers | within 5% of the period of their mean | 15,686 registers within 9.9 ps (flat) | within 49.1 ps of a 52.6 ps limit (flat, SS) | `make eco-flat-timing`, `make grade-flat-timing` |
-| AHB ports after the change | slack at least 0 | setup +444.4 ps (`ahb_hrdata[1]`), hold +12.9 ps at FF | in the level's sign-off | `make eco-port-slack`, [runs/eco_1.rst](runs/eco_1.rst) |
-| throughput | 8 operands and 4 writes a cycle | 8.000 and 4.000 | 8.000 and 4.000 | `+test=workload`, sign-off `goals` |
-| outline | tile at most 5,150 um2, top at most 54,650 um2 | 5,101 um2 and 54,102 um2 | 5,136.5 um2 and 54,458 um2 | sign-off `goals`, `make grade-synth-check` |
-| SLVT share | at most 28% of cells | 0.0% of 163,062 cells | 1.4% of 169,856 cells, 0.373 mW added leakage at SS | `make eco-slvt`, `make grade-measure-slvt` |
-| gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | `make eco-gating`, `make grade-measure-gating` |
-| idle power | at most 15% of full load | 5.6% at SS | 6.5% at SS, 3.7% at TT, 3.6% at FF | `make eco-power`, `make grade-power-ratio` |
-| half-load power | at most 60% of full load | 58.4% at SS | 59.0% at SS, 57.5% at TT, 57.6% at FF | same |
-| static IR drop, tile | 0.5% (its share of 3% at 1.25 times full load) | 0.331% VDD, 0.339% VSS | 0.376% | tile sign-off `ir` |
-| static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | 1.219% | top sign-off `ir` |
-| tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | 52% at start, 58.1% routed, 2.496:1 | `make ci-place` floorplan check, [doc/grade-950.rst](doc/grade-950.rst) |
-| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile, 163,062 in all, at the largest accepted 112 registers | 19,290 a tile, 169,856 in all | doc/plan.rst, `make eco-slvt`, `make grade-measure-slvt` |
-| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF | `make handoff-eco-arcs`, `make grade-handoff-arcs` |
-| mutants | 85% of 30 drawn, 70% of 20 in control logic | 29 of 30 and 20 of 20 at each level; the two survivors fail their own runs | 29 of 30 and 20 of 20 at each level, the same survivors | sign-off `mutants`, `make mutant-runs` |
-| ECO: cells moved | 0 | 0 | no ECO | `prf_top_eco` sign-off `frozen`, `goals` |
-| ECO: cells added, removed | at most 97 and 155, from the synthesized cone | 33 and 6, each removed cell listed | no ECO | same, [doc/eco-1.rst](doc/eco-1.rst) |
-| ECO: nets rerouted | at most 374 | 103 | no ECO | same |
-| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement, M6 to M9 with V5 to V8 | no change | no ECO | `prf_top_eco` sign-off `frozen` |
-| ECO: DRC of changed windows | every window that holds a changed cell or wire drawn | 17 of 17, each in four draws, all clean | no ECO | `make eco-drc-windows`, [runs/eco_1_drc.rst](runs/eco_1_drc.rst) |
+The figures of release 1.1 come from the clean-checkout run of release 1.1
+(commit 90ac97a), which later runs repeated, and the power of every release
+at three seeds from `make power-seeds-1.1`, `power-seeds-1.2` and
+`lp-power-seeds` (runs/power_seeds.rst). The 950 MHz figures come from the
+clean-checkout run of release 1.2 (c17a7c4, layouts of commit 0e9c3f8).
+Release 1.3's figures come from its layouts of commit f080ddc, signed off
+with their figures recorded (runs/release_1_3.rst).
+
+| target | limit | 850 MHz (release 1.1) | release 1.3 (850 MHz, power recovery) | 950 MHz grade | run |
+|---|---|---|---|---|---|
+| core clock at SS (0.63 V, 100 C) | 850 or 950 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +71.3 ps, flat +61.9 ps setup | tile +32.0 ps, top +55.4 ps, flat +35.2 ps setup | tile +17.1 ps, top +24.8 ps, flat +35.4 ps setup | sign-off of each level; `make eco-flat-timing`, `make lp-flat-timing`, `make grade-flat-timing` |
+| hold at SS, TT and FF | 8 ps uncertainty | tile +10.3 ps, top +10.8 ps, flat +11.1 ps at FF | tile +11.4 ps, top +10.2 ps, flat +10.5 ps at FF | tile +12.1 ps, top +2.6 ps (TT), flat +3.1 ps at FF | same |
+| port budgets | results 420 ps, operands 530 ps, issue 590 ps, AHB 1,250 ps | met in every mode and corner | met in every mode and corner | met in every mode and corner | sign-off `sdc`, `slack` |
+| crossings | bounded by one core period | 1176 ps | 1176 ps | 1052 ps in both modes | sign-off `constrained`, `crossings` |
+| port registers | within 5% of the period of their mean | 15,686 registers within 9.9 ps (flat) | within 32.5 ps of a 58.8 ps limit (flat, SS) | within 49.1 ps of a 52.6 ps limit (flat, SS) | `make eco-flat-timing`, `make grade-flat-timing` |
+| AHB ports after the change | slack at least 0 | setup +444.4 ps (`ahb_hrdata[1]`), hold +12.9 ps at FF | in the level's sign-off | in the level's sign-off | `make eco-port-slack`, [runs/eco_1.rst](runs/eco_1.rst) |
+| throughput | 8 operands and 4 writes a cycle | 8.000 and 4.000 | 8.000 and 4.000 | 8.000 and 4.000 | `+test=workload`, sign-off `goals` |
+| outline | tile at most 5,150 um2, top at most 54,650 um2 | 5,101 um2 and 54,102 um2 | 5,101 um2 and 54,102 um2 | 5,136.5 um2 and 54,458 um2 | sign-off `goals`, `make grade-synth-check` |
+| SLVT share | at most 28% of cells | 0.0% of 163,062 cells | 0.0% of 162,217 cells | 1.4% of 169,856 cells, 0.373 mW added leakage at SS | `make eco-slvt`, `make lp-measure-slvt`, `make grade-measure-slvt` |
+| gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | `make eco-gating`, `make lp-measure-gating`, `make grade-measure-gating` |
+| idle power | at most 15% of full load | 5.63 to 5.65% at SS, 3.77 to 3.78% at TT and FF (seeds 1 to 3) | 4.77 to 4.78% at SS, 2.91 to 2.92% at TT, 2.92 to 2.93% at FF | 6.51 to 6.53% at SS, 3.69 to 3.70% at TT, 3.61 to 3.62% at FF | `make eco-power`, `make lp-power-seeds`, `make grade-power-ratio` |
+| half-load power | at most 60% of full load (release 1.3's goal 57%) | 58.36 to 58.58% at SS, 57.46 to 57.67% at TT, 57.63 to 57.85% at FF | 56.89, 56.98 and **57.08%** at SS (goal missed at seed 3), 55.97 to 56.16% at TT, 56.12 to 56.31% at FF; half load below 57% of release 1.1's full load everywhere | 59.03 to 59.17% at SS, 57.46 to 57.60% at TT, 57.61 to 57.75% at FF | same, [runs/power_seeds.rst](runs/power_seeds.rst) |
+| static IR drop, tile | 0.5% (its share of 3% at 1.25 times full load) | 0.331% VDD, 0.339% VSS | 0.392% | 0.376% | tile sign-off `ir` |
+| static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | 0.931% | 1.219% | top sign-off `ir` |
+| tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | 52% at start, 57.1% routed, 2.509:1 | 52% at start, 58.1% routed, 2.496:1 | `make ci-place` floorplan check, [doc/grade-950.rst](doc/grade-950.rst) |
+| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile, 163,062 in all, at the largest accepted 112 registers | 18,275 a tile, 162,217 in all | 19,290 a tile, 169,856 in all | doc/plan.rst, `make eco-slvt`, `make grade-measure-slvt` |
+| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF | `make handoff-eco-arcs`, `make lp-handoff-arcs`, `make grade-handoff-arcs` |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | 29 of 30 and 20 of 20 at each level; the two survivors fail their own runs | 29 of 30 and 20 of 20 at each level; the same survivors, the top's also failing its own run on the recovery's sources | 29 of 30 and 20 of 20 at each level, the same survivors | sign-off `mutants`, `make mutant-runs`, `make lp-mutant-runs` |
+| ECO: cells moved | 0 | 0 | no ECO | no ECO | `prf_top_eco` sign-off `frozen`, `goals` |
+| ECO: cells added, removed | at most 97 and 155, from the synthesized cone | 33 and 6, each removed cell listed | no ECO | no ECO | same, [doc/eco-1.rst](doc/eco-1.rst) |
+| ECO: nets rerouted | at most 374 | 103 | no ECO | no ECO | same |
+| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement, M6 to M9 with V5 to V8 | no change | no ECO | no ECO | `prf_top_eco` sign-off `frozen` |
+| ECO: DRC of changed windows | every window that holds a changed cell or wire drawn | 17 of 17, each in four draws, all clean | no ECO | no ECO | `make eco-drc-windows`, [runs/eco_1_drc.rst](runs/eco_1_drc.rst) |
 
 Release 1.1 is described in [doc/release-1.1.rst](doc/release-1.1.rst),
 release 1.0.1 in [doc/release-1.0.1.rst](doc/release-1.0.1.rst), and
@@ -98,6 +111,22 @@ is checked by a bench of its own, in zero-delay RTL simulation only
 
 Open and weak, as listed in the documents:
 
+- Release 1.3 misses its own goal of 57% half load at SS for seed 3
+  (57.08%; 56.89% and 56.98% for seeds 1 and 2), after two complete
+  attempts and a third that stopped on the top's timing
+  ([runs/power_recovery.rst](runs/power_recovery.rst)). What limits it: the
+  tile's always-on clock above its gates is down from 2.09 to 1.37 mW at SS,
+  but the top's own clock tree, which its tree builder balances against the
+  tiles' clock insertion, grew from about 110 to 171 buffers; a leaner top
+  tree lost 11 to 33 ps of the top's setup, and the LVT row gates that made
+  the tile's timing draw 0.18 mW more in every cycle. The item is listed in
+  `signoff/pending`. Every limit of the specification is met.
+- Release 1.3's tile takes 60 ps more of the `wr_valid` path than release
+  1.1's (720 ps outside it instead of 780), from the recovery's flat timing,
+  which measured 698 ps; flat timing of both levels holds the real path.
+- The mutant run on release 1.3's sources (`make lp-mutant-runs`) was added
+  after the release commit and was not part of its clean-checkout run; it
+  was run on the same sources (runs/release_1_3.rst).
 - At the 950 MHz grade, hold has little margin: +2.6 ps at the top (TT) and
   +3.1 ps in flat timing at FF (an AHB input), and the port registers lie
   within 49.1 ps of their mean at SS against a limit of 52.6 ps. The tile's
@@ -125,9 +154,6 @@ Open and weak, as listed in the documents:
   of `eco/checks` stand in for it ([doc/eco-1-testbench.rst](doc/eco-1-testbench.rst)).
 - The bench's second slave never answers ERROR, and no burst with BUSY
   beats reaches the block's own registers.
-- Power at TT and FF was not measured again on the ECO's layout; the
-  release 1.0.1 figures (3.8% idle and 57.5% and 57.6% half load) stand for
-  the frozen top.
 - The DRC deck runs on a sample of each die's windows in every sign-off
   run. Seeded draws covered every window of the frozen layouts, and the 17
   windows that the ECO changed were drawn again on its layout; the other
@@ -178,8 +204,11 @@ judges every level.
 | `signoff run signoff/prf_top_eco.toml` | sign-off of the changed top, with its `[frozen]` table and goals |
 | `make final views LEVEL=prf_tile_950` | the 950 MHz grade's tile, then `LEVEL=prf_top_950` for its top |
 | `make grade-synth-check grade-own-checks grade-power-ratio` | the grade's area bound after synthesis, its own checks and views, and its power ratios at 1.052 ns |
-| `make release-inputs` | fails if an input of release 1.0.1, 1.1 or the ECO changed since release 1.1's commit (run in CI) |
-| `make signoff` | rebuilds both levels and their views, runs the project's own checks, signs off the tile then the top with the release bars, then makes the ECO and signs it off with the release bars (`eco-signoff`), then builds and signs off the 950 MHz grade (`grade-signoff`) |
+| `make lp-src` then `make final views LEVEL=prf_tile_lp`, `LEVEL=prf_top_lp` | release 1.3's power-recovered levels, the top from the sources that `eco/rtl.patch` and `lp/rtl.patch` make |
+| `make lp-own-checks lp-power-seeds` | release 1.3's own checks and views, and its power at three seeds and three corners held against release 1.1's table |
+| `make power-seeds-1.1 power-seeds-1.2` | the power of releases 1.1 and 1.2 at three seeds and three corners |
+| `make release-inputs` | fails if an input of release 1.0.1, 1.1 or the ECO changed since release 1.1's commit, or an input of the 950 MHz grade since release 1.2's (run in CI) |
+| `make signoff` | rebuilds both levels and their views, runs the project's own checks, signs off the tile then the top with the release bars, then makes the ECO and signs it off with the release bars (`eco-signoff`), then builds and signs off the 950 MHz grade (`grade-signoff`); release 1.3 (`lp-signoff`) is built, checked and signed off beside them, and its power at SS and FF and release 1.1's again come last |
 
 Build output goes to `build/`, which can be a link to a scratch disk. The
 IR maps (`make ir-maps`) need Python's matplotlib.
@@ -198,7 +227,8 @@ The full-load IR maps are in [doc/images/](doc/images/) (`ir_prf_tile_*.png`,
 | `flow/` | floorplan, grid, scan, clock tree, routing and view scripts, by level, and the ECO script in `flow/eco/` |
 | `scripts/` | checks and measurements |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits, open items |
-| `handoff/` | the hand-off views that an integrator reads as text and the manifest with every view's MD5, generated by `make handoff-copy`, those of release 1.1 in `handoff/release-1.1/` and those of the 950 MHz grade in `handoff/release-1.2/` |
+| `handoff/` | the hand-off views that an integrator reads as text and the manifest with every view's MD5, generated by `make handoff-copy`, those of release 1.1 in `handoff/release-1.1/` and those of the 950 MHz grade in `handoff/release-1.2/` and those of the power recovery in `handoff/release-1.3/` |
 | `eco/` | engineering change 1 as patches to the RTL, the testbench and the model, and the deliberate bugs of its bench |
+| `lp/` | release 1.3's power change to the top's RTL, as a patch applied after the ECO's, and release 1.1's committed power table |
 | `runs/` | run table and records |
 | `tools/` | everything that names a particular tool |
