@@ -386,7 +386,9 @@ requirements and the plan only. Its five findings and their fixes are below; the
        No valid bit or select is behind a new gate.
      - The four-state reset simulation on the release layouts (``make
        lp-reset-sim-final``); the locked bench on the patched RTL and the
-       netlists; the gating count (``make lp-measure-gating``).
+       netlists; the gating count (``make lp-measure-gating``); the run of
+       the top's one surviving mutant, whose carry flag now also opens a
+       new gate, on the patched sources (``make lp-mutant-runs``).
    * - P3
      - A +10 ps setup floor let the routed recovery spend 55% of the tile's
        margin, 86% of the top's and 84% of the flat margin, against the

@@ -51,8 +51,8 @@ full load at SS for seed 3 of the bench's traffic, where it reads 57.08%**
 the specification is met, the 60% limit by at least 2.9 points. Two complete
 attempts, and a third that stopped on the top's timing, are recorded; the
 item is open in `signoff/pending` and below. **Release 1.1 stays the
-signed-off release at 850 MHz against that goal; release 1.3 meets every
-limit of the specification.**
+signed-off release at 850 MHz; release 1.3 meets every limit of the
+specification and misses only that goal of its own.**
 
 **The release commit is 6aa2180.** Its layouts are those of commit f080ddc,
 signed off with their figures recorded: SIGNOFF PASS at the tile (29
