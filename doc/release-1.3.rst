@@ -79,8 +79,9 @@ What stays open
 ---------------
 
 - The goal of 57% half load at SS is missed for seed 3 (57.08%), after two
-  complete attempts and a third that stopped on the top's timing
-  (runs/power_recovery.rst). It is listed in ``signoff/pending``. The
+  complete attempts, a third that stopped on the top's timing and a fourth
+  at the top's buffers above its clock gates, rejected for the top's setup
+  that it cost (runs/power_recovery.rst). It is listed in ``signoff/pending``. The
   specification's limit of 60% is met at every seed and corner, so release
   1.1 stays the signed-off release at 850 MHz against that goal only.
 - The tile takes 60 ps more of the ``wr_valid`` path than release 1.1's

@@ -276,7 +276,7 @@ tiles' clock insertion, came out 0.105 mW larger than release 1.1's, and
 the tiles' traffic power 0.6 mW larger at full load with the new synthesis.
 The ratio at SS is 56.89%, 56.98% and 57.08% for seeds 1 to 3.
 
-Three attempts at the goal of 57% at SS were made, each at a cause:
+Four attempts at the goal of 57% at SS were made, each at a cause:
 
 1. Candidate A (T15 with P6): the tree above the gates, LVT row gates for
    the enables' timing, the idle counters' gates and the leakage stage.
@@ -290,7 +290,76 @@ Three attempts at the goal of 57% at SS were made, each at a cause:
    with 67 buffers, but the top missed its own timing (+4.6 ps in the flow
    against a goal of 35 ps at sign-off), so no power was measured.
 
+4. The top's buffers above its gates (runs A4 to A5 below), on candidate B's
+   tile: at best 56.85% at SS for seed 3 with the router's parasitics, for
+   12 ps of the top's setup.
+
 The goal stays open with its best figure, 57.08% at SS for seed 3, and the
 release goes on from candidate B. What would move it next is the top's own
 clock tree: a trunk to the tiles and the top's flops built for power, with
 the tiles' insertion matched by fewer buffers.
+
+Fourth attempt: the top's buffers above its gates
+-------------------------------------------------
+
+Read on candidate B's top (its routed netlist and the SS half-load run of
+seed 3 with the router's parasitics): the tree of ``clk`` has 171 buffers
+for 8 tile clock pins (at level 4), 110 clock gates (levels 7 to 10) and 56
+flops without a gate (level 11), and draws 463.6 uW. 76 buffers drive one
+clock gate alone, against 20 of 71 gates in release 1.0's top: the idle
+counters' segment gates of ``lp/rtl.patch`` sit in groups of four under one
+leaf net, and the tree builder gives each gate a buffer of its own, sized
+from BUFx2 to BUFx12f to tune that gate's arrival. These 76 draw 129.6 uW.
+The other 40 buffers with a fanout of one are the delay that the top's own
+branch takes after it has fanned out (102.4 uW). Leakage was read too, at
+SS: 57.6 uW a tile after the leakage stage, 25.7 uW of it in the 1,990 LVT
+cells that the stage left, on paths that flat timing's goal of +31 ps holds;
+the top's own cells 70.4 uW, 47.5 uW of it in its 3,796 LVT cells. Taking
+even all of the top's LVT leakage off both runs would lower the ratio by
+about 0.07 point, short of the 0.08 point that seed 3 needs, and run P9 had
+already tried the leakage stage at the top, so no further leakage stage was
+run.
+
+The hooks are in ``lp/trials/`` (not part of any release flow). Each run
+is the top alone, on candidate B's tile views, to the end of the flow, with
+the power report at SS for seed 3 on the router's parasitics (candidate B
+read so: 56.94%, 30.718 mW full, 17.489 mW half).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - run
+     - change
+     - result and decision
+   * - A4
+     - After the tree, under each net, the gates whose buffers drive them
+       alone move onto the strongest of those buffers (62 buffers removed
+       onto 19), then release 1.1's repair.
+     - Setup +35.5 ps and hold +6.7 ps in the flow, against +47.6 and +9.0:
+       the bypass selects' gates come earlier, and the input paths from
+       ``iss_dst_preg`` into their registers lose the difference. Tree of
+       ``clk`` 405.1 uW (-58 uW); 30.655 mW full, 17.428 mW half, 56.85%
+       (-0.09 point). With the 0.14 point by which sign-off's extraction
+       read candidate B higher, about 56.99%, and the top's flat setup,
+       +35.2 ps in candidate B, would lose the same 12 ps against its goal
+       of +31 ps. Rejected.
+   * - A4b
+     - A4, then every buffer of the top's trees made as small as keeps
+       every clock pin within 2 ps of its arrival.
+     - 8 of 285 buffers made smaller: the tree builder sizes by load, and
+       one size less moves the pins below by more than 2 ps. Setup +33.0 ps,
+       hold +7.6 ps in the flow. Power not measured. Rejected.
+   * - A5
+     - Merges only where every gate of the keeper stays within 3 ps of its
+       arrival, the keeper resized to suit (49 buffers removed), then A4b's
+       sizing.
+     - Setup +57.2 ps, hold +3.8 ps in the flow. Tree of ``clk`` 469.7 uW:
+       to hold the arrivals, the keepers grew (BUFx3 to BUFx12f and
+       BUFx16f), and their own power took back what the removed buffers
+       drew. 56.94%, as candidate B. Rejected.
+
+The buffers above the gates are the tree's way of balancing each gate
+against the tiles' insertion; removing them saves power only by moving the
+gates' arrivals, which costs the top's setup margin that its goal and flat
+timing's hold. The release stays candidate B.

@@ -24,7 +24,7 @@ ECO first run on the frozen top,prf_top_eco,fe902cd,ECO sign-off (FAIL: levels r
 ECO with the dead gate's one-pin net removed,prf_top_eco,ff2003b,ECO sign-off with --record (FAIL: levels read the tile run while it ran),+71.3,0,+10.8,0,0,1956.5,eco_1.rst,,
 make signoff from a clean checkout of 92093e0 (release 1.1 attempt),prf_top_eco,92093e0,release sign-off (FAIL: power_mw recorded without the tiles),+71.3,0,+10.8,0,0,1956.5,release_1_1.rst,,
 make signoff from a clean checkout of 3889d4e (release 1.1 attempt),prf_top_eco,3889d4e,release sign-off (FAIL: rebuilt manifest named an older commit of the ECO's scripts),+71.3,0,+10.8,0,0,1956.5,release_1_1.rst,,
-make signoff from a clean checkout of release 1.1 (90ac97a),prf_top_eco,90ac97a,release sign-off of the tile, the frozen top and the ECO (PASS),+71.3,0,+10.8,0,0,1956.5,release_1_1.rst,,
+make signoff from a clean checkout of release 1.1 (90ac97a),prf_top_eco,90ac97a,"release sign-off of the tile, the frozen top and the ECO (PASS)",+71.3,0,+10.8,0,0,1956.5,release_1_1.rst,,
 grade first placement and tree at 1.052 ns (release 1.1 settings),prf_tile_950,80b1369,clock tree,-142.1,-12738.6,+10.0,,,,grade_950_closure.rst,,
 grade first placement and tree at 1.052 ns (release 1.1 settings and tile views),prf_top_950,80b1369,clock tree,-65.3,-8154.1,+7.6,,,,grade_950_closure.rst,,
 tile levers on the tree: ICGx3 SLVT row gates without tree buffers and SLVT (scratch),prf_tile_950,80b1369,clock tree,-51.5,,,,,,grade_950_closure.rst,,
@@ -57,3 +57,6 @@ P6 top on candidate A's views,prf_top_lp,9b8b6f6,timing sign-off (PASS),+37.4,0,
 P7 top on candidate B's views,prf_top_lp,f080ddc,timing sign-off (PASS),+55.4,0,+10.2,,,,power_recovery.rst,,
 P8 P5's tree settings on candidate B's views (rejected),prf_top_lp,f080ddc (draft),final (flow),+14.6,0,,,,,power_recovery.rst,,
 P9 top on T18's views with the leakage stage (rejected),prf_top_lp,f080ddc (draft),final (flow),+4.6,0,,,,,power_recovery.rst,,
+A4 top's single-gate clock buffers merged onto the strongest under each net (rejected),prf_top_lp,52ec706 (draft; lp/trials),final (flow),+35.5,0,+6.7,,,,power_recovery.rst (SS seed 3 with the router's parasitics),30.655,17.428
+A4b A4 with the top's clock buffers sized with arrivals held (rejected),prf_top_lp,52ec706 (draft; lp/trials),final (flow),+33.0,0,+7.6,,,,power_recovery.rst,,
+A5 merges only with arrivals held within 3 ps then sizing (rejected),prf_top_lp,52ec706 (draft; lp/trials),final (flow),+57.2,0,+3.8,,,,power_recovery.rst (SS seed 3 with the router's parasitics),30.739,17.503

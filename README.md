@@ -48,9 +48,10 @@ seeds and three corners, beside releases 1.1 and 1.2, in
 **Release 1.3 misses one of its own goals: half-load power at most 57% of
 full load at SS for seed 3 of the bench's traffic, where it reads 57.08%**
 (56.89% and 56.98% for seeds 1 and 2). Every other goal and every limit of
-the specification is met, the 60% limit by at least 2.9 points. Two complete
-attempts, and a third that stopped on the top's timing, are recorded; the
-item is open in `signoff/pending` and below. **Release 1.1 stays the
+the specification is met, the 60% limit by at least 2.9 points. Four attempts
+are recorded: two complete, a third that stopped on the top's timing, and a
+fourth at the top's buffers above its clock gates, which saved too little
+for the setup that it cost; the item is open in `signoff/pending` and below. **Release 1.1 stays the
 signed-off release at 850 MHz; release 1.3 meets every limit of the
 specification and misses only that goal of its own.**
 
@@ -113,12 +114,15 @@ Open and weak, as listed in the documents:
 
 - Release 1.3 misses its own goal of 57% half load at SS for seed 3
   (57.08%; 56.89% and 56.98% for seeds 1 and 2), after two complete
-  attempts and a third that stopped on the top's timing
+  attempts, a third that stopped on the top's timing and a fourth at the
+  top's buffers above its gates
   ([runs/power_recovery.rst](runs/power_recovery.rst)). What limits it: the
   tile's always-on clock above its gates is down from 2.09 to 1.37 mW at SS,
   but the top's own clock tree, which its tree builder balances against the
   tiles' clock insertion, grew from about 110 to 171 buffers; a leaner top
-  tree lost 11 to 33 ps of the top's setup, and the LVT row gates that made
+  tree lost 11 to 33 ps of the top's setup, 76 of its buffers each drive one
+  of the top's clock gates to tune its arrival, and sharing them saved
+  0.06 mW only by moving the gates' arrivals, for 12 ps of the top's setup, and the LVT row gates that made
   the tile's timing draw 0.18 mW more in every cycle. The item is listed in
   `signoff/pending`. Every limit of the specification is met.
 - Release 1.3's tile takes 60 ps more of the `wr_valid` path than release
