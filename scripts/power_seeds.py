@@ -81,6 +81,7 @@ def main():
     corners = [corner for corner in CORNERS if corner in args.corners]
 
     failed = []
+    reference_failed = []
     misses = []
     reference_rows = read_table(args.reference_table) if args.reference_table else None
     reference_name = args.reference_table.name if args.reference_table else (args.reference.name if args.reference else "")
@@ -105,22 +106,25 @@ def main():
                     reference, _, _ = read(args.reference / f"seed{seed}-{corner}.log", seed, corner)
                 cap = reference["workload"][0] * args.reference_share_pct / 100.0
                 if half > cap:
-                    failed.append(f"seed {seed} {corner} half = {half:.3f} mW, above {args.reference_share_pct:g}% "
+                    reference_failed.append(f"seed {seed} {corner} half = {half:.3f} mW, above {args.reference_share_pct:g}% "
                                   f"of the reference's full load ({cap:.3f} mW)")
                 if full > reference["workload"][0]:
-                    failed.append(f"seed {seed} {corner} workload = {full:.3f} mW, above the reference's "
+                    reference_failed.append(f"seed {seed} {corner} workload = {full:.3f} mW, above the reference's "
                                   f"{reference['workload'][0]:.3f} mW")
     for miss in misses:
         print(f"MISS {args.release} {miss}")
+    # The comparison with the reference has a verdict line of its own, also
+    # where another item fails.
+    if (args.reference or args.reference_table) and not reference_failed:
+        print(f"PASS {args.release}: half load at most {args.reference_share_pct:g}% and full load at most 100% "
+              f"of {reference_name}'s full load at every seed and corner")
     if not args.baseline:
         failed = [f"limit {miss}" for miss in misses] + failed
+    failed += reference_failed
     for item in failed:
         print(f"FAIL {args.release} {item}")
     if failed:
         return 1
-    if args.reference or args.reference_table:
-        print(f"PASS {args.release}: half load at most {args.reference_share_pct:g}% and full load at most 100% "
-              f"of {reference_name}'s full load at every seed and corner")
     print(f"{'PASS' if not misses else 'DONE'} {args.release}: {len(SEEDS) * len(corners)} reports read "
           f"({' '.join(corners)}), {len(misses)} ratios above their limits")
     return 0
