@@ -55,13 +55,15 @@ for the setup that it cost; the item is open in `signoff/pending` and below. **R
 signed-off release at 850 MHz; release 1.3 meets every limit of the
 specification and misses only that goal of its own.**
 
-**The release commit is 6aa2180.** Its layouts are those of commit f080ddc,
-signed off with their figures recorded: SIGNOFF PASS at the tile (29
-checks) and every check of the top but one planted fault, whose expected
-line was then corrected and seen caught (runs/release_1_3.rst). The
-clean-checkout run of `make signoff` on 6aa2180, which rebuilds and signs
-off releases 1.0.1, 1.1 and 1.2 and then release 1.3, is recorded in
-[runs/release_1_3.rst](runs/release_1_3.rst).
+**The release commit is 52ec706.** Its layouts are those of commit f080ddc,
+signed off with their figures recorded (runs/release_1_3.rst). The
+clean-checkout run of `make signoff` on 52ec706 rebuilt and signed off
+releases 1.0.1, 1.1 and 1.2 and, beside them, release 1.3: SIGNOFF PASS
+with the release bars at all seven configurations, every own check passed,
+and all four manifests matched MD5 for MD5 (27 of 27 each). The run ended
+after 160 minutes with exit 2 on its last step, the power table of release
+1.3, which fails the goal missed at SS for seed 3
+([runs/release_1_3.rst](runs/release_1_3.rst)).
 
 The figures of release 1.1 come from the clean-checkout run of release 1.1
 (commit 90ac97a), which later runs repeated, and the power of every release
@@ -69,7 +71,8 @@ at three seeds from `make power-seeds-1.1`, `power-seeds-1.2` and
 `lp-power-seeds` (runs/power_seeds.rst). The 950 MHz figures come from the
 clean-checkout run of release 1.2 (c17a7c4, layouts of commit 0e9c3f8).
 Release 1.3's figures come from its layouts of commit f080ddc, signed off
-with their figures recorded (runs/release_1_3.rst).
+with their figures recorded, and the clean-checkout run of 52ec706 repeated
+them (runs/release_1_3.rst).
 
 | target | limit | 850 MHz (release 1.1) | release 1.3 (850 MHz, power recovery) | 950 MHz grade | run |
 |---|---|---|---|---|---|
@@ -128,9 +131,8 @@ Open and weak, as listed in the documents:
 - Release 1.3's tile takes 60 ps more of the `wr_valid` path than release
   1.1's (720 ps outside it instead of 780), from the recovery's flat timing,
   which measured 698 ps; flat timing of both levels holds the real path.
-- The mutant run on release 1.3's sources (`make lp-mutant-runs`) was added
-  after the release commit and was not part of its clean-checkout run; it
-  was run on the same sources (runs/release_1_3.rst).
+- `make signoff` ends with exit 2 on release 1.3's power table, which fails
+  the goal above; every step before it passes.
 - At the 950 MHz grade, hold has little margin: +2.6 ps at the top (TT) and
   +3.1 ps in flat timing at FF (an AHB input), and the port registers lie
   within 49.1 ps of their mean at SS against a limit of 52.6 ps. The tile's
@@ -213,6 +215,19 @@ judges every level.
 | `make power-seeds-1.1 power-seeds-1.2` | the power of releases 1.1 and 1.2 at three seeds and three corners |
 | `make release-inputs` | fails if an input of release 1.0.1, 1.1 or the ECO changed since release 1.1's commit, or an input of the 950 MHz grade since release 1.2's (run in CI) |
 | `make signoff` | rebuilds both levels and their views, runs the project's own checks, signs off the tile then the top with the release bars, then makes the ECO and signs it off with the release bars (`eco-signoff`), then builds and signs off the 950 MHz grade (`grade-signoff`); release 1.3 (`lp-signoff`) is built, checked and signed off beside them, and its power at SS and FF and release 1.1's again come last |
+
+CI (`.ci/run`) installs make, Python 3 and git where they are missing and
+runs `make ci` in a fresh clone with an empty `HOME`. It holds the releases'
+inputs to their commits (`make release-inputs`), runs the model's unit tests
+and its cross-check with the bench, the `lock`, `design` and `bench` checks
+of every sign-off configuration (with `mutants` and `coverage` at the frozen
+top), the tile's placement and the top's synthesis with sign-off's early
+checks, the scan, reset, `GATE_FORCE` and mutant benches, the ECO's bench
+checks, and the grade's synthesis with its area bound. It passed on commit
+52ec706 in 898 s. Everything that needs a routed layout is left to `make
+signoff`: routing, the full sign-off of every configuration with the release
+bars, the own checks on the final layouts, power at three seeds and
+corners, and the hand-off manifests.
 
 Build output goes to `build/`, which can be a link to a scratch disk. The
 IR maps (`make ir-maps`) need Python's matplotlib.
