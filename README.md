@@ -223,8 +223,8 @@ and its cross-check with the bench, the `lock`, `design` and `bench` checks
 of every sign-off configuration (with `mutants` and `coverage` at the frozen
 top), the tile's placement and the top's synthesis with sign-off's early
 checks, the scan, reset, `GATE_FORCE` and mutant benches, the ECO's bench
-checks, and the grade's synthesis with its area bound. It passed on commit
-52ec706 in 898 s. Everything that needs a routed layout is left to `make
+checks, and the grade's synthesis with its area bound. It passed on commits
+52ec706 (898 s) and ca6b794 (748 s). Everything that needs a routed layout is left to `make
 signoff`: routing, the full sign-off of every configuration with the release
 bars, the own checks on the final layouts, power at three seeds and
 corners, and the hand-off manifests.
