@@ -83,6 +83,29 @@ final_inputs_prf_top_lp = $(final_inputs_prf_top)
 route_eco_prf_tile_lp = $(if $(wildcard flow/prf_tile_lp/route_eco.tcl),$(call run_flow,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/prf_tile_lp/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
 route_eco_prf_top_lp = $(if $(wildcard flow/prf_top_lp/route_eco.tcl),$(call run_flow,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/prf_top_lp/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
 
+# The derivative at 96 registers (release 1.4) builds both levels from the
+# sources that its patch makes of release 1.3's, with its own settings,
+# hooks and constraints; its designs keep the levels' names.
+design_prf_tile_r96 := prf_tile
+design_prf_top_r96 := prf_top
+rtl_prf_tile_r96 := $(addprefix build/r96/src/,$(rtl_prf_tile))
+rtl_prf_top_r96 := $(addprefix build/r96/src/,$(rtl_prf_top))
+blackboxes_prf_tile_r96 :=
+blackboxes_prf_top_r96 := prf_tile
+clocks_prf_tile_r96 := clk
+clocks_prf_top_r96 := clk fab_clk
+floorplan_script_prf_tile_r96 := flow/floorplan.py
+floorplan_script_prf_top_r96 := flow/prf_top/floorplan.py
+floorplan_inputs_prf_tile_r96 = $(floorplan_inputs_prf_tile)
+place_inputs_prf_tile_r96 = $(place_inputs_prf_tile)
+cts_inputs_prf_tile_r96 = $(cts_inputs_prf_tile) $(wildcard flow/prf_tile_r96/*.tcl)
+final_inputs_prf_tile_r96 = $(final_inputs_prf_tile)
+floorplan_inputs_prf_top_r96 = $(floorplan_inputs_prf_top)
+place_inputs_prf_top_r96 = $(place_inputs_prf_top) $(wildcard flow/prf_top_r96/*.tcl)
+cts_inputs_prf_top_r96 = $(cts_inputs_prf_top) $(wildcard flow/prf_top_r96/*.tcl)
+final_inputs_prf_top_r96 = $(final_inputs_prf_top)
+route_eco_prf_tile_r96 = $(call run_flow,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/prf_tile_r96/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
 RTL := $(rtl_$(LEVEL))
 BLACKBOXES := $(blackboxes_$(LEVEL))
 FLOORPLAN_SCRIPT := $(floorplan_script_$(LEVEL))
@@ -172,6 +195,7 @@ VIEWS := $(BUILD)/views/$(DESIGN)
 block_libs_prf_top = $(CURDIR)/$(TILE_BUILD)/views/prf_tile_$(1).lib
 block_libs_prf_top_950 = $(block_libs_prf_top)
 block_libs_prf_top_lp = $(block_libs_prf_top)
+block_libs_prf_top_r96 = $(block_libs_prf_top)
 CORNER_LIBS_slow = $(call flow_value,WC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),slow)
 CORNER_LIBS_typical = $(call flow_value,TC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),typical)
 CORNER_LIBS_fast = $(call flow_value,BC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),fast)
@@ -443,3 +467,4 @@ include scripts/grade_guard.mk
 include scripts/grade_checks.mk
 include scripts/power_seeds.mk
 include scripts/lp_checks.mk
+include scripts/r96.mk

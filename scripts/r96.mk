@@ -1,0 +1,131 @@
+# RELEASE 1.4, THE DERIVATIVE AT 96 REGISTERS
+# Release 1.3's function with NUM_PREGS at 96, built in folders of its own.
+R96 := build/r96
+R96_SRC := $(R96)/src
+R96_TB := $(R96_SRC)/tb
+R96_COUNT := 96
+R96_PATCHES := r96/rtl.patch r96/model.patch
+
+# SOURCES
+# The tile comes from rtl/ and the top from release 1.3's patched copy, and
+# one patch then sets NUM_PREGS at every default. The bench is the locked
+# bench with the locked change's patch, and only its register-count line is
+# set; the model reads the count from PRF_NUM_PREGS.
+$(R96)/stamps/src: $(LP_SRC)/.patched FORCE
+	$(call stamp,$(R96_PATCHES) $(LP)/stamps/src $(rtl_prf_tile) tb/prf_tb.sv tb/reset_tb.sv eco/bench.patch \
+	  scripts/bench_count.py,src $(R96_COUNT))
+
+$(R96_SRC)/.patched: $(R96)/stamps/src
+	rm -rf $(R96_SRC) $(R96)/bench && mkdir -p $(R96_SRC)/rtl $(R96)/bench
+	cp $(LP_SRC)/rtl/*.sv $(R96_SRC)/rtl/
+	cp $(rtl_prf_tile) $(R96_SRC)/rtl/
+	cp -r $(LP_SRC)/model $(LP_SRC)/tests $(R96_SRC)/
+	for change in $(R96_PATCHES); do patch -s -p1 -d $(R96_SRC) < $$change || exit 1; done
+	cp -r tb $(R96)/bench/
+	patch -s -p1 -d $(R96)/bench < eco/bench.patch
+	$(PYTHON) scripts/bench_count.py --base $(R96)/bench/tb --count $(R96_COUNT) --out $(R96_TB)
+	$(PYTHON) scripts/bench_count.py --base $(R96)/bench/tb --count $(R96_COUNT) --check $(R96_TB)
+	touch $@
+
+.PHONY: r96-src r96-bench-check
+r96-src: $(R96_SRC)/.patched
+
+# The bench as it stands against the locked files, with no rebuild first
+r96-bench-check:
+	$(PYTHON) scripts/bench_count.py --base $(R96)/bench/tb --count $(R96_COUNT) --check $(R96_TB)
+
+# MODEL CROSS-CHECK
+# The derivative's bench prints its trace, and its copy of the model replays
+# it at the same register count.
+R96_TRACE_OUT := build/r96_checks/trace
+R96_TRACE_RUNS := hazards core_reset random
+R96_RTL = $(addprefix $(R96_SRC)/,$(rtl_prf_top))
+
+.PHONY: r96-trace-check
+r96-trace-check: $(R96_SRC)/.patched
+	rm -rf $(R96_TRACE_OUT) && mkdir -p $(R96_TRACE_OUT)/tests
+	cp -r $(R96_SRC)/model $(R96_TRACE_OUT)/model
+	cp -r tests/cases $(R96_TRACE_OUT)/tests/cases
+	PRF_NUM_PREGS=$(R96_COUNT) $(PYTHON) -m unittest discover -s $(R96_TRACE_OUT)/model
+	set -e; for run in $(R96_TRACE_RUNS); do \
+	  $(call simulate_threads,$(R96_RTL) tests/models/ICGx1_ASAP7_75t_R.v $(R96_TB)/prf_tb.sv,prf_tb,+test=$$run +seed=1 +trace,$(R96_TRACE_OUT)/$$run.log); \
+	  tail -1 $(R96_TRACE_OUT)/$$run.log | grep -qx 'BENCH PASS'; \
+	  PRF_NUM_PREGS=$(R96_COUNT) $(PYTHON) $(R96_TRACE_OUT)/model/check_trace.py --ahb $(R96_TRACE_OUT)/$$run.log; \
+	done
+
+# OWN CHECKS
+# Release 1.1's own checks as the grade and release 1.3 run them
+# (scripts/grade_checks.mk), on the derivative's final layouts, constraints
+# and bench. Outputs stay under build/r96_checks.
+R96_CHECK_VARS = GRADE_TILE_LEVEL=prf_tile_r96 GRADE_TOP_LEVEL=prf_top_r96 GRADE_OUT=build/r96_checks \
+  GRADE_HANDOFF=build/handoff_r96 GRADE_RELEASE=$(HANDOFF_COMMITTED)/release-1.4 GRADE_FLOW=prf_tile_r96 \
+  GRADE_SDC_SUFFIX=_r96 GRADE_NAME="the derivative at 96 registers" \
+  GRADE_TITLE="derivative at 96 registers (release 1.4)" GRADE_HANDOFF_RUN="make r96-handoff"
+
+R96_OWN_CHECKS := r96-check-top-chains r96-measure-slvt r96-measure-gating r96-scan-shift r96-mutant-runs \
+  r96-reset-sim-final r96-flat-timing r96-handoff r96-handoff-arcs r96-handoff-arcs-span
+
+.PHONY: r96-own-checks $(R96_OWN_CHECKS) r96-handoff-copy r96-pictures
+
+# Every check runs even after one has failed, and the failed ones are named
+# at the end. The hand-off comes last, since its arcs read the gathered views.
+r96-own-checks:
+	+failed=''; for check in $(R96_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	test -z "$$failed" || { echo "Derivative checks failed:$$failed"; exit 1; }
+
+r96-check-top-chains r96-measure-gating r96-scan-shift r96-flat-timing r96-handoff r96-handoff-arcs r96-handoff-copy:
+	+$(MAKE) --no-print-directory $(patsubst r96-%,grade-%,$@) $(R96_CHECK_VARS)
+
+r96-measure-slvt:
+	$(MAKE) measure-slvt SLVT_LAYOUTS="build/prf_tile_r96/final/prf_tile.def build/prf_top_r96/final/prf_top.def"
+
+# The four-state reset runs the derivative's own reset bench.
+r96-reset-sim-final: $(R96_SRC)/.patched
+	+$(MAKE) --no-print-directory reset-sim-placed RESET_TILE_NETLIST=build/prf_tile_r96/final/prf_tile.v \
+	  RESET_TOP_NETLIST=build/prf_top_r96/final/prf_top.v RESET_BENCH=$(R96_TB)/reset_tb.sv \
+	  RESET_NAME="final prf_top of the derivative at 96 registers" MEASURE=build/r96_checks/measure TILE_FLOW=prf_tile_r96 \
+	  MODEL_NETLISTS="build/prf_tile_r96/final/prf_tile.v build/prf_top_r96/final/prf_top.v" \
+	  CELL_MODEL_OPTIONS="--gate-model tests/models/ICGx1_ASAP7_75t_R.v"
+
+handoff_bumps_prf_top_r96 = $(HANDOFF)/prf_top_bumps.txt
+
+# PICTURES
+r96-pictures:
+	mkdir -p doc/images
+	convert build/prf_tile_r96/final/prf_tile.png -resize 800x800 doc/images/prf_tile_r96.png
+	convert build/prf_top_r96/final/prf_top.png -resize 800x800 doc/images/prf_top_r96.png
+
+# INPUTS OF THE DERIVATIVE'S LAYOUTS
+handoff_inputs_prf_tile_r96 = $(sort $(rtl_prf_tile) r96/rtl.patch $(wildcard constraints/prf_tile_r96_*.sdc) \
+  designs/prf_tile_r96.json flow/prf_tile_r96 $(floorplan_script_prf_tile_r96) $(floorplan_inputs_prf_tile_r96) \
+  $(place_inputs_prf_tile_r96) $(cts_inputs_prf_tile_r96) $(final_inputs_prf_tile_r96) \
+  flow/route_layers.tcl flow/write_views.tcl tools/synth.tcl tools/tools.mk)
+handoff_inputs_prf_top_r96 = $(sort $(handoff_inputs_prf_tile_r96) $(rtl_prf_top) eco/rtl.patch lp/rtl.patch \
+  $(wildcard constraints/prf_top_r96_*.sdc) designs/prf_top_r96.json flow/prf_top_r96 flow/prf_top \
+  $(filter-out build/%,$(floorplan_inputs_prf_top_r96)) $(place_inputs_prf_top_r96) $(cts_inputs_prf_top_r96) \
+  $(final_inputs_prf_top_r96))
+
+# MUTANT RUNS
+# The survivors of the sign-off's draws on release 1.3's sources, the idle
+# counter carry at the top and the tile gate's test enable at the tile, are
+# applied to copies of the derivative's sources. The run written for each
+# must pass on the derivative and fail on its mutant.
+R96_MUTANT_OUT := build/r96_checks/mutant_runs
+R96_MUTANTS := lp_idle_carry_reset_inverted tile_gate_test_enable_stuck
+
+.PHONY: r96-mutant-runs r96-mutant-outcomes
+r96-mutant-runs: $(R96_SRC)/.patched
+	rm -rf $(R96_MUTANT_OUT) && mkdir -p $(R96_MUTANT_OUT)
+	for mutant in $(R96_MUTANTS); do \
+	  mkdir -p $(R96_MUTANT_OUT)/$$mutant && cp -r $(R96_SRC)/rtl $(R96_MUTANT_OUT)/$$mutant/rtl && \
+	  patch -s -p1 -d $(R96_MUTANT_OUT)/$$mutant < tests/mutants/$$mutant.patch || exit 1; \
+	done
+	$(MAKE) --no-print-directory r96-mutant-outcomes MUTANT_OUT=$(R96_MUTANT_OUT)
+
+r96-mutant-outcomes:
+	@rm -f $(MUTANT_OUTCOMES)
+	$(call own_run,idle_carry,idle_carry_tb,r96_rtl,$(R96_SRC)/rtl,PASS)
+	$(call own_run,idle_carry,idle_carry_tb,lp_idle_carry_reset_inverted,$(MUTANT_OUT)/lp_idle_carry_reset_inverted/rtl,FAIL)
+	$(call own_run,gate_edges,gate_edges_tb,r96_rtl,$(R96_SRC)/rtl,PASS)
+	$(call own_run,gate_edges,gate_edges_tb,tile_gate_test_enable_stuck,$(MUTANT_OUT)/tile_gate_test_enable_stuck/rtl,FAIL)
+	@test $$(grep -c ', as expected$$' $(MUTANT_OUTCOMES)) -eq 4 || { echo 'mutant runs: some outcome is not as expected'; exit 1; }
