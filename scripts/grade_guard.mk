@@ -14,9 +14,15 @@ RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile) $(handoff_inputs_prf_top) $(E
 GRADE_RELEASE_COMMIT := c17a7c4fd5e4ac3d2af93182a3ecb9fe499cf3c7
 GRADE_RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile_950) $(handoff_inputs_prf_top_950))
 
+# The inputs of release 1.3's layouts stay as its release commit left them,
+# since the derivative builds beside it.
+LP_RELEASE_COMMIT := 52ec706e5a62df9915d4f81300aa44b0f3829616
+LP_RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile_lp) $(handoff_inputs_prf_top_lp))
+
 release-inputs:
 	$(PYTHON) scripts/release_inputs.py --commit $(RELEASE_COMMIT) $(RELEASE_INPUTS)
 	$(PYTHON) scripts/release_inputs.py --commit $(GRADE_RELEASE_COMMIT) $(GRADE_RELEASE_INPUTS)
+	$(PYTHON) scripts/release_inputs.py --commit $(LP_RELEASE_COMMIT) $(LP_RELEASE_INPUTS)
 
 # TILE AREA OF THE GRADE
 # The grade's tile keeps release 1.1's outline, and the floorplan derives the

@@ -143,6 +143,16 @@ says = "FAULT SS ahb_hreadyout setup"
 needs = ["build/handoff_r96/prf_top_slow.lib", "build/handoff_r96/prf_top_fast.lib", "build/handoff_r96/prf_tile_slow.lib", "build/handoff_r96/prf_tile_fast.lib", "build/prf_tile_r96/final/prf_tile.v", "build/prf_top_r96/final/prf_top.v", "build/prf_tile_r96/final/prf_tile.spef", "build/prf_top_r96/final/prf_top.spef"]
 release = true
 
+# BENCH
+# The derivative's bench may differ from the locked bench and patch in its
+# register-count line alone.
+[[fault]]
+name = "r96_bench_second_change"
+build = "sed -i 's/read(n - 6, 0, 112);/read(n - 6, 0, 96);/' build/r96/src/tb/prf_tb.sv"
+command = "make r96-bench-check"
+says = "FAIL bench count: build/r96/src/tb/prf_tb.sv: lines [6, "
+needs = ["build/r96/src/tb/prf_tb.sv", "build/r96/bench/tb/prf_tb.sv"]
+
 # HAND-OFF VIEWS OF RELEASE 1.4
 [[rebuilt]]
 committed = "handoff/release-1.4/prf_top.lef"
@@ -169,21 +179,21 @@ committed = "handoff/release-1.4/manifest.txt"
 built = "build/handoff_r96/manifest.txt"
 
 # POWER AT THREE SEEDS
-# The project's power report, run again on the recovery's power logs at TT
+# The project's power table, run again on the derivative's power logs at TT
 # (the corner that needs no sign-off extraction, so that it is made before
-# this run), fails a half-load ratio above the goal, and half-load or
-# full-load power above its share of release 1.1's (lp/release-1.1-power.txt)
-# at the same seed and corner.
+# this run), fails a half-load ratio above the goal of 58%, and half-load or
+# full-load power above its share of the reference layout's
+# (r96/reference-power.txt) at the same seed and corner.
 [[fault]]
 name = "r96_power_ratio_above_goal"
 build = "python3 tests/faults/scale_power.py --factor 1.06 build/power_seeds/release-1.4/seed2/TT-flow/half.power.log"
 command = "make r96-power-table POWER_CORNER_LIST=TT THREADS=4"
-says = "FAIL release-1.3 goal TT seed 2 half / workload"
+says = "FAIL release-1.4 goal TT seed 2 half / workload"
 needs = ["build/power_seeds/release-1.4/seed1/window.log", "build/power_seeds/release-1.4/seed1/workload.sim.log", "build/power_seeds/release-1.4/seed1/half.sim.log", "build/power_seeds/release-1.4/seed1/idle.sim.log", "build/power_seeds/release-1.4/seed1/TT-flow/workload.power.log", "build/power_seeds/release-1.4/seed1/TT-flow/half.power.log", "build/power_seeds/release-1.4/seed1/TT-flow/idle.power.log", "build/power_seeds/release-1.4/seed2/window.log", "build/power_seeds/release-1.4/seed2/workload.sim.log", "build/power_seeds/release-1.4/seed2/half.sim.log", "build/power_seeds/release-1.4/seed2/idle.sim.log", "build/power_seeds/release-1.4/seed2/TT-flow/workload.power.log", "build/power_seeds/release-1.4/seed2/TT-flow/half.power.log", "build/power_seeds/release-1.4/seed2/TT-flow/idle.power.log", "build/power_seeds/release-1.4/seed3/window.log", "build/power_seeds/release-1.4/seed3/workload.sim.log", "build/power_seeds/release-1.4/seed3/half.sim.log", "build/power_seeds/release-1.4/seed3/idle.sim.log", "build/power_seeds/release-1.4/seed3/TT-flow/workload.power.log", "build/power_seeds/release-1.4/seed3/TT-flow/half.power.log", "build/power_seeds/release-1.4/seed3/TT-flow/idle.power.log"]
 
 [[fault]]
-name = "r96_power_above_release_1_1"
+name = "r96_power_above_reference"
 build = "python3 tests/faults/scale_power.py --factor 1.08 build/power_seeds/release-1.4/seed3/TT-flow/workload.power.log build/power_seeds/release-1.4/seed3/TT-flow/half.power.log build/power_seeds/release-1.4/seed3/TT-flow/idle.power.log"
 command = "make r96-power-table POWER_CORNER_LIST=TT THREADS=4"
-says = "FAIL release-1.3 seed 3 TT workload"
+says = "FAIL release-1.4 seed 3 TT workload"
 needs = ["build/power_seeds/release-1.4/seed1/window.log", "build/power_seeds/release-1.4/seed1/workload.sim.log", "build/power_seeds/release-1.4/seed1/half.sim.log", "build/power_seeds/release-1.4/seed1/idle.sim.log", "build/power_seeds/release-1.4/seed1/TT-flow/workload.power.log", "build/power_seeds/release-1.4/seed1/TT-flow/half.power.log", "build/power_seeds/release-1.4/seed1/TT-flow/idle.power.log", "build/power_seeds/release-1.4/seed2/window.log", "build/power_seeds/release-1.4/seed2/workload.sim.log", "build/power_seeds/release-1.4/seed2/half.sim.log", "build/power_seeds/release-1.4/seed2/idle.sim.log", "build/power_seeds/release-1.4/seed2/TT-flow/workload.power.log", "build/power_seeds/release-1.4/seed2/TT-flow/half.power.log", "build/power_seeds/release-1.4/seed2/TT-flow/idle.power.log", "build/power_seeds/release-1.4/seed3/window.log", "build/power_seeds/release-1.4/seed3/workload.sim.log", "build/power_seeds/release-1.4/seed3/half.sim.log", "build/power_seeds/release-1.4/seed3/idle.sim.log", "build/power_seeds/release-1.4/seed3/TT-flow/workload.power.log", "build/power_seeds/release-1.4/seed3/TT-flow/half.power.log", "build/power_seeds/release-1.4/seed3/TT-flow/idle.power.log"]
