@@ -122,7 +122,7 @@ PLACED := $(BUILD)/place/$(DESIGN).def
 flow_value = $(shell $(call run_flow,$(LEVEL),print-$(1)) | sed -n 's/^$(1): //p')
 DONT_USE = $(call flow_value,DONT_USE_CELLS)
 
-.PHONY: synth floorplan place ci-place equiv-place picture clean ci trace-check pictures check-top-chains handoff signoff signoff-releases eco-signoff grade-signoff lp-signoff FORCE
+.PHONY: synth floorplan place ci-place equiv-place picture clean ci trace-check pictures check-top-chains handoff signoff signoff-releases eco-signoff grade-signoff lp-signoff r96-signoff FORCE
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(PLACED)
@@ -317,9 +317,10 @@ include scripts/measure.mk
 # Runs on every landing: the testbench, its mutants and coverage, the model
 # cross-check, the tile through global placement with its checks and the
 # equivalence proof, early sign-off of both levels, the testbench of
-# engineering change 1 with its deliberate bugs and model cross-check, and
-# the lock, design and bench of the 950 MHz grade and of the power recovery
-# (the latter on the sources that its power change makes).
+# engineering change 1 with its deliberate bugs and model cross-check, the
+# lock, design and bench of the 950 MHz grade and of the power recovery (the
+# latter on the sources that its power change makes), and of the derivative
+# at 96 registers, with its bench rule and the synthesis of both its levels.
 SIGNOFF ?= signoff
 CI := build/ci
 
@@ -345,6 +346,12 @@ ci:
 	$(MAKE) lp-src
 	$(SIGNOFF) run signoff/prf_tile_lp.toml --only lock,design,bench --out $(CI)/prf_tile_lp
 	$(SIGNOFF) run signoff/prf_top_lp.toml --only lock,design,bench --out $(CI)/prf_top_lp
+	$(MAKE) r96-src
+	$(MAKE) r96-bench-check
+	$(SIGNOFF) run signoff/prf_tile_r96.toml --only lock,design,bench --out $(CI)/prf_tile_r96
+	$(SIGNOFF) run signoff/prf_top_r96.toml --only lock,design,bench --out $(CI)/prf_top_r96
+	$(MAKE) synth LEVEL=prf_tile_r96
+	$(MAKE) synth LEVEL=prf_top_r96
 include scripts/power.mk
 
 # PICTURES FOR THE DOCUMENTS
@@ -378,21 +385,25 @@ include scripts/handoff.mk
 # release bars, the tile first. It runs outside CI.
 # The own checks come first, since the planted faults read their reports.
 # Power at SS and FF reads the parasitics that sign-off extracts.
-# Releases 1.0.1 to 1.2 and release 1.3 run side by side, as two makes with
-# no job server (the stock flow's steps must run in the order given), release
-# 1.3's output in build/lp-signoff.log. Then release 1.1's power is measured
-# again against its committed table, and release 1.3's at SS and FF.
+# Releases 1.0.1 to 1.2 run beside releases 1.3 and 1.4, as two makes with
+# no job server (the stock flow's steps must run in the order given), the
+# latter's output in build/lp-signoff.log. Then release 1.1's power is
+# measured again against its committed table, and the power tables of
+# releases 1.3 and 1.4 at all three corners; each table runs even after
+# another has failed.
 FINAL_TILE := build/prf_tile/final/prf_tile
 FINAL_TOP := build/prf_top/final/prf_top
 
 signoff:
 	$(MAKE) eco-src LEVEL=prf_top
 	$(MAKE) lp-src
-	status=0; $(MAKE) lp-signoff > build/lp-signoff.log 2>&1 & lp=$$!; \
-	  $(MAKE) signoff-releases || status=1; wait $$lp || { status=1; echo "lp-signoff failed"; }; \
+	$(MAKE) r96-src
+	status=0; { $(MAKE) lp-signoff && $(MAKE) r96-signoff; } > build/lp-signoff.log 2>&1 & lp=$$!; \
+	  $(MAKE) signoff-releases || status=1; wait $$lp || { status=1; echo "lp-signoff or r96-signoff failed"; }; \
 	  tail -40 build/lp-signoff.log; exit $$status
-	$(MAKE) power-seeds-1.1-check
-	$(MAKE) lp-power-seeds
+	+failed=''; for step in power-seeds-1.1-check lp-power-seeds r96-power-seeds; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	test -z "$$failed" || { echo "Power tables failed:$$failed"; exit 1; }
 
 # Releases 1.0.1, 1.1 and 1.2, one after the other. Release 1.3 runs beside
 # them, since it reads none of their builds.
@@ -458,6 +469,20 @@ lp-signoff:
 	$(MAKE) lp-own-checks
 	$(SIGNOFF) run signoff/prf_tile_lp.toml --release
 	$(SIGNOFF) run signoff/prf_top_lp.toml --release
+# The derivative at 96 registers (release 1.4): both levels built from the
+# sources that its patch makes, beside release 1.3 and after it. Its power
+# reports at TT come before its sign-off, whose planted faults read them,
+# and those at SS and FF last, since they read the parasitics that it
+# extracts.
+r96-signoff:
+	$(MAKE) r96-src
+	$(MAKE) r96-bench-check r96-trace-check
+	$(MAKE) final views LEVEL=prf_tile_r96
+	$(MAKE) final views LEVEL=prf_top_r96
+	$(MAKE) r96-power-seeds POWER_CORNER_LIST=TT
+	$(MAKE) r96-own-checks
+	$(SIGNOFF) run signoff/prf_tile_r96.toml --release
+	$(SIGNOFF) run signoff/prf_top_r96.toml --release
 include scripts/gate_force.mk
 include scripts/mutant_runs.mk
 include scripts/eco.mk
