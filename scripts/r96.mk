@@ -87,7 +87,11 @@ r96-reset-sim-final: $(R96_SRC)/.patched
 	  MODEL_NETLISTS="build/prf_tile_r96/final/prf_tile.v build/prf_top_r96/final/prf_top.v" \
 	  CELL_MODEL_OPTIONS="--gate-model tests/models/ICGx1_ASAP7_75t_R.v"
 
+# The top's bumps come from its own floorplan and configuration. The
+# release's rule has read its list of bump files already, so the derivative's
+# top adds its own.
 handoff_bumps_prf_top_r96 = $(HANDOFF)/prf_top_bumps.txt
+handoff-level: $(handoff_bumps_$(LEVEL))
 
 # PICTURES
 r96-pictures:
