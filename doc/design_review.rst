@@ -423,3 +423,63 @@ requirements and the plan only. Its five findings and their fixes are below; the
      - The power report's table against release 1.1's at each corner and
        seed (``make lp-power-seeds``), with a planted fault in
        signoff/prf_top_lp.toml
+
+Derivative at 96 registers
+--------------------------
+
+Release 1.4's plan had a review before its first layout, with the
+requirements and the plan only. Its three findings and their fixes are
+below; the derivation and goals are in the note "Derivative at 96
+registers". Severities are graded as for the grade above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - D1
+     - Full-load power and ``power_mw`` were held only below release 1.3's
+       figures at 112 registers, which the smaller file meets before any
+       work: 1.5 mW of added traffic power would still pass and would buy
+       about 0.4 point of half-load ratio.
+     - medium
+     - The derivative's first routed layout, built with release 1.3's
+       levers unchanged, is measured at every corner and seed as its own
+       reference (``r96/reference-power.txt``). The release may not exceed
+       its full load, and half load in mW is at most 58% of it.
+     - The power table of release 1.4 against the reference at three seeds
+       and three corners (``make r96-power-seeds``), with a planted fault in
+       signoff/prf_top_r96.toml
+   * - D2
+     - The bench copy patched to 96 registers was locked nowhere, so a
+       missed literal in the RTL patch (a constant ``ID``, the out-of-range
+       bound) could be matched by an edit of the bench patch, and lock,
+       bench and mutants would still pass.
+     - medium
+     - The derivative's bench is made from the locked bench and the locked
+       ECO bench patch, with only the register-count line set to 96
+       (``scripts/bench_count.py``). The rule fails unless that line is
+       found exactly once in each file, and the made bench is held against
+       the base line by line.
+     - The rule seen to fail on a bench copy with a second change and on a
+       base with the line twice; the planted fault
+       ``r96_bench_second_change``; sign-off ``bench`` of both derivative
+       configurations
+   * - D3
+     - The plan both asked shared scripts to read the register count and
+       forbade editing release 1.3's files, and the row-gate hook and the
+       tree hook count on 112 registers.
+     - low
+     - Every script that counts on 112 registers is copied into
+       ``flow/prf_tile_r96/`` and reads the count from the derivative's
+       RTL. Scripts that take their counts from the netlist or the chain
+       report (the floorplan check, the scan stitch and the chain and shift
+       checks) serve both sizes unchanged. Release 1.3's inputs are held to
+       its release commit.
+     - ``make release-inputs`` in CI, seen to fail on an edited release 1.3
+       input; the tree hook's count of 112 gates in the derivative's tile
+       (``FLW-0963``)

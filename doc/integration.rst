@@ -511,6 +511,36 @@ of the views carries the block's own wire to the pin as its capacitance,
 and the arcs' tables count that wire into their load. Looked up at the
 external load alone, the arcs of the AHB outputs read up to 8.5 ps early.
 
+Derivative at 96 registers (release 1.4)
+----------------------------------------
+
+Release 1.4 holds 96 physical registers instead of 112, for a core that
+needs no more. Its ports, their widths, pin sides, pin order, clocks, modes,
+port budgets, latencies and registers are those above, with these
+differences:
+
+- Register numbers 96 to 127 name no register, and behave as the interface
+  specifies for numbers of ``NUM_PREGS`` or more: a read gives data 0 and
+  tag 0 unless a bus announced that number, and a write is dropped but
+  still forwarded to reads of that number.
+- The ``ID`` register reads 0x5052_6002.
+- The top's die is 120.528 x 403.92 um and the tile's 106.272 x 42.39 um.
+  Tile ``t`` has its south edge at y = 1.104 + 47.424t um, and its data pins
+  keep their order by bit and bus. Adjacent data pins on the west and east
+  edges are 0.240 um apart or more.
+- The bump array is two columns, at x = 35.264 and 85.264 um, by eight
+  rows, at y = 26.96 + 50k um for k = 0 to 7, with VDD at the south-west
+  bump and the nets alternating as above. The M9 straps run over 401.778 um
+  centred at y = 201.96 um: 19 VDD straps at x = 5.576 + 6.25k um and 18
+  VSS straps at x = 8.701 + 6.25k um.
+- The views are in ``handoff/release-1.4/`` (text views and manifest) and
+  ``build/handoff_r96/`` (``make r96-handoff``).
+
+The modules keep the names ``prf_tile`` and ``prf_top`` in both sizes, and
+the views are told apart only by their folder and manifest. The two sizes
+must therefore never be loaded into one library, netlist or timing session:
+a chip that holds both must rename one of them first.
+
 Status
 ------
 
