@@ -19,7 +19,8 @@ ECO_MEASURE = MEASURE=$(ECO_OWN_OUT)/measure MODEL_NETLISTS="$(FINAL_TILE).v $(E
 eco_make = $(MAKE) --no-print-directory -f Makefile -f scripts/eco_checks.mk
 
 .PHONY: eco-checks eco-top-chains eco-slvt eco-gating eco-scan-shift eco-reset-sim eco-reset-sim-final \
-  eco-flat-timing eco-power eco-current handoff-eco handoff-eco-copy handoff-eco-arcs
+  eco-flat-timing eco-power eco-current handoff-eco handoff-eco-copy handoff-eco-arcs handoff-eco-arcs-span \
+  handoff-eco-arcs-conditions
 
 # ALL CHECKS
 # Every check runs even after one has failed, and the failed ones are named
@@ -109,5 +110,12 @@ eco-current:
 # the change's top.
 handoff-eco-arcs:
 	$(MAKE) handoff-arcs HANDOFF=$(ECO_HANDOFF) ARCS=$(ECO_OWN_OUT)/handoff_arcs HANDOFF_TOP=$(ECO_TOP)
+
+# The same at three input slews and three output loads, in both modes
+handoff-eco-arcs-span:
+	$(MAKE) handoff-arcs-span HANDOFF=$(ECO_HANDOFF) ARCS=$(ECO_OWN_OUT)/handoff_arcs HANDOFF_TOP=$(ECO_TOP)
+
+handoff-eco-arcs-conditions:
+	$(MAKE) handoff-arcs-conditions HANDOFF=$(ECO_HANDOFF) ARCS=$(ECO_OWN_OUT)/handoff_arcs HANDOFF_TOP=$(ECO_TOP)
 
 endif

@@ -211,3 +211,84 @@ $(ARCS)/$(1)_view_$(2).log: $(ARCS)/stamps/$(1)_view_$(2) $(ARCS)/$(1)_view.sdc
 	mv $$@.new $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(ARCS_CORNERS),$(eval $(call arcs_rules,$(level),$(corner)))))
+
+# ARCS ACROSS SLEWS, LOADS AND MODES
+# The same comparison in both modes, at every pair of three input slews and
+# three output loads. These span what the routed top gives at the tile pins
+# and a chip's drivers at the top's ports (make handoff-arcs-conditions), and
+# each slew is set on the clock ports too. One session for each level, mode
+# and corner times all nine pairs. The harness reads the mode's case
+# analysis as well, though the views were written from the functional SDC.
+ARCS_SPAN = $(ARCS)/span
+ARCS_SLEWS ?= 5 20 65
+ARCS_LOADS ?= 0.5 4 6
+ARCS_MODES := func shift
+ARCS_SHIFT_CONSTRAINTS ?= constraints/%_shift.sdc
+arcs_constraints_func = $(ARCS_CONSTRAINTS)
+arcs_constraints_shift = $(ARCS_SHIFT_CONSTRAINTS)
+ARCS_SPAN_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(ARCS_MODES),$(foreach corner,$(ARCS_CORNERS), \
+  $(ARCS_SPAN)/$(level)_$(mode)_flat_$(corner).log $(ARCS_SPAN)/$(level)_$(mode)_view_$(corner).log)))
+
+.PHONY: handoff-arcs-span handoff-arcs-conditions
+
+handoff-arcs-span: $(ARCS_SPAN_RUNS)
+	status=0; for level in $(HANDOFF_LEVELS); do for mode in $(ARCS_MODES); do \
+	  $(PYTHON) scripts/handoff_span.py --level $$level --mode $$mode --limit $(ARCS_LIMIT) \
+	    --slews "$(ARCS_SLEWS)" --loads "$(ARCS_LOADS)" \
+	    $(foreach corner,$(ARCS_CORNERS),--corner $(corner):$(ARCS_SPAN)/$${level}_$${mode}_flat_$(corner).log:$(ARCS_SPAN)/$${level}_$${mode}_view_$(corner).log) \
+	    || status=1; \
+	done; done; exit $$status
+
+# $(call arcs_span_sdc_rules,level,mode)
+define arcs_span_sdc_rules
+$(ARCS_SPAN)/$(1)_$(2)_flat.sdc: $(subst %,$(1),$(arcs_constraints_$(2)))
+	mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(ARCS_SPAN)/$(1)_$(2)_view.sdc: $(subst %,$(1),$(arcs_constraints_$(2)))
+	mkdir -p $$(@D)
+	grep -E '^\s*(create_clock|set_timing_derate|set_propagated_clock|set_case_analysis)' $$< | sed 's/^ *//' > $$@
+endef
+
+# $(call arcs_span_rules,level,mode,corner)
+define arcs_span_rules
+$(ARCS_SPAN)/stamps/$(1)_$(2)_flat_$(3): $(ARCS_SPAN)/$(1)_$(2)_flat.sdc FORCE
+	$$(call stamp,$(ARCS_SPAN)/$(1)_$(2)_flat.sdc $(arcs_netlists_$(1)) $(filter-out - u_tile_%,$(arcs_spef_$(1))) \
+	  scripts/handoff_ports.tcl,$(ARCS_SLEW) $(ARCS_SLEWS) / $(ARCS_LOADS) $$(arcs_libs_$(3)))
+
+$(ARCS_SPAN)/$(1)_$(2)_flat_$(3).log: $(ARCS_SPAN)/stamps/$(1)_$(2)_flat_$(3) $(ARCS_SPAN)/$(1)_$(2)_flat.sdc
+	unset SCAN_EN_FREE; ARCS_KIND=flat ARCS_LEF="$$(arcs_lefs)" ARCS_LIBERTY="$$(arcs_libs_$(3))" \
+	  ARCS_NETLISTS="$(arcs_netlists_$(1))" ARCS_TOP=$(1) ARCS_SPEF="$(arcs_spef_$(1))" \
+	  ARCS_SDC=$(ARCS_SPAN)/$(1)_$(2)_flat.sdc ARCS_CLOCKS='$(arcs_clocks_$(1))' ARCS_SLEW=$(ARCS_SLEW) \
+	  ARCS_LOAD=$(ARCS_LOAD) ARCS_SLEWS="$(ARCS_SLEWS)" ARCS_LOADS="$(ARCS_LOADS)" \
+	  $$(call layout_script,$(CURDIR)/scripts/handoff_ports.tcl,$$@.new)
+	mv $$@.new $$@
+
+$(ARCS_SPAN)/stamps/$(1)_$(2)_view_$(3): $(ARCS)/$(1)_harness.v $(ARCS_SPAN)/$(1)_$(2)_view.sdc FORCE
+	$$(call stamp,$(ARCS_SPAN)/$(1)_$(2)_view.sdc $(ARCS)/$(1)_harness.v $(HANDOFF)/$(1)_$(arcs_view_$(3)).lib \
+	  scripts/handoff_ports.tcl,$(ARCS_SLEW) $(ARCS_SLEWS) / $(ARCS_LOADS) $$(arcs_libs_$(3)))
+
+$(ARCS_SPAN)/$(1)_$(2)_view_$(3).log: $(ARCS_SPAN)/stamps/$(1)_$(2)_view_$(3) $(ARCS_SPAN)/$(1)_$(2)_view.sdc
+	ARCS_KIND=view ARCS_LEF="" ARCS_LIBERTY="$$(arcs_libs_$(3)) $(HANDOFF)/$(1)_$(arcs_view_$(3)).lib" \
+	  ARCS_NETLISTS=$(ARCS)/$(1)_harness.v ARCS_TOP=$(1)_harness ARCS_SPEF="" \
+	  ARCS_SDC=$(ARCS_SPAN)/$(1)_$(2)_view.sdc ARCS_CLOCKS='$(arcs_clocks_$(1))' ARCS_SLEW=$(ARCS_SLEW) \
+	  ARCS_LOAD=$(ARCS_LOAD) ARCS_SLEWS="$(ARCS_SLEWS)" ARCS_LOADS="$(ARCS_LOADS)" \
+	  $$(call layout_script,$(CURDIR)/scripts/handoff_ports.tcl,$$@.new)
+	mv $$@.new $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(ARCS_MODES),$(eval $(call arcs_span_sdc_rules,$(level),$(mode))) \
+  $(foreach corner,$(ARCS_CORNERS),$(eval $(call arcs_span_rules,$(level),$(mode),$(corner))))))
+
+# PORT CONDITIONS OF THE ROUTED TOP
+# The top's routed netlist and parasitics with the tile's view, under the
+# top's functional SDC with its driving cells and loads: the slews at the
+# tile pins, the loads on the tile outputs and the slews at the top's own
+# input ports, from which ARCS_SLEWS and ARCS_LOADS are chosen.
+handoff-arcs-conditions:
+	mkdir -p $(ARCS_SPAN)
+	$(foreach corner,$(ARCS_CORNERS),unset SCAN_EN_FREE; \
+	  CONDITIONS_LIBERTY="$(arcs_libs_$(corner)) $(HANDOFF)/prf_tile_$(arcs_view_$(corner)).lib" \
+	  CONDITIONS_NETLIST=$(HANDOFF_TOP).v CONDITIONS_TOP=prf_top CONDITIONS_BLOCK=prf_tile \
+	  CONDITIONS_SDC=$(subst %,prf_top,$(ARCS_CONSTRAINTS)) CONDITIONS_SPEF=$(HANDOFF_TOP).spef \
+	  $(call layout_script,$(CURDIR)/scripts/handoff_conditions.tcl,$(ARCS_SPAN)/conditions_$(corner).log) || exit 1;)
+	$(PYTHON) scripts/handoff_conditions.py $(foreach corner,$(ARCS_CORNERS),--corner $(corner):$(ARCS_SPAN)/conditions_$(corner).log)

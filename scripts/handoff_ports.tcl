@@ -6,10 +6,11 @@
 # ARCS_LEF, ARCS_LIBERTY               kit views (and, for view, the block's Liberty)
 # ARCS_NETLISTS, ARCS_TOP              netlists to read and the module to link
 # ARCS_SPEF                            for flat: pairs of instance path (or -) and SPEF
-# ARCS_SDC                             flat: the functional SDC without driving cells;
-#                                      view: its clocks and derates only
+# ARCS_SDC                             flat: the mode's SDC without driving cells;
+#                                      view: its clocks and derates, and its case analysis if given
 # ARCS_CLOCKS                          pairs of clock and port patterns, first match wins
 # ARCS_SLEW, ARCS_LOAD                 slew on every input and clock port (ps), load on every output (fF)
+# ARCS_SLEWS, ARCS_LOADS               if set, every pair of the two lists in turn, each after a CONDITION line
 
 foreach lef $::env(ARCS_LEF) {
     read_lef $lef
@@ -108,12 +109,38 @@ proc slack_of {port property} {
     return [format %.2f $value]
 }
 
-report_checks -path_delay max -group_path_count 1 -format end
-foreach {port name direction clocks} $timed {
-    set slacks {}
-    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-        lappend slacks [slack_of $port $property]
+proc report_ports {timed} {
+    foreach {port name direction clocks} $timed {
+        set slacks {}
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            lappend slacks [slack_of $port $property]
+        }
+        puts "PORT $name $direction $clocks [join $slacks { }]"
     }
-    puts "PORT $name $direction $clocks [join $slacks { }]"
+    puts "PORTS [expr {[llength $timed] / 4}]"
 }
-puts "PORTS [expr {[llength $timed] / 4}]"
+
+report_checks -path_delay max -group_path_count 1 -format end
+if {![info exists ::env(ARCS_SLEWS)]} {
+    report_ports $timed
+} else {
+    # Each pair is set again on every port and timed in this session, so
+    # the netlists and parasitics are read once for all of them.
+    set inputs [get_ports $clock_ports]
+    set outputs {}
+    foreach {port name direction clocks} $timed {
+        if {$direction eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    foreach slew $::env(ARCS_SLEWS) {
+        foreach load $::env(ARCS_LOADS) {
+            set_input_transition $slew $inputs
+            set_load $load $outputs
+            puts "CONDITION $slew $load"
+            report_ports $timed
+        }
+    }
+}
