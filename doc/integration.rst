@@ -501,15 +501,20 @@ their Liberty.
 
 The top's timing model is written flat, from the routed netlists and
 parasitics of the top and all eight tiles, one corner a session. Every
-signal port of both levels' views was held against flat timing at SS and
-FF, with the view instanced in a harness as a chip's timer reads it
-(``make handoff-arcs``, run record "Hand-off views", section "Liberty views
-against flat timing"). No arc is more than 0.79 ps optimistic at the top or
-0.47 ps at the tile. The timer must add an output pin's capacitance to the
-load at which it looks up the pin's arcs, as OpenSTA does: each output pin
-of the views carries the block's own wire to the pin as its capacitance,
-and the arcs' tables count that wire into their load. Looked up at the
-external load alone, the arcs of the AHB outputs read up to 8.5 ps early.
+signal port of both levels' views was held against flat timing at SS and FF,
+with the view instanced in a harness as a chip's timer reads it (``make
+handoff-arcs``, run record "Hand-off views", section "Liberty views against
+flat timing"). No arc is more than 0.79 ps optimistic at the top or 0.47 ps
+at the tile. Release 1.1's views were also held at input slews of 5 to 65 ps
+and output loads of 0.5 to 6 fF, in both modes, within 0.79 ps (``make
+handoff-eco-arcs-span``). Neither view has an arc on ``scan_en``, because
+both modes hold it constant, so a chip that times ``scan_en`` between shift
+and capture must do so from the netlists and parasitics. The timer must add
+an output pin's capacitance to the load at which it looks up the pin's arcs,
+as OpenSTA does: each output pin of the views carries the block's own wire
+to the pin as its capacitance, and the arcs' tables count that wire into
+their load. Looked up at the external load alone, the arcs of the AHB
+outputs read up to 8.5 ps early.
 
 Derivative at 96 registers (release 1.4)
 ----------------------------------------

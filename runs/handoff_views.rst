@@ -14,18 +14,22 @@ this record.
 What make builds
 ----------------
 
-========================  ==========================================================
-target                    what it does
-========================  ==========================================================
-``make handoff-views``    gathers GDS, DEF, LEF, Liberty (SS, TT, FF), the routed
-                          netlist, SPEF (SS, TT, FF), SDC (func, shift) and the top's
-                          bump map into ``build/handoff/``, and writes the manifest
-``make handoff-copy``     the same, then copies the text views and the manifest into
-                          ``handoff/``
-``make handoff-arcs``     times every signal port of both levels flat and through the
-                          level's Liberty view in a harness, at SS and FF, and holds
-                          the two against each other
-========================  ==========================================================
+==================================  ==========================================================
+target                              what it does
+==================================  ==========================================================
+``make handoff-views``              gathers GDS, DEF, LEF, Liberty (SS, TT, FF), the routed
+                                    netlist, SPEF (SS, TT, FF), SDC (func, shift) and the top's
+                                    bump map into ``build/handoff/``, and writes the manifest
+``make handoff-copy``               the same, then copies the text views and the manifest into
+                                    ``handoff/``
+``make handoff-arcs``               times every signal port of both levels flat and through the
+                                    level's Liberty view in a harness, at SS and FF, and holds
+                                    the two against each other
+``make handoff-arcs-span``          the same at three input slews and three output loads, in
+                                    both modes
+``make handoff-arcs-conditions``    measures the slews and loads at the tile's pins and the
+                                    top's ports in the routed top
+==================================  ==========================================================
 
 Before it copies anything, ``handoff-views`` checks for each level that the
 layout is current, as make would find it. Every stage stamp is hashed again
@@ -301,12 +305,226 @@ and the timer leaves them as they are. Both sides of the comparison read
 the same derates, so the table holds the view as a chip that keeps the
 block's SDC derates would read it.
 
+Views across slews, loads and modes
+-----------------------------------
+
+``make handoff-arcs-span`` repeats the comparison above at every pair of
+three input slews and three output loads, in the functional and the shift
+mode, at SS and FF. Each slew is set on the clock ports as well as on the
+inputs, as in the single-point target. One session for each level, mode and
+corner reads the netlists and parasitics once and then sets and times the
+nine pairs in turn (``set_input_transition`` and ``set_load`` again, then
+the slacks), so the target runs 16 sessions. In the shift mode the flat run
+reads the level's shift SDC without its driving cells, and the harness reads
+its clocks, derates and case analysis. In the functional mode the harness
+now reads the case analysis too. ``scripts/handoff_span.py`` compares the
+two sides pair by pair and fails on any arc more than 1 ps optimistic, on
+an arc or a port that only one side has, on a pair missing from either log
+and on a line it can't read. ``make handoff-arcs`` is unchanged, and its
+logs and report on release 1.1's views were the same before and after the
+change, line for line.
+
+The target takes the variables of ``handoff-arcs``, so another release's
+wrapper calls it as ``handoff-eco-arcs-span`` does for release 1.1:
+
+==========================  ==============================  =============================================
+variable                    default                         use
+==========================  ==============================  =============================================
+``HANDOFF``                 ``build/handoff``               gathered Liberty views of both levels
+``ARCS``                    ``build/handoff_arcs``          output folder, with the span in ``span/``
+``HANDOFF_TILE``            ``build/prf_tile/final/...``    tile's routed netlist and SPEF
+``HANDOFF_TOP``             ``build/prf_top/final/...``     top's routed netlist and SPEF
+``TILE_FLOW``               ``prf_tile``                    flow whose cell libraries and LEFs are read
+``ARCS_CONSTRAINTS``        ``constraints/%_func.sdc``      functional SDC, ``%`` standing for the level
+``ARCS_SHIFT_CONSTRAINTS``  ``constraints/%_shift.sdc``     shift SDC
+``ARCS_SLEWS``              ``5 20 65``                     slews on inputs and clocks (ps)
+``ARCS_LOADS``              ``0.5 4 6``                     loads on outputs (fF)
+``ARCS_LIMIT``              ``1.0``                         largest optimism allowed (ps)
+==========================  ==============================  =============================================
+
+Slews and loads
+~~~~~~~~~~~~~~~
+
+The tile's view is read by the top, and the top's view by a chip. We
+measured what each side presents on release 1.1's routed top with
+``make handoff-eco-arcs-conditions`` (``scripts/handoff_conditions.tcl``):
+the top's routed netlist and parasitics linked with the tile's view, under
+the top's functional SDC with its driving cells and loads. A hierarchical
+pin has no slew of its own in flat timing, so the tile's pins are read as
+leaf pins of its view, as the top sees them through that view. The slews at
+the tile's inputs and clock come from the top's port buffers, repeaters and
+clock tree. The load on a tile output is its net's capacitance less the
+view's own pin capacitance, which a timer adds back. The top's inputs are
+driven by the specification's port driver (``BUFx4_ASAP7_75t_R``, set as the
+driving cell) and its outputs carry the specified 4 fF. Tile pins that
+never switch (the tied ``meta`` pins, and ``scan_en`` under case analysis)
+are left out.
+
+Late slews in ps (smallest, median and largest) and the smallest early
+slew, on commit 22c8346:
+
+==================================  ====  =====================  =====================  =========
+pins                                pins  SS                     FF                     early
+==================================  ====  =====================  =====================  =========
+tile controls                       1480  13.8 / 37.8 / 63.4     6.7 / 18.6 / 35.0      5.9
+tile results                        1024  11.3 / 15.2 / 22.6     5.5 / 7.2 / 10.9       4.9
+tile write valid                    32    17.9 / 27.0 / 56.1     9.9 / 14.1 / 29.6      8.0
+tile scan inputs                    32    13.8 / 36.8 / 62.7     6.7 / 20.0 / 30.9      5.9
+tile clock                          8     16.6 / 33.5 / 36.4     9.3 / 16.0 / 17.5      8.3
+top issue and resets                138   21.6 / 24.1 / 29.8     10.3 / 11.5 / 14.0     9.6
+top results                         1040  14.9 / 14.9 / 34.5     6.6 / 6.6 / 16.2       6.4
+top AHB inputs                      52    13.5 / 13.5 / 27.6     5.8 / 5.8 / 13.1       5.6
+top scan inputs and ``scan_en``     39    23.0 / 24.6 / 35.6     10.9 / 11.7 / 16.7     10.2
+top ``clk`` and ``fab_clk``         2     55.8 and 30.2          26.3 and 14.7          13.0
+==================================  ====  =====================  =====================  =========
+
+Loads in fF (smallest, median and largest):
+
+==================================  ====  =====================  =====================
+pins                                pins  SS                     FF
+==================================  ====  =====================  =====================
+tile operand outputs                1024  0.58 / 0.69 / 0.98     0.65 / 0.80 / 1.12
+tile scan outputs                   32    0.61 / 2.23 / 5.42     0.69 / 2.30 / 5.58
+top outputs (specified)             all   4                      4
+==================================  ====  =====================  =====================
+
+The slews run from 4.9 ps (an early edge at FF) to 63.4 ps (a north control
+at SS), and the loads from 0.58 fF to 5.58 fF. We rounded the ends outwards
+to 5 and 65 ps and to 0.5 and 6 fF, and kept 20 ps and 4 fF, the single
+point, in the middle. The middle slew lies near the median at the top's
+ports at SS, the middle load is the specified one, and the pair at 20 ps and
+4 fF reproduces the logs of ``make handoff-arcs`` exactly. The views' tables
+are indexed at 0, 20, 40, 80 and 160 ps, so 5 and 65 ps both fall between
+indices, where interpolation is least exact.
+
+Shift mode
+~~~~~~~~~~
+
+The views were written from the functional SDC, with ``scan_en`` held at 0.
+We checked which arcs the shift mode times and whether the views carry them:
+
+- Every scan input has setup and hold arcs in both views (against ``clk``,
+  and against ``fab_clk`` for the top's chains 36 and 37), and every scan
+  output has a clock-to-output arc. Shift timing uses the same arcs.
+- Neither view has any arc on ``scan_en``. Flat timing in shift has no path
+  from it either, since the shift SDC holds it at 1 by case analysis, as the
+  functional SDC holds it at 0.
+- Flat timing in shift times exactly the same ports and checks as in the
+  functional mode, at both levels and corners, and the comparison found no
+  arc on one side only.
+
+So the views carry every arc that the shift mode times as constrained. They
+carry nothing for ``scan_en`` itself, which no mode of the project times.
+With the case analysis taken out of copies of both levels' shift SDC (one
+run at SS, 20 ps and 4 fF, outside make), flat timing found
+setup and hold paths from ``scan_en`` at both levels, and the comparison
+failed on each, as it must:
+
+.. code-block:: text
+
+   FAULT SS scan_en setup rise: 9727.55 flat, no arc in the view
+   FAULT SS scan_en hold fall: -148.92 flat, no arc in the view
+   prf_tile views against flat timing, limit 1.0 ps optimistic: 4 faults: FAIL
+   FAULT SS scan_en hold rise: -351.5 flat, no arc in the view
+   prf_top views against flat timing, limit 1.0 ps optimistic: 4 faults: FAIL
+
+A chip that times ``scan_en`` between shift and capture can't do so from
+these views. The views were left as they are written.
+
+Release 1.1
+~~~~~~~~~~~
+
+We built release 1.1 from an empty build folder (``make final views`` for
+the tile and the frozen top, ``make eco``, ``make handoff-eco``), and its
+manifest equals ``handoff/release-1.1/manifest.txt``: tile layout of commit
+fa889a1 (DEF MD5 413b73c4...), top of the change at commit 44458a9 (DEF MD5
+690492c0...). ``make handoff-eco-arcs-span`` at commit 22c8346 then passed
+at both levels, in both modes and at both corners. The largest optimism over
+the nine pairs, with the largest at the single point beside it, in ps:
+
+========  =====  ======  ========  ============================  ================  ==========  ========
+level     mode   corner  largest   port and check                pair              single      smallest
+========  =====  ======  ========  ============================  ================  ==========  ========
+prf_tile  func   SS      +0.62     ``opd_data[27]`` setup fall   65 ps, 4 fF       +0.47       -1.08
+prf_tile  func   FF      +0.32     ``opd_data[27]`` setup rise   5 ps, 4 fF        +0.19       -0.53
+prf_tile  shift  SS      +0.62     ``opd_data[27]`` setup fall   65 ps, 4 fF       +0.47       -1.07
+prf_tile  shift  FF      +0.31     ``opd_data[27]`` setup rise   5 ps, 4 fF        +0.19       -0.53
+prf_top   func   SS      +0.77     ``res_tag[7]`` setup rise     20 ps, any load   +0.77       -1.58
+prf_top   func   FF      +0.79     ``res_tag[7]`` setup rise     20 ps, any load   +0.79       -0.98
+prf_top   shift  SS      +0.77     ``res_tag[7]`` setup rise     20 ps, any load   +0.77       -1.58
+prf_top   shift  FF      +0.79     ``res_tag[7]`` setup rise     20 ps, any load   +0.79       -0.98
+========  =====  ======  ========  ============================  ================  ==========  ========
+
+.. code-block:: text
+
+   prf_tile func views against flat timing at 3 slews and 3 loads, limit 1.0 ps optimistic: 0 faults: PASS
+   prf_tile shift views against flat timing at 3 slews and 3 loads, limit 1.0 ps optimistic: 0 faults: PASS
+   prf_top func views against flat timing at 3 slews and 3 loads, limit 1.0 ps optimistic: 0 faults: PASS
+   prf_top shift views against flat timing at 3 slews and 3 loads, limit 1.0 ps optimistic: 0 faults: PASS
+
+No arc of release 1.1's views misses the limit. The span finds optimism
+that the single point does not see, still within the limit: the tile's
+operand arcs reach +0.62 ps at 65 ps and 4 fF, and the hold arcs of the
+top's inputs, within 0.01 ps at 20 ps, reach +0.68 ps on the results and
++0.61 ps on the issue inputs at 65 ps at SS. The two modes differ by at
+most 0.02 ps, the rounding of the printed slacks, because both sides are
+timed against the same clock edge and only the period changes.
+
+The whole target took 98 s on four threads, each flat top session 13 to
+14 s for its nine pairs, against 42 s for the eight sessions of the single
+point. The measurement of slews and loads took 4 s. Building release 1.1
+took 3.0 min for the tile, 3.7 min for the frozen top, 2.7 min for the
+change and 37 s for the gathering.
+
+Seen to fail
+~~~~~~~~~~~~
+
+In a copy of release 1.1's views we lowered one entry of the tile's SS
+view by 4 ps, in the later of the two clock-to-output arcs of
+``opd_data[27]``, at the 80 ps clock slew and the smallest load
+(``tests/faults/lib_arc_delay.py``). The single-point target never reads
+that row and passed on the copy. The span target failed:
+
+.. code-block:: text
+
+   $ python3 tests/faults/lib_arc_delay.py --lib build/eco_checks/planted_views/prf_tile_slow.lib \
+       --pin 'opd_data[27]' --timing 2 --row 3 --column 0 --lower 4
+   $ make handoff-arcs-span HANDOFF=build/eco_checks/planted_views ARCS=build/eco_checks/planted_arcs \
+       HANDOFF_TOP=build/eco/final/prf_top THREADS=4
+   FAULT SS 65 ps 0.5 fF opd_data[27] setup rise: view 698.32 against flat 695.73, +2.59 ps optimistic
+   FAULT SS 65 ps 4 fF opd_data[27] setup rise: view 683.27 against flat 680.92, +2.35 ps optimistic
+   FAULT SS 65 ps 6 fF opd_data[27] setup rise: view 674.67 against flat 672.80, +1.87 ps optimistic
+   prf_tile func views against flat timing at 3 slews and 3 loads, limit 1.0 ps optimistic: 3 faults: FAIL
+   prf_tile shift views against flat timing at 3 slews and 3 loads, limit 1.0 ps optimistic: 3 faults: FAIL
+
+With the setup arc of the top's ``scan_in[36]`` taken out of another copy of
+the FF view (``tests/faults/lib_drop_arc.py``), both modes failed on the
+missing arc at all nine pairs:
+
+.. code-block:: text
+
+   ONE-SIDED FF scan input setup rise: 1 port timed flat only at one pair or more (first scan_in[36])
+   FAULT FF 5 ps 0.5 fF scan_in[36] setup rise: -48.30 flat, no arc in the view
+   prf_top shift views against flat timing at 3 slews and 3 loads, limit 1.0 ps optimistic: 18 faults: FAIL
+
+A run that can't finish fails too. With the top's FF view missing from the
+folder, the harness session stopped on ``STA-1000`` and make failed. On
+copies of the logs, the comparison failed on a slack it could not read, on
+a port line taken out, on a port missing from both its line and the count,
+on a log cut short, on a log without one of the nine pairs and on an empty
+log.
+
 What was not checked
 --------------------
 
-- The views were compared at one slew (20 ps) and one load (4 fF), at SS
-  and FF. The TT views and the shift mode were not compared; the views
-  hold the functional mode only, with ``scan_en`` low.
+- The views were compared at SS and FF only, not at TT.
+- The span moves the clock slew together with the input slew, so a fast
+  clock with a slow input (or the reverse) was not timed. Clock slews
+  measured in the top run from 8.3 to 55.8 ps and lie inside the span.
+- The slews and loads were measured on release 1.1's top alone. The loads
+  on the top's outputs are the specified 4 fF, not a chip's measured load.
+- No mode times ``scan_en``, and the views carry no arc for it (see "Shift
+  mode" above).
 - The current-layout check repeats the Makefile's stamp inputs, so it must
   follow any change to them, or it stops every gathering. The stamps hash
   the flow's configuration but not every script that the configuration

@@ -61,3 +61,4 @@ A4 top's single-gate clock buffers merged onto the strongest under each net (rej
 A4b A4 with the top's clock buffers sized with arrivals held (rejected),prf_top_lp,52ec706 (draft; lp/trials),final (flow),+33.0,0,+7.6,,,,power_recovery.rst,,
 A5 merges only with arrivals held within 3 ps then sizing (rejected),prf_top_lp,52ec706 (draft; lp/trials),final (flow),+57.2,0,+3.8,,,,power_recovery.rst (SS seed 3 with the router's parasitics),30.739,17.503
 make signoff from a clean checkout of release 1.3 (52ec706),prf_top_lp,52ec706,"release sign-off of releases 1.0.1 to 1.3, seven configurations (PASS); exit 2 on release 1.3's SS goal at seed 3",+55.4,0,+10.2,,0,,release_1_3.rst,29.869,17.049
+"views of release 1.1 against flat timing at 3 slews, 3 loads, both modes (make handoff-eco-arcs-span)",prf_top_eco,22c8346,"hand-off views, both levels, SS and FF (PASS, largest optimism +0.79 ps)",,,,,,,handoff_views.rst,,

@@ -165,9 +165,11 @@ Open and weak, as listed in the documents:
   windows that the ECO changed were drawn again on its layout; the other
   542 windows of the ECO's top were drawn only on the frozen layout, whose
   content they share.
-- The views were held against flat timing at one slew and one load, at SS
-  and FF, in the functional mode. The TT views and the shift mode were not
-  compared ([runs/handoff_views.rst](runs/handoff_views.rst)).
+- Release 1.1's views were held against flat timing at three input slews
+  and three output loads in both modes, at SS and FF, and the other
+  releases' views at one slew and one load in the functional mode. The TT
+  views were not compared, and no view carries an arc for `scan_en`, which
+  no mode times ([runs/handoff_views.rst](runs/handoff_views.rst)).
 - The tile's row groups are spread evenly rather than laid in the plan's
   columns ([runs/prf_tile_global_route.rst](runs/prf_tile_global_route.rst)).
 - The delay-annotated power runs use ideal clocks and unconditional arcs
@@ -203,6 +205,7 @@ judges every level.
 | `make handoff` | both levels' layouts and views, gathered with a manifest in `build/handoff/` |
 | `make handoff-copy` | copies the LEF, SDC, scan chain and bump files and the manifest into `handoff/`, which sign-off holds equal to the built ones |
 | `make handoff-arcs` | holds every port of both levels' Liberty views against flat timing at SS and FF |
+| `make handoff-arcs-span` | the same at three input slews and three output loads, in both modes (`handoff-eco-arcs-span` for release 1.1) |
 | `make mutant-runs` | the runs written for three mutants, each on the RTL (pass) and on its mutant (fail) |
 | `make eco LEVEL=prf_top` | engineering change 1 on the frozen top: the patched copy, its synthesis, the ECO script and the changed top's views |
 | `make eco-bench eco-bench-checks eco-trace-check` | the testbench of release 1.1, its deliberate bugs, and the model cross-check |
