@@ -440,7 +440,8 @@ manifest equals ``handoff/release-1.1/manifest.txt``: tile layout of commit
 fa889a1 (DEF MD5 413b73c4...), top of the change at commit 44458a9 (DEF MD5
 690492c0...). ``make handoff-eco-arcs-span`` at commit 22c8346 then passed
 at both levels, in both modes and at both corners. The largest optimism over
-the nine pairs, with the largest at the single point beside it, in ps:
+the nine pairs, the largest at the single point (20 ps, 4 fF) and the
+smallest difference, which is the most pessimistic arc, in ps:
 
 ========  =====  ======  ========  ============================  ================  ==========  ========
 level     mode   corner  largest   port and check                pair              single      smallest
