@@ -55,7 +55,7 @@ define own_run
 	@start=$$SECONDS; log=$(MUTANT_OUT)/$(1)/$(3)/sim.log; \
 	$(call simulate_threads,$(4)/*.sv $(MUTANT_MODELS) tests/mutants/$(2).sv,$(2),,$$log); \
 	seen=$(call verdict,$$log); \
-	summary=$$(grep -E '^(Idle carry|Tile clock edges):' $$log | sed 's/: \(PASS\|FAIL\).*//'); \
+	summary=$$(grep -E '^(Idle carry|Idle hold|Tile clock edges):' $$log | sed 's/: \(PASS\|FAIL\).*//'); \
 	printf '%s, %s: %s (%s s): %s, %s\n' '$(1)' '$(3)' "$${summary:-no summary line}" $$((SECONDS - start)) \
 	  $$seen "$(call judged,$$seen,$(5))" | tee -a $(MUTANT_OUTCOMES)
 endef

@@ -65,7 +65,7 @@ R96_CHECK_VARS = GRADE_TILE_LEVEL=prf_tile_r96 GRADE_TOP_LEVEL=prf_top_r96 GRADE
 R96_OWN_CHECKS := r96-check-top-chains r96-measure-slvt r96-measure-gating r96-scan-shift r96-mutant-runs \
   r96-reset-sim-final r96-flat-timing r96-handoff r96-handoff-arcs r96-handoff-arcs-span
 
-.PHONY: r96-own-checks $(R96_OWN_CHECKS) r96-handoff-copy r96-pictures
+.PHONY: r96-own-checks $(R96_OWN_CHECKS) r96-handoff-copy r96-handoff-arcs-conditions r96-pictures
 
 # Every check runs even after one has failed, and the failed ones are named
 # at the end. The hand-off comes last, since its arcs read the gathered views.
@@ -75,6 +75,19 @@ r96-own-checks:
 
 r96-check-top-chains r96-measure-gating r96-scan-shift r96-flat-timing r96-handoff r96-handoff-arcs r96-handoff-copy:
 	+$(MAKE) --no-print-directory $(patsubst r96-%,grade-%,$@) $(R96_CHECK_VARS)
+
+# The views at three input slews and three output loads, in both modes. The
+# derivative's routed top presents up to 75.8 ps at the tiles' control pins
+# at SS (make r96-handoff-arcs-conditions), above release 1.1's 63.4 ps, so
+# its span reaches 80 ps.
+R96_ARCS_SLEWS := 5 20 80
+R96_ARCS_LOADS := 0.5 4 6
+
+r96-handoff-arcs-span r96-handoff-arcs-conditions:
+	$(MAKE) $(patsubst r96-%,%,$@) HANDOFF=build/handoff_r96 ARCS=build/r96_checks/handoff_arcs \
+	  ARCS_SLEWS="$(R96_ARCS_SLEWS)" ARCS_LOADS="$(R96_ARCS_LOADS)" \
+	  HANDOFF_TILE=build/prf_tile_r96/final/prf_tile HANDOFF_TOP=build/prf_top_r96/final/prf_top TILE_FLOW=prf_tile_r96 \
+	  ARCS_CONSTRAINTS=constraints/%_r96_func.sdc ARCS_SHIFT_CONSTRAINTS=constraints/%_r96_shift.sdc
 
 r96-measure-slvt:
 	$(MAKE) measure-slvt SLVT_LAYOUTS="build/prf_tile_r96/final/prf_tile.def build/prf_top_r96/final/prf_top.def"
@@ -110,12 +123,13 @@ handoff_inputs_prf_top_r96 = $(sort $(handoff_inputs_prf_tile_r96) $(rtl_prf_top
   $(final_inputs_prf_top_r96))
 
 # MUTANT RUNS
-# The survivors of the sign-off's draws on release 1.3's sources, the idle
-# counter carry at the top and the tile gate's test enable at the tile, are
-# applied to copies of the derivative's sources. The run written for each
-# must pass on the derivative and fail on its mutant.
+# The survivors of the sign-off's draws on the derivative's sources are
+# applied to copies of them: at the top the idle counter carry, as in
+# release 1.3, and a segment gate of an idle counter opened by its carry
+# flag alone, and at the tile the tile gate's test enable. The run written
+# for each must pass on the derivative and fail on its mutant.
 R96_MUTANT_OUT := build/r96_checks/mutant_runs
-R96_MUTANTS := lp_idle_carry_reset_inverted tile_gate_test_enable_stuck
+R96_MUTANTS := lp_idle_carry_reset_inverted segment_idle_stuck tile_gate_test_enable_stuck
 
 .PHONY: r96-mutant-runs r96-mutant-outcomes
 r96-mutant-runs: $(R96_SRC)/.patched
@@ -130,9 +144,11 @@ r96-mutant-outcomes:
 	@rm -f $(MUTANT_OUTCOMES)
 	$(call own_run,idle_carry,idle_carry_tb,r96_rtl,$(R96_SRC)/rtl,PASS)
 	$(call own_run,idle_carry,idle_carry_tb,lp_idle_carry_reset_inverted,$(MUTANT_OUT)/lp_idle_carry_reset_inverted/rtl,FAIL)
+	$(call own_run,idle_hold,idle_hold_tb,r96_rtl,$(R96_SRC)/rtl,PASS)
+	$(call own_run,idle_hold,idle_hold_tb,segment_idle_stuck,$(MUTANT_OUT)/segment_idle_stuck/rtl,FAIL)
 	$(call own_run,gate_edges,gate_edges_tb,r96_rtl,$(R96_SRC)/rtl,PASS)
 	$(call own_run,gate_edges,gate_edges_tb,tile_gate_test_enable_stuck,$(MUTANT_OUT)/tile_gate_test_enable_stuck/rtl,FAIL)
-	@test $$(grep -c ', as expected$$' $(MUTANT_OUTCOMES)) -eq 4 || { echo 'mutant runs: some outcome is not as expected'; exit 1; }
+	@test $$(grep -c ', as expected$$' $(MUTANT_OUTCOMES)) -eq 6 || { echo 'mutant runs: some outcome is not as expected'; exit 1; }
 
 # POWER AT THREE SEEDS AND THREE CORNERS
 # The derivative's layouts with the parasitics of their own sign-off at SS
