@@ -50,6 +50,23 @@ prf_tile_lp,setup_slack_ns,0.03201
 prf_tile_lp,synth_cells,16049
 prf_tile_lp,timed_endpoints,8426
 prf_tile_lp,wire_length_um,191306
+prf_tile_r96,bench_cycles,1400
+prf_tile_r96,bench_operands_per_cycle,8
+prf_tile_r96,bench_window_end_ns,1293.01
+prf_tile_r96,bench_window_start_ns,115.836
+prf_tile_r96,bench_writes_per_cycle,4
+prf_tile_r96,cell_area_um2,2397.77
+prf_tile_r96,core_area_um2,4188.43
+prf_tile_r96,die_area_um2,4504.87
+prf_tile_r96,excepted_endpoints,0
+prf_tile_r96,exceptions,2
+prf_tile_r96,hold_slack_ns,0.009643
+prf_tile_r96,period_ns,1.176
+prf_tile_r96,power_mw,3.22762
+prf_tile_r96,setup_slack_ns,0.034555
+prf_tile_r96,synth_cells,14496
+prf_tile_r96,timed_endpoints,7370
+prf_tile_r96,wire_length_um,175655
 prf_top,bench_cycles,1400
 prf_top,bench_operands_per_cycle,8
 prf_top,bench_window_end_ns,1293.01
@@ -122,3 +139,21 @@ prf_top_lp,setup_slack_ns,0.05536
 prf_top_lp,synth_cells,7899
 prf_top_lp,timed_endpoints,14438
 prf_top_lp,wire_length_um,168165
+prf_top_r96,bench_cycles,1400
+prf_top_r96,bench_operands_per_cycle,8
+prf_top_r96,bench_window_end_ns,1293.01
+prf_top_r96,bench_window_start_ns,115.836
+prf_top_r96,bench_writes_per_cycle,4
+prf_top_r96,cell_area_um2,1824.47
+prf_top_r96,core_area_um2,47555.5
+prf_top_r96,die_area_um2,48683.7
+prf_top_r96,excepted_endpoints,1740
+prf_top_r96,exceptions,26
+prf_top_r96,hold_slack_ns,0.005832
+prf_top_r96,max_delays_ns,1.176
+prf_top_r96,period_ns,1.176
+prf_top_r96,power_mw,30.0869
+prf_top_r96,setup_slack_ns,0.041063
+prf_top_r96,synth_cells,7544
+prf_top_r96,timed_endpoints,14370
+prf_top_r96,wire_length_um,167469
