@@ -387,10 +387,10 @@ include scripts/handoff.mk
 # Power at SS and FF reads the parasitics that sign-off extracts.
 # Releases 1.0.1 to 1.2 run beside releases 1.3 and 1.4, as two makes with
 # no job server (the stock flow's steps must run in the order given), the
-# latter's output in build/lp-signoff.log. Then release 1.1's power is
-# measured again against its committed table, and the power tables of
-# releases 1.3 and 1.4 at all three corners; each table runs even after
-# another has failed.
+# latter's output in build/lp-signoff.log and build/r96-signoff.log. Then
+# three power tables run side by side, each with its output in a log of its
+# own: release 1.1's nine reports against its committed table, and those of
+# releases 1.3 and 1.4 at all three corners.
 FINAL_TILE := build/prf_tile/final/prf_tile
 FINAL_TOP := build/prf_top/final/prf_top
 
@@ -398,12 +398,17 @@ signoff:
 	$(MAKE) eco-src LEVEL=prf_top
 	$(MAKE) lp-src
 	$(MAKE) r96-src
-	status=0; { $(MAKE) lp-signoff && $(MAKE) r96-signoff; } > build/lp-signoff.log 2>&1 & lp=$$!; \
-	  $(MAKE) signoff-releases || status=1; wait $$lp || { status=1; echo "lp-signoff or r96-signoff failed"; }; \
-	  tail -40 build/lp-signoff.log; exit $$status
-	+failed=''; for step in power-seeds-1.1-check lp-power-seeds r96-power-seeds; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	test -z "$$failed" || { echo "Power tables failed:$$failed"; exit 1; }
+	status=0; rm -f build/later-failed.txt; \
+	  { $(MAKE) lp-signoff > build/lp-signoff.log 2>&1 || echo lp-signoff >> build/later-failed.txt; \
+	    $(MAKE) r96-signoff > build/r96-signoff.log 2>&1 || echo r96-signoff >> build/later-failed.txt; } & later=$$!; \
+	  $(MAKE) signoff-releases || status=1; wait $$later; \
+	  tail -40 build/lp-signoff.log build/r96-signoff.log; \
+	  if [ -s build/later-failed.txt ]; then echo "failed:" $$(cat build/later-failed.txt); status=1; fi; exit $$status
+	status=0; tables='power-seeds-1.1-check lp-power-seeds r96-power-seeds'; pids=(); \
+	  for table in $$tables; do $(MAKE) $$table > build/$$table.log 2>&1 & pids+=($$!); done; \
+	  index=0; for table in $$tables; do \
+	    wait $${pids[$$index]} || { status=1; echo "$$table failed"; }; index=$$((index + 1)); tail -25 build/$$table.log; \
+	  done; exit $$status
 
 # Releases 1.0.1, 1.1 and 1.2, one after the other. Release 1.3 runs beside
 # them, since it reads none of their builds.
