@@ -62,3 +62,9 @@ A4b A4 with the top's clock buffers sized with arrivals held (rejected),prf_top_
 A5 merges only with arrivals held within 3 ps then sizing (rejected),prf_top_lp,52ec706 (draft; lp/trials),final (flow),+57.2,0,+3.8,,,,power_recovery.rst (SS seed 3 with the router's parasitics),30.739,17.503
 make signoff from a clean checkout of release 1.3 (52ec706),prf_top_lp,52ec706,"release sign-off of releases 1.0.1 to 1.3, seven configurations (PASS); exit 2 on release 1.3's SS goal at seed 3",+55.4,0,+10.2,,0,,release_1_3.rst,29.869,17.049
 "views of release 1.1 against flat timing at 3 slews, 3 loads, both modes (make handoff-eco-arcs-span)",prf_top_eco,22c8346,"hand-off views, both levels, SS and FF (PASS, largest optimism +0.79 ps)",,,,,,,handoff_views.rst,,
+tile synthesis at 96 registers,prf_tile_r96,444b403,synthesis,-144.4,,,,,2051.9,derivative_96.rst (14496 cells),,
+top synthesis at 96 registers,prf_top_r96,444b403,synthesis,,,,,,1051.5,derivative_96.rst (7552 cells),,
+first tile layout at 96 registers with release 1.3's levers (release layout),prf_tile_r96,444b403,final (sign-off),+34.6,0,+9.6,3,0,4504.9,derivative_96.rst (SIGNOFF PASS),,
+first top layout at 96 registers with release 1.3's levers (release layout),prf_top_r96,444b403,final (sign-off),+41.1,0,+5.8,0,0,48684,derivative_96.rst (30 checks passed; power-table faults before the reference),27.028,15.402
+flat timing of the derivative's first layouts,prf_top_r96,444b403,flat (SS setup / FF hold),+41.0,,+6.3,,,,derivative_96.rst,,
+power reference of the derivative (SS seed 1),prf_top_r96,444b403,power (SS seed 1),,,,,,,reference-power.txt in r96/,27.028,15.402

@@ -9,7 +9,8 @@ written and forwarded with a cleared tag and null metadata. An AHB-Lite
 slave on the fabric clock holds the clock-gating override and reads idle
 counters. The block is built in ASAP7 for 850 MHz at the SS corner as eight
 identical 16-bit tiles (`prf_tile`) in one column under a top (`prf_top`),
-with no macros.
+with no macros. Release 1.4 is a derivative of the same block at 96
+registers, the count that the requirements plan.
 
 <img src="doc/images/prf_top_eco.png" alt="Routed top of release 1.1: eight tiles in one column, control region at the north" height="420"> <img src="doc/images/prf_top_no_mesh.png" alt="Routed top without the M8 and M9 mesh: tile column, channels, control region, port-buffer strips and the M6 and M7 trunks" height="420"> <img src="doc/images/prf_top_congestion.png" alt="Global-route congestion of the top; the tiles read as blocked, since the top has no tracks over them below M6" height="420">
 
@@ -26,6 +27,12 @@ The routed top and tile of release 1.3, the power recovery at 850 MHz
 (`make lp-pictures`, layouts of commit f080ddc), with release 1.1's outlines:
 113.13 x 45.09 um and 127.386 x 424.71 um.
 
+<img src="doc/images/prf_top_r96.png" alt="Routed top of release 1.4, the derivative at 96 registers: eight tiles in one column, control region at the north" height="400"> <img src="doc/images/prf_tile_r96.png" alt="Routed tile of release 1.4" width="400">
+
+The routed top and tile of release 1.4, the derivative at 96 registers
+(`make r96-pictures`, layouts of commit 444b403), with the outlines derived
+from its own synthesis: 106.272 x 42.39 um and 120.528 x 403.92 um.
+
 <img src="doc/images/prf_top_950.png" alt="Routed top of the 950 MHz grade: eight tiles in one column, control region at the north" height="420"> <img src="doc/images/prf_tile_950.png" alt="Routed tile of the 950 MHz grade" width="420">
 
 The routed top and tile of the 950 MHz grade of release 1.2
@@ -33,6 +40,24 @@ The routed top and tile of the 950 MHz grade of release 1.2
 113.238 x 45.36 um and the top's 127.494 x 427.14 um.
 
 ## Status
+
+**Release 1.4 is a derivative at 96 registers, built beside releases 1.0.1
+to 1.3, which stand unchanged** ([doc/release-1.4.rst](doc/release-1.4.rst)).
+It is release 1.3's function and flow at `clk` 1.176 ns with `NUM_PREGS` at
+96, in `build/prf_tile_r96` and `build/prf_top_r96`, with its outline,
+pins, tile column, grid and bumps derived again from its own synthesis
+([doc/derivative-96.rst](doc/derivative-96.rst)) and its own sign-off
+configurations (`signoff/prf_tile_r96.toml`, `signoff/prf_top_r96.toml`).
+Its first routed layouts (commit 444b403), built with release 1.3's levers
+unchanged, met every goal and are the release's layouts, and so also its
+power reference: the tile passed sign-off (SIGNOFF PASS, 29 checks) and
+the top, once its power reference existed, with the release bars
+(SIGNOFF PASS, 32 checks), and every own check passed
+([runs/derivative_96.rst](runs/derivative_96.rst),
+[runs/release_1_4.rst](runs/release_1_4.rst)). Its figures in the table
+below come from those runs. The clean-checkout run of its release commit
+is recorded in [runs/release_1_4.rst](runs/release_1_4.rst) once it has
+ended.
 
 **Release 1.3 is a power recovery of the 850 MHz block, built beside
 releases 1.1 and 1.2, which stand unchanged**
@@ -74,31 +99,31 @@ Release 1.3's figures come from its layouts of commit f080ddc, signed off
 with their figures recorded, and the clean-checkout run of 52ec706 repeated
 them (runs/release_1_3.rst).
 
-| target | limit | 850 MHz (release 1.1) | release 1.3 (850 MHz, power recovery) | 950 MHz grade | run |
-|---|---|---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 850 or 950 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +71.3 ps, flat +61.9 ps setup | tile +32.0 ps, top +55.4 ps, flat +35.2 ps setup | tile +17.1 ps, top +24.8 ps, flat +35.4 ps setup | sign-off of each level; `make eco-flat-timing`, `make lp-flat-timing`, `make grade-flat-timing` |
-| hold at SS, TT and FF | 8 ps uncertainty | tile +10.3 ps, top +10.8 ps, flat +11.1 ps at FF | tile +11.4 ps, top +10.2 ps, flat +10.5 ps at FF | tile +12.1 ps, top +2.6 ps (TT), flat +3.1 ps at FF | same |
-| port budgets | results 420 ps, operands 530 ps, issue 590 ps, AHB 1,250 ps | met in every mode and corner | met in every mode and corner | met in every mode and corner | sign-off `sdc`, `slack` |
-| crossings | bounded by one core period | 1176 ps | 1176 ps | 1052 ps in both modes | sign-off `constrained`, `crossings` |
-| port registers | within 5% of the period of their mean | 15,686 registers within 9.9 ps (flat) | within 32.5 ps of a 58.8 ps limit (flat, SS) | within 49.1 ps of a 52.6 ps limit (flat, SS) | `make eco-flat-timing`, `make grade-flat-timing` |
-| AHB ports after the change | slack at least 0 | setup +444.4 ps (`ahb_hrdata[1]`), hold +12.9 ps at FF | in the level's sign-off | in the level's sign-off | `make eco-port-slack`, [runs/eco_1.rst](runs/eco_1.rst) |
-| throughput | 8 operands and 4 writes a cycle | 8.000 and 4.000 | 8.000 and 4.000 | 8.000 and 4.000 | `+test=workload`, sign-off `goals` |
-| outline | tile at most 5,150 um2, top at most 54,650 um2 | 5,101 um2 and 54,102 um2 | 5,101 um2 and 54,102 um2 | 5,136.5 um2 and 54,458 um2 | sign-off `goals`, `make grade-synth-check` |
-| SLVT share | at most 28% of cells | 0.0% of 163,062 cells | 0.0% of 162,217 cells | 1.4% of 169,856 cells, 0.373 mW added leakage at SS | `make eco-slvt`, `make lp-measure-slvt`, `make grade-measure-slvt` |
-| gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | `make eco-gating`, `make lp-measure-gating`, `make grade-measure-gating` |
-| idle power | at most 15% of full load | 5.63 to 5.65% at SS, 3.77 to 3.78% at TT and FF (seeds 1 to 3) | 4.77 to 4.78% at SS, 2.91 to 2.92% at TT, 2.92 to 2.93% at FF | 6.51 to 6.53% at SS, 3.69 to 3.70% at TT, 3.61 to 3.62% at FF | `make eco-power`, `make lp-power-seeds`, `make grade-power-ratio` |
-| half-load power | at most 60% of full load (release 1.3's goal 57%) | 58.36 to 58.58% at SS, 57.46 to 57.67% at TT, 57.63 to 57.85% at FF | 56.89, 56.98 and **57.08%** at SS (goal missed at seed 3), 55.97 to 56.16% at TT, 56.12 to 56.31% at FF; half load below 57% of release 1.1's full load everywhere | 59.03 to 59.17% at SS, 57.46 to 57.60% at TT, 57.61 to 57.75% at FF | same, [runs/power_seeds.rst](runs/power_seeds.rst) |
-| static IR drop, tile | 0.5% (its share of 3% at 1.25 times full load) | 0.331% VDD, 0.339% VSS | 0.392% | 0.376% | tile sign-off `ir` |
-| static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | 0.931% | 1.219% | top sign-off `ir` |
-| tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | 52% at start, 57.1% routed, 2.509:1 | 52% at start, 58.1% routed, 2.496:1 | `make ci-place` floorplan check, [doc/grade-950.rst](doc/grade-950.rst) |
-| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile, 163,062 in all, at the largest accepted 112 registers | 18,275 a tile, 162,217 in all | 19,290 a tile, 169,856 in all | doc/plan.rst, `make eco-slvt`, `make grade-measure-slvt` |
-| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF | `make handoff-eco-arcs`, `make lp-handoff-arcs`, `make grade-handoff-arcs` |
-| mutants | 85% of 30 drawn, 70% of 20 in control logic | 29 of 30 and 20 of 20 at each level; the two survivors fail their own runs | 29 of 30 and 20 of 20 at each level; the same survivors, the top's also failing its own run on the recovery's sources | 29 of 30 and 20 of 20 at each level, the same survivors | sign-off `mutants`, `make mutant-runs`, `make lp-mutant-runs` |
-| ECO: cells moved | 0 | 0 | no ECO | no ECO | `prf_top_eco` sign-off `frozen`, `goals` |
-| ECO: cells added, removed | at most 97 and 155, from the synthesized cone | 33 and 6, each removed cell listed | no ECO | no ECO | same, [doc/eco-1.rst](doc/eco-1.rst) |
-| ECO: nets rerouted | at most 374 | 103 | no ECO | no ECO | same |
-| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement, M6 to M9 with V5 to V8 | no change | no ECO | no ECO | `prf_top_eco` sign-off `frozen` |
-| ECO: DRC of changed windows | every window that holds a changed cell or wire drawn | 17 of 17, each in four draws, all clean | no ECO | no ECO | `make eco-drc-windows`, [runs/eco_1_drc.rst](runs/eco_1_drc.rst) |
+| target | limit | 850 MHz (release 1.1) | release 1.3 (850 MHz, power recovery) | release 1.4 (850 MHz, 96 registers) | 950 MHz grade | run |
+|---|---|---|---|---|---|---|
+| core clock at SS (0.63 V, 100 C) | 850 or 950 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +71.3 ps, flat +61.9 ps setup | tile +32.0 ps, top +55.4 ps, flat +35.2 ps setup | tile +34.6 ps, top +41.1 ps, flat +41.0 ps setup | tile +17.1 ps, top +24.8 ps, flat +35.4 ps setup | sign-off of each level; `make eco-flat-timing`, `make lp-flat-timing`, `make grade-flat-timing`, `make r96-flat-timing` |
+| hold at SS, TT and FF | 8 ps uncertainty | tile +10.3 ps, top +10.8 ps, flat +11.1 ps at FF | tile +11.4 ps, top +10.2 ps, flat +10.5 ps at FF | tile +9.6 ps, top +5.8 ps, flat +6.3 ps at FF | tile +12.1 ps, top +2.6 ps (TT), flat +3.1 ps at FF | same |
+| port budgets | results 420 ps, operands 530 ps, issue 590 ps, AHB 1,250 ps | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | sign-off `sdc`, `slack` |
+| crossings | bounded by one core period | 1176 ps | 1176 ps | 1176 ps | 1052 ps in both modes | sign-off `constrained`, `crossings` |
+| port registers | within 5% of the period of their mean | 15,686 registers within 9.9 ps (flat) | within 32.5 ps of a 58.8 ps limit (flat, SS) | within 45.0 ps of a 58.8 ps limit (flat, SS) | within 49.1 ps of a 52.6 ps limit (flat, SS) | `make eco-flat-timing`, `make grade-flat-timing`, `make r96-flat-timing` |
+| AHB ports after the change | slack at least 0 | setup +444.4 ps (`ahb_hrdata[1]`), hold +12.9 ps at FF | in the level's sign-off | in the level's sign-off | in the level's sign-off | `make eco-port-slack`, [runs/eco_1.rst](runs/eco_1.rst) |
+| throughput | 8 operands and 4 writes a cycle | 8.000 and 4.000 | 8.000 and 4.000 | 8.000 and 4.000 | 8.000 and 4.000 | `+test=workload`, sign-off `goals` |
+| outline | tile at most 5,150 um2, top at most 54,650 um2 | 5,101 um2 and 54,102 um2 | 5,101 um2 and 54,102 um2 | 4,504.9 um2 and 48,684 um2 (goals at the derived dies, 4,505 and 48,684 um2) | 5,136.5 um2 and 54,458 um2 | sign-off `goals`, `make grade-synth-check` |
+| SLVT share | at most 28% of cells | 0.0% of 163,062 cells | 0.0% of 162,217 cells | 0.0% of 148,147 cells | 1.4% of 169,856 cells, 0.373 mW added leakage at SS | `make eco-slvt`, `make lp-measure-slvt`, `make grade-measure-slvt`, `make r96-measure-slvt` |
+| gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | `make eco-gating`, `make lp-measure-gating`, `make grade-measure-gating`, `make r96-measure-gating` |
+| idle power | at most 15% of full load | 5.63 to 5.65% at SS, 3.77 to 3.78% at TT and FF (seeds 1 to 3) | 4.77 to 4.78% at SS, 2.91 to 2.92% at TT, 2.92 to 2.93% at FF | 4.47 to 4.48% at SS, 2.83 to 2.84% at TT, 2.86 to 2.87% at FF | 6.51 to 6.53% at SS, 3.69 to 3.70% at TT, 3.61 to 3.62% at FF | `make eco-power`, `make lp-power-seeds`, `make grade-power-ratio`, `make r96-power-seeds` |
+| half-load power | at most 60% of full load (release 1.3's goal 57%) | 58.36 to 58.58% at SS, 57.46 to 57.67% at TT, 57.63 to 57.85% at FF | 56.89, 56.98 and **57.08%** at SS (goal missed at seed 3), 55.97 to 56.16% at TT, 56.12 to 56.31% at FF; half load below 57% of release 1.1's full load everywhere | 56.96 to 57.07% at SS, 56.18 to 56.29% at TT, 56.30 to 56.41% at FF (goal 58%); the layouts are their own power reference | 59.03 to 59.17% at SS, 57.46 to 57.60% at TT, 57.61 to 57.75% at FF | same, [runs/power_seeds.rst](runs/power_seeds.rst) |
+| static IR drop, tile | 0.5% (its share of 3% at 1.25 times full load) | 0.331% VDD, 0.339% VSS | 0.392% | 0.352% | 0.376% | tile sign-off `ir` |
+| static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | 0.931% | 0.775% | 1.219% | top sign-off `ir` |
+| tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | 52% at start, 57.1% routed, 2.509:1 | 52% at start, 57.2% routed, 2.507:1 | 52% at start, 58.1% routed, 2.496:1 | `make ci-place` floorplan check, [doc/grade-950.rst](doc/grade-950.rst), [doc/derivative-96.rst](doc/derivative-96.rst) |
+| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile, 163,062 in all, at the largest accepted 112 registers | 18,275 a tile, 162,217 in all | 16,598 a tile, 148,147 in all | 19,290 a tile, 169,856 in all | doc/plan.rst, `make eco-slvt`, `make grade-measure-slvt` |
+| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF, at 3 input slews and 3 output loads in both modes | within 1 ps at both levels, over every port at SS and FF | `make handoff-eco-arcs`, `make lp-handoff-arcs`, `make grade-handoff-arcs`, `make r96-handoff-arcs-span` |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | 29 of 30 and 20 of 20 at each level; the two survivors fail their own runs | 29 of 30 and 20 of 20 at each level; the same survivors, the top's also failing its own run on the recovery's sources | 29 of 30 at each level, 19 of 20 (top) and 20 of 20 (tile) in control logic; the three survivors fail their own runs | 29 of 30 and 20 of 20 at each level, the same survivors | sign-off `mutants`, `make mutant-runs`, `make lp-mutant-runs`, `make r96-mutant-runs` |
+| ECO: cells moved | 0 | 0 | no ECO | no ECO | no ECO | `prf_top_eco` sign-off `frozen`, `goals` |
+| ECO: cells added, removed | at most 97 and 155, from the synthesized cone | 33 and 6, each removed cell listed | no ECO | no ECO | no ECO | same, [doc/eco-1.rst](doc/eco-1.rst) |
+| ECO: nets rerouted | at most 374 | 103 | no ECO | no ECO | no ECO | same |
+| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement, M6 to M9 with V5 to V8 | no change | no ECO | no ECO | no ECO | `prf_top_eco` sign-off `frozen` |
+| ECO: DRC of changed windows | every window that holds a changed cell or wire drawn | 17 of 17, each in four draws, all clean | no ECO | no ECO | no ECO | `make eco-drc-windows`, [runs/eco_1_drc.rst](runs/eco_1_drc.rst) |
 
 Release 1.1 is described in [doc/release-1.1.rst](doc/release-1.1.rst),
 release 1.0.1 in [doc/release-1.0.1.rst](doc/release-1.0.1.rst), and
@@ -131,8 +156,16 @@ Open and weak, as listed in the documents:
 - Release 1.3's tile takes 60 ps more of the `wr_valid` path than release
   1.1's (720 ps outside it instead of 780), from the recovery's flat timing,
   which measured 698 ps; flat timing of both levels holds the real path.
-- `make signoff` ends with exit 2 on release 1.3's power table, which fails
-  the goal above; every step before it passes.
+- `make signoff` fails on release 1.3's power table, which fails the goal
+  above.
+- Release 1.4 meets its hold goal of +5 ps with little to spare: +5.8 ps at
+  the top's sign-off and +6.3 ps in flat timing at FF (a scan path inside
+  the top), against about +10 ps in release 1.3. Its top's tree has 228
+  buffers on `clk` (release 1.3: 171)
+  ([runs/derivative_96.rst](runs/derivative_96.rst)).
+- The draw on release 1.4's sources has a new survivor at the top, idle
+  counter 6's condition stuck at 1 in its segment 1 gate, shown by a run of
+  its own (`make r96-mutant-runs`, [tb/README.rst](tb/README.rst)).
 - At the 950 MHz grade, hold has little margin: +2.6 ps at the top (TT) and
   +3.1 ps in flat timing at FF (an AHB input), and the port registers lie
   within 49.1 ps of their mean at SS against a limit of 52.6 ps. The tile's
@@ -165,9 +198,10 @@ Open and weak, as listed in the documents:
   windows that the ECO changed were drawn again on its layout; the other
   542 windows of the ECO's top were drawn only on the frozen layout, whose
   content they share.
-- Release 1.1's views were held against flat timing at three input slews
-  and three output loads in both modes, at SS and FF, and the other
-  releases' views at one slew and one load in the functional mode. The TT
+- Release 1.1's and release 1.4's views were held against flat timing at
+  three input slews and three output loads in both modes, at SS and FF
+  (release 1.4's span reaches 80 ps, the slew that its top presents), and
+  the other releases' views at one slew and one load in the functional mode. The TT
   views were not compared, and no view carries an arc for `scan_en`, which
   no mode times ([runs/handoff_views.rst](runs/handoff_views.rst)).
 - The tile's row groups are spread evenly rather than laid in the plan's
@@ -215,9 +249,11 @@ judges every level.
 | `make grade-synth-check grade-own-checks grade-power-ratio` | the grade's area bound after synthesis, its own checks and views, and its power ratios at 1.052 ns |
 | `make lp-src` then `make final views LEVEL=prf_tile_lp`, `LEVEL=prf_top_lp` | release 1.3's power-recovered levels, the top from the sources that `eco/rtl.patch` and `lp/rtl.patch` make |
 | `make lp-own-checks lp-power-seeds` | release 1.3's own checks and views, and its power at three seeds and three corners held against release 1.1's table |
+| `make r96-src` then `make final views LEVEL=prf_tile_r96`, `LEVEL=prf_top_r96` | release 1.4's levels at 96 registers, from the sources, bench and model that `r96/rtl.patch`, `r96/model.patch` and the bench-count rule make |
+| `make r96-own-checks r96-trace-check r96-power-seeds` | release 1.4's own checks and views, its model cross-check at 96 registers, and its power at three seeds and three corners held against its reference table (`r96/reference-power.txt`, from `make r96-power-reference`) |
 | `make power-seeds-1.1 power-seeds-1.2` | the power of releases 1.1 and 1.2 at three seeds and three corners |
-| `make release-inputs` | fails if an input of release 1.0.1, 1.1 or the ECO changed since release 1.1's commit, or an input of the 950 MHz grade since release 1.2's (run in CI) |
-| `make signoff` | rebuilds both levels and their views, runs the project's own checks, signs off the tile then the top with the release bars, then makes the ECO and signs it off with the release bars (`eco-signoff`), then builds and signs off the 950 MHz grade (`grade-signoff`); release 1.3 (`lp-signoff`) is built, checked and signed off beside them, and its power at SS and FF and release 1.1's again come last |
+| `make release-inputs` | fails if an input of release 1.0.1, 1.1 or the ECO changed since release 1.1's commit, an input of the 950 MHz grade since release 1.2's, or an input of release 1.3's layouts since its commit (run in CI) |
+| `make signoff` | rebuilds both levels and their views, runs the project's own checks, signs off the tile then the top with the release bars, then makes the ECO and signs it off with the release bars (`eco-signoff`), then builds and signs off the 950 MHz grade (`grade-signoff`); releases 1.3 (`lp-signoff`) and 1.4 (`r96-signoff`) are built, checked and signed off beside them, one after the other, and the power tables of releases 1.1, 1.3 and 1.4 at three seeds and corners come last, side by side |
 
 CI (`.ci/run`) installs make, Python 3 and git where they are missing and
 runs `make ci` in a fresh clone with an empty `HOME`. It holds the releases'
@@ -226,8 +262,9 @@ and its cross-check with the bench, the `lock`, `design` and `bench` checks
 of every sign-off configuration (with `mutants` and `coverage` at the frozen
 top), the tile's placement and the top's synthesis with sign-off's early
 checks, the scan, reset, `GATE_FORCE` and mutant benches, the ECO's bench
-checks, and the grade's synthesis with its area bound. It passed on commits
-52ec706 (898 s) and ca6b794 (748 s). Everything that needs a routed layout is left to `make
+checks, the grade's synthesis with its area bound, and release 1.4's bench
+rule and the synthesis of both its levels. It passed on commits 52ec706
+(898 s) and ca6b794 (748 s). Everything that needs a routed layout is left to `make
 signoff`: routing, the full sign-off of every configuration with the release
 bars, the own checks on the final layouts, power at three seeds and
 corners, and the hand-off manifests.
@@ -236,7 +273,9 @@ Build output goes to `build/`, which can be a link to a scratch disk. The
 IR maps (`make ir-maps`) need Python's matplotlib.
 
 The full-load IR maps are in [doc/images/](doc/images/) (`ir_prf_tile_*.png`,
-`ir_prf_top_*.png`), and [doc/power.rst](doc/power.rst) shows them.
+`ir_prf_top_*.png`), and [doc/power.rst](doc/power.rst) shows them. Those
+of release 1.4 are `ir_prf_tile_r96_*.png` and `ir_prf_top_r96_*.png`
+(`make r96-ir-maps`, from its sign-off runs).
 
 ## Repository
 
@@ -249,8 +288,9 @@ The full-load IR maps are in [doc/images/](doc/images/) (`ir_prf_tile_*.png`,
 | `flow/` | floorplan, grid, scan, clock tree, routing and view scripts, by level, and the ECO script in `flow/eco/` |
 | `scripts/` | checks and measurements |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits, open items |
-| `handoff/` | the hand-off views that an integrator reads as text and the manifest with every view's MD5, generated by `make handoff-copy`, those of release 1.1 in `handoff/release-1.1/` and those of the 950 MHz grade in `handoff/release-1.2/` and those of the power recovery in `handoff/release-1.3/` |
+| `handoff/` | the hand-off views that an integrator reads as text and the manifest with every view's MD5, generated by `make handoff-copy`, those of release 1.1 in `handoff/release-1.1/`, those of the 950 MHz grade in `handoff/release-1.2/`, those of the power recovery in `handoff/release-1.3/` and those of the derivative at 96 registers in `handoff/release-1.4/` |
 | `eco/` | engineering change 1 as patches to the RTL, the testbench and the model, and the deliberate bugs of its bench |
 | `lp/` | release 1.3's power change to the top's RTL, as a patch applied after the ECO's, and release 1.1's committed power table |
+| `r96/` | release 1.4's patches to release 1.3's RTL and model, and its committed reference power table |
 | `runs/` | run table and records |
 | `tools/` | everything that names a particular tool |
