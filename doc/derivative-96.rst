@@ -192,6 +192,21 @@ release 1.3's port budgets (450 ps for the north controls, 720 ps for
 ``wr_valid``, 480 ps for results, 590 ps for operands); the derivative's
 flat timing holds the real paths against them.
 
+Flat timing of the first layouts at SS (``make r96-flat-timing``) measured
+both ends of the column:
+
+- ``res_valid`` reaches tile 0's ``wr_valid`` pins 670.7 ps after the
+  block's mean register clock (698 ps at 112 registers), 49 ps inside the
+  720 ps that the tile's constraints leave outside it. The worst row gate's
+  enable then has +54.6 ps of slack.
+- A bypass select leaves its flop in the top and reaches tile 0's
+  ``byp_sel`` pin through eleven repeaters down the column, 642.9 ps after
+  the mean register clock, which is later than the 450 ps that the tile's
+  constraints assume for the north controls. The tile's own logic from that pin to the operand
+  flop takes 294 ps of the 675 ps that its budget leaves, so the whole path
+  still has +130.9 ps. Flat timing, not the tile's budget, holds these
+  paths, as in release 1.3.
+
 Top and tile column
 -------------------
 
