@@ -9,8 +9,10 @@ flat_libs_SS = $(call tile_flow_value,WC_NLDM_LIB_FILES)
 flat_libs_FF = $(call tile_flow_value,BC_NLDM_LIB_FILES)
 
 .PHONY: flat-timing
+FLAT_FLOORS ?=
+
 flat-timing: $(FLAT)/SS.log $(FLAT)/FF.log
-	$(PYTHON) scripts/flat_timing.py --slow $(FLAT)/SS.log --fast $(FLAT)/FF.log
+	$(PYTHON) scripts/flat_timing.py --slow $(FLAT)/SS.log --fast $(FLAT)/FF.log $(FLAT_FLOORS)
 
 $(FLAT)/%.log: $(FLAT_TILE).v $(FLAT_TOP).v $(FLAT_TILE).spef \
   $(FLAT_TOP).spef scripts/flat_timing.tcl $(FLAT_SDC)

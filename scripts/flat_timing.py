@@ -21,14 +21,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--slow', required=True)
     parser.add_argument('--fast', required=True)
+    parser.add_argument('--setup-floor-ps', type=float, default=0.0, help='least setup slack at SS')
+    parser.add_argument('--hold-floor-ps', type=float, default=0.0, help='least hold slack at SS and FF')
     args = parser.parse_args()
+    floors = ''
+    if args.setup_floor_ps or args.hold_floor_ps:
+        floors = f' (floors {args.setup_floor_ps:+.1f} ps setup at SS, {args.hold_floor_ps:+.1f} ps hold)'
 
     failed = False
     for corner, path in (('SS', args.slow), ('FF', args.fast)):
         setup, hold, ports = read(path)
-        verdict = 'PASS' if hold >= 0 and (corner == 'FF' or setup >= 0) else 'FAIL'
+        verdict = 'PASS' if hold >= args.hold_floor_ps and (corner == 'FF' or setup >= args.setup_floor_ps) else 'FAIL'
         failed |= verdict == 'FAIL'
-        print(f'flat {corner}: setup {setup:+.1f} ps, hold {hold:+.1f} ps: {verdict}')
+        print(f'flat {corner}: setup {setup:+.1f} ps, hold {hold:+.1f} ps{floors}: {verdict}')
         for clock, count, mean, worst, period, pin in ports:
             limit = SKEW_SHARE * float(period)
             verdict = 'PASS' if int(count) > 0 and float(worst) <= limit else 'FAIL'

@@ -73,7 +73,7 @@ r96-own-checks:
 	+failed=''; for check in $(R96_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	test -z "$$failed" || { echo "Derivative checks failed:$$failed"; exit 1; }
 
-r96-check-top-chains r96-measure-gating r96-scan-shift r96-flat-timing r96-handoff r96-handoff-arcs r96-handoff-copy:
+r96-check-top-chains r96-measure-gating r96-scan-shift r96-handoff r96-handoff-arcs r96-handoff-copy:
 	+$(MAKE) --no-print-directory $(patsubst r96-%,grade-%,$@) $(R96_CHECK_VARS)
 
 # The views at three input slews and three output loads, in both modes. The
@@ -88,6 +88,12 @@ r96-handoff-arcs-span r96-handoff-arcs-conditions:
 	  ARCS_SLEWS="$(R96_ARCS_SLEWS)" ARCS_LOADS="$(R96_ARCS_LOADS)" \
 	  HANDOFF_TILE=build/prf_tile_r96/final/prf_tile HANDOFF_TOP=build/prf_top_r96/final/prf_top TILE_FLOW=prf_tile_r96 \
 	  ARCS_CONSTRAINTS=constraints/%_r96_func.sdc ARCS_SHIFT_CONSTRAINTS=constraints/%_r96_shift.sdc
+
+# Flat timing holds the derivative's floors: setup +31 ps at SS, hold +5 ps.
+r96-flat-timing:
+	$(MAKE) flat-timing FLAT=build/r96_checks/flat FLAT_TILE=build/prf_tile_r96/final/prf_tile \
+	  FLAT_TOP=build/prf_top_r96/final/prf_top FLAT_SDC=constraints/prf_top_r96_func.sdc TILE_FLOW=prf_tile_r96 \
+	  FLAT_FLOORS="--setup-floor-ps 31 --hold-floor-ps 5"
 
 r96-measure-slvt:
 	$(MAKE) measure-slvt SLVT_LAYOUTS="build/prf_tile_r96/final/prf_tile.def build/prf_top_r96/final/prf_top.def"
