@@ -107,7 +107,10 @@ Own checks
 - flat timing at SS, setup +41.0 ps with the port registers within 45.0 ps
   of their mean (limit 58.8 ps), and at FF, hold +6.3 ps, on a scan path
   inside the top (``u_write_control.g_write[3].preg_q[1]`` to the SI pin of
-  ``u_bypass_select.g_port[7].select_q[4]``);
+  ``u_bypass_select.g_port[7].select_q[4]``). The check judged slack
+  against zero in this run; it now holds the floors of +31 ps setup at SS
+  and +5 ps hold (commit 040e376), passes on these logs, and was seen to
+  fail with floors of +45 ps and +7 ps;
 - the views against flat timing at one slew and one load, and at three
   input slews and three output loads in both modes (below);
 - the mutant runs (below).

@@ -40,5 +40,7 @@ The project's own checks on these layouts all passed (runs/derivative_96.rst).
 Clean-checkout run
 ------------------
 
-The release commit is the commit that adds this record. Its clean-checkout
-run of ``make signoff`` follows below once it has ended.
+The release commit is 040e376: the layouts' inputs of 444b403, the records
+of the runs above, and the floors of flat timing (+31 ps setup at SS, +5 ps
+hold), which the derivative's flat check now holds. Its clean-checkout run
+of ``make signoff`` follows below once it has ended.
