@@ -400,7 +400,9 @@ requirements and the plan only. Its five findings and their fixes are below; the
        tile's port paths as they are.
      - ``[[goal]]`` entries on ``setup_slack_ns`` and ``hold_slack_ns`` in
        signoff/prf_tile_lp.toml and signoff/prf_top_lp.toml; flat timing at
-       SS and FF (``make lp-flat-timing``).
+       SS and FF (``make lp-flat-timing``), which judged against zero until
+       it took the floors after release 1.3's commit, so the flat floors of
+       the release rest on its recorded figures (+35.2 and +10.5 ps).
    * - P4
      - The 950 MHz grade sits at 59.0% from one seed, closer to its limit
        than the margin the plan rejects, and nothing measured other seeds or

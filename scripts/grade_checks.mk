@@ -47,9 +47,11 @@ grade-own-checks:
 # FLAT TIMING
 # The period of each clock, and with it the port-register window, is read
 # from the grade's constraints.
+GRADE_FLAT_FLOORS ?=
+
 grade-flat-timing:
 	$(MAKE) flat-timing FLAT=$(GRADE_OUT)/flat FLAT_TILE=$(GRADE_TILE_FINAL) FLAT_TOP=$(GRADE_TOP_FINAL) \
-	  FLAT_SDC=constraints/prf_top$(grade_sdc_suffix)_func.sdc TILE_FLOW=$(GRADE_FLOW)
+	  FLAT_SDC=constraints/prf_top$(grade_sdc_suffix)_func.sdc TILE_FLOW=$(GRADE_FLOW) FLAT_FLOORS="$(GRADE_FLAT_FLOORS)"
 
 # SCAN
 grade-scan-shift:

@@ -25,7 +25,7 @@ lp-src: $(LP_SRC)/.patched
 LP_CHECK_VARS = GRADE_TILE_LEVEL=prf_tile_lp GRADE_TOP_LEVEL=prf_top_lp GRADE_OUT=build/lp_checks \
   GRADE_HANDOFF=build/handoff_lp GRADE_RELEASE=$(HANDOFF_COMMITTED)/release-1.3 GRADE_FLOW=prf_tile_lp \
   GRADE_SDC_SUFFIX=_lp GRADE_NAME="the power recovery" GRADE_TITLE="power recovery at 850 MHz (release 1.3)" \
-  GRADE_HANDOFF_RUN="make lp-handoff"
+  GRADE_HANDOFF_RUN="make lp-handoff" GRADE_FLAT_FLOORS="--setup-floor-ps 31 --hold-floor-ps 5"
 
 LP_OWN_CHECKS := lp-check-top-chains lp-measure-slvt lp-measure-gating lp-scan-shift lp-mutant-runs \
   lp-reset-sim-final lp-flat-timing lp-handoff lp-handoff-arcs

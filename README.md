@@ -163,10 +163,10 @@ Open and weak, as listed in the documents:
   the top), against about +10 ps in release 1.3. Its top's tree has 228
   buffers on `clk` (release 1.3: 171)
   ([runs/derivative_96.rst](runs/derivative_96.rst)).
-- Flat timing of releases 1.1 to 1.3 is judged against zero slack. Release
+- Flat timing of releases 1.1 and 1.2 is judged against zero slack. Release
   1.3's floors of +31 ps setup and +5 ps hold were read from its figures,
-  which meet them, not held by its check; release 1.4's check holds its
-  floors.
+  which meet them (+35.2 and +10.5 ps), until its check took them after its
+  release commit; release 1.4's check holds the same floors.
 - The draw on release 1.4's sources has a new survivor at the top, idle
   counter 6's condition stuck at 1 in its segment 1 gate, shown by a run of
   its own (`make r96-mutant-runs`, [tb/README.rst](tb/README.rst)).
