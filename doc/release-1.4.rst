@@ -95,5 +95,10 @@ What stays open
 Sign-off
 --------
 
-See runs/derivative_96.rst for the runs on the first layouts and
-runs/release_1_4.rst for the runs of the release.
+The release commit is 040e376. Its clean-checkout run of ``make signoff``
+gave SIGNOFF PASS with the release bars at both of release 1.4's
+configurations (30 and 32 checks) and at the seven of the earlier releases,
+with every own check and release 1.4's power table passed, and ended with
+exit 2 on release 1.3's power table alone. See runs/derivative_96.rst for
+the runs on the first layouts and runs/release_1_4.rst for the runs of the
+release.

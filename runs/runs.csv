@@ -68,3 +68,4 @@ first tile layout at 96 registers with release 1.3's levers (release layout),prf
 first top layout at 96 registers with release 1.3's levers (release layout),prf_top_r96,444b403,final (sign-off),+41.1,0,+5.8,0,0,48684,derivative_96.rst (30 checks passed; power-table faults before the reference),27.028,15.402
 flat timing of the derivative's first layouts,prf_top_r96,444b403,flat (SS setup / FF hold),+41.0,,+6.3,,,,derivative_96.rst,,
 power reference of the derivative (SS seed 1),prf_top_r96,444b403,power (SS seed 1),,,,,,,reference-power.txt in r96/,27.028,15.402
+make signoff from a clean checkout of release 1.4 (040e376),prf_top_r96,040e376,"release sign-off of releases 1.0.1 to 1.4, nine configurations (PASS); exit 2 on release 1.3's SS goal at seed 3",+41.1,0,+5.8,,0,48684,release_1_4.rst,27.028,15.402

@@ -55,9 +55,14 @@ the top, once its power reference existed, with the release bars
 (SIGNOFF PASS, 32 checks), and every own check passed
 ([runs/derivative_96.rst](runs/derivative_96.rst),
 [runs/release_1_4.rst](runs/release_1_4.rst)). Its figures in the table
-below come from those runs. The clean-checkout run of its release commit
-is recorded in [runs/release_1_4.rst](runs/release_1_4.rst) once it has
-ended.
+below come from those runs. **Release 1.4's commit is 040e376.** Its
+clean-checkout run of `make signoff` rebuilt every release and gave SIGNOFF
+PASS with the release bars at all nine configurations, release 1.4's among
+them, with every own check passed, release 1.4's power table passed, the
+layouts as in development and all five manifests equal (27 of 27 MD5s
+each). It ended after 142 minutes with exit 2 on release 1.3's power
+table only, which fails that release's open goal
+([runs/release_1_4.rst](runs/release_1_4.rst)).
 
 **Release 1.3 is a power recovery of the 850 MHz block, built beside
 releases 1.1 and 1.2, which stand unchanged**
@@ -157,7 +162,7 @@ Open and weak, as listed in the documents:
   1.1's (720 ps outside it instead of 780), from the recovery's flat timing,
   which measured 698 ps; flat timing of both levels holds the real path.
 - `make signoff` fails on release 1.3's power table, which fails the goal
-  above.
+  above; every other step passes (clean-checkout run of 040e376).
 - Release 1.4 meets its hold goal of +5 ps with little to spare: +5.8 ps at
   the top's sign-off and +6.3 ps in flat timing at FF (a scan path inside
   the top), against about +10 ps in release 1.3. Its top's tree has 228
