@@ -273,7 +273,8 @@ top), the tile's placement and the top's synthesis with sign-off's early
 checks, the scan, reset, `GATE_FORCE` and mutant benches, the ECO's bench
 checks, the grade's synthesis with its area bound, and release 1.4's bench
 rule and the synthesis of both its levels. It passed on commits 52ec706
-(898 s) and ca6b794 (748 s). Everything that needs a routed layout is left to `make
+(898 s) and ca6b794 (748 s), and with release 1.4's checks on b211716
+(945 s, beside other runs) and 4beba75 (597 s). Everything that needs a routed layout is left to `make
 signoff`: routing, the full sign-off of every configuration with the release
 bars, the own checks on the final layouts, power at three seeds and
 corners, and the hand-off manifests.
