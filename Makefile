@@ -498,3 +498,5 @@ include scripts/grade_checks.mk
 include scripts/power_seeds.mk
 include scripts/lp_checks.mk
 include scripts/r96.mk
+include scripts/eco2.mk
+include scripts/eco2_bench.mk

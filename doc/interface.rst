@@ -9,7 +9,9 @@ forwarded to every read port. The core clock ``clk`` runs the datapath, and
 the fabric clock ``fab_clk`` runs an AHB-Lite slave that holds the clock-gate
 override and reads idle counters. This document describes release 1.1, which
 differs from release 1.0.1 only in the slave's answer to unmapped offsets and
-in the version field of ``ID``.
+in the version field of ``ID``. Release 1.5, the derivative at 96 registers
+with engineering change 2, adds the sticky bit ``STATUS.ERROR`` and reads
+version 3 in ``ID``; `Error status (release 1.5)`_ states all that differs.
 
 ``NUM_PREGS`` is 112. Register numbers are 7 bits wide. A number of
 ``NUM_PREGS`` or more names no register (see `Register numbers out of range`_).
@@ -311,9 +313,9 @@ Registers
 ==========  ============  ======  ======  =====================================================
 offset      name          access  reset   fields
 ==========  ============  ======  ======  =====================================================
-``0x000``   ``ID``        RO      const   [31:16] ``0x5052``, [15:8] ``NUM_PREGS``, [7:0] version 2
+``0x000``   ``ID``        RO      const   [31:16] ``0x5052``, [15:8] ``NUM_PREGS``, [7:0] version 2 (3 in release 1.5)
 ``0x004``   ``CONTROL``   RW      0       [0] ``GATE_FORCE``: hold every tile clock gate open
-``0x008``   ``STATUS``    RO      --      [0] ``CORE_RESET``: the core domain is in reset
+``0x008``   ``STATUS``    RO      --      [0] ``CORE_RESET``: the core domain is in reset; release 1.5: [1] ``ERROR``, see below
 ``0x010``   ``SNAPSHOT``  RO      --      a read copies the idle counters, see below
 ``0x100``   ``COUNT0``    RO      0       snapshot of the block idle counter
 ``0x104``   ``COUNT1``    RO      0       to ``0x120`` (``COUNT8``): snapshots of read ports 0 to 7
@@ -327,6 +329,81 @@ Every other offset (``0x00C``, ``0x014`` to ``0x0FC``, and ``0x134`` to
 ``0xFFC``) answers ERROR. ``STATUS.CORE_RESET`` is
 synchronized into the fabric domain and lags the core by two or three fabric
 edges.
+
+Error status (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some fabric bridges complete a posted write before the slave answers, so an
+ERROR to a write can be lost on its way to the software. Release 1.5 keeps a
+record of it in ``STATUS[1]``, ``ERROR``. Every other field, offset and
+response of the slave is as above, and ``ID`` reads version 3: 0x5052_6003
+at 96 registers.
+
+``STATUS`` in release 1.5:
+
+=====  ==============  ======  ======  ==============================================================
+bit    name            access  reset   meaning
+=====  ==============  ======  ======  ==============================================================
+0      ``CORE_RESET``  RO      --      the core domain is in reset (as above)
+1      ``ERROR``       W1C     0       the slave has given an ERROR response since the bit was last cleared
+31:2   --              RO      0       read as zero, ignore writes
+=====  ==============  ======  ======  ==============================================================
+
+Set
+  ``ERROR`` is set by every ERROR response that the slave gives: a transfer
+  to an unmapped offset (read or write, NONSEQ or SEQ, any offset listed as
+  answering ERROR) and a ``SNAPSHOT`` read that ends with ERROR because the
+  core domain was in reset. It is set by the ``fab_clk`` edge that ends the
+  first ERROR cycle (the cycle with ``ahb_hreadyout`` low and ``ahb_hresp``
+  ERROR), so it reads 1 from the second ERROR cycle on. A first ERROR cycle
+  that is a fabric reset cycle is not an ERROR response (the slave answers
+  OKAY in reset cycles) and sets nothing.
+
+Clear
+  A write to ``STATUS`` with ``ahb_hwdata[1]`` high clears it, at the edge
+  that ends the write's data phase. A write with ``ahb_hwdata[1]`` low keeps
+  it. The write answers OKAY, and every other bit of ``STATUS`` ignores it.
+  As for ``CONTROL``, every size is taken as a word write and
+  ``ahb_hwdata[1]`` is the bit that counts, whatever ``ahb_hsize`` and
+  ``ahb_haddr[1:0]`` say, so software clears the bit with a word write of
+  0x0000_0002.
+
+Reads
+  A read of ``STATUS`` returns ``ERROR`` in bit 1 and has no side effect. A
+  narrow read (a byte or half-word at 0x008 to 0x00B) is answered as the
+  word read, and a debugger's read cannot lose the bit.
+
+Priority
+  If a set and a clear end in the same edge, the set wins, so an ERROR is
+  never lost. With the slave's zero-wait responses the two never fall in one
+  cycle (see below), but the rule stands.
+
+Resets
+  A fabric reset clears ``ERROR``: it reads 0 in the first normal fabric
+  cycle after the reset, whatever happened before or during the reset. A
+  core reset alone keeps it.
+
+An access to ``STATUS`` around an ERROR response, with cycles ``E1`` and
+``E2`` the first and second ERROR cycles:
+
+- An address phase presented in ``E1`` waits, since ``ahb_hreadyout`` is
+  low, and is taken in ``E2``; one presented in ``E2`` is taken there too.
+  Its data phase is the cycle after ``E2``.
+- A ``STATUS`` read taken in ``E2`` returns ``ERROR`` = 1 in its data phase,
+  since the bit was set at the end of ``E1``.
+- A ``STATUS`` write taken in ``E2`` clears the bit at the end of its data
+  phase if its ``ahb_hwdata[1]`` is high. That clear comes one edge after
+  the set, so it takes effect, and a read after it returns 0 unless another
+  ERROR response has begun since.
+- ``E1`` is the data phase of the transfer that receives the ERROR, so no
+  ``STATUS`` write has its data phase in ``E1`` and a set and a clear never
+  end in the same edge.
+- A fabric reset cycle in ``E1`` ends the response before it is one, and the
+  bit stays or becomes 0. A fabric reset cycle in ``E2`` ends the response,
+  and the bit, set at the end of ``E1``, is cleared by the reset.
+
+Releases 1.0 to 1.4 read 0 in ``STATUS[1]`` and ignore every write to
+``STATUS``.
 
 Snapshot
 ~~~~~~~~
