@@ -1,7 +1,7 @@
 LEVEL ?= prf_tile
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
-SDC ?= constraints/$(LEVEL)_func.sdc
+SDC ?= $(or $(sdc_$(LEVEL)),constraints/$(LEVEL)_func.sdc)
 PYTHON ?= python3
 comma := ,
 space := $(subst x,,x x)
@@ -106,6 +106,31 @@ cts_inputs_prf_top_r96 = $(cts_inputs_prf_top) $(wildcard flow/prf_top_r96/*.tcl
 final_inputs_prf_top_r96 = $(final_inputs_prf_top)
 route_eco_prf_tile_r96 = $(call run_flow,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/prf_tile_r96/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
+# The spare-cell base of release 1.5 builds both levels again from release
+# 1.4's sources and constraints, with spare cells added by its own hooks;
+# its designs keep the levels' names.
+design_prf_tile_spare := prf_tile
+design_prf_top_spare := prf_top
+sdc_prf_tile_spare := constraints/prf_tile_r96_func.sdc
+sdc_prf_top_spare := constraints/prf_top_r96_func.sdc
+rtl_prf_tile_spare := $(rtl_prf_tile_r96)
+rtl_prf_top_spare := $(rtl_prf_top_r96)
+blackboxes_prf_tile_spare :=
+blackboxes_prf_top_spare := prf_tile
+clocks_prf_tile_spare := clk
+clocks_prf_top_spare := clk fab_clk
+floorplan_script_prf_tile_spare := flow/floorplan.py
+floorplan_script_prf_top_spare := flow/prf_top/floorplan.py
+floorplan_inputs_prf_tile_spare = $(floorplan_inputs_prf_tile)
+place_inputs_prf_tile_spare = $(place_inputs_prf_tile) flow/spares.tcl $(wildcard flow/prf_tile_spare/*.tcl)
+cts_inputs_prf_tile_spare = $(cts_inputs_prf_tile) flow/spares_keep.tcl flow/prf_tile_r96/row_gates.tcl $(wildcard flow/prf_tile_spare/*.tcl)
+final_inputs_prf_tile_spare = $(final_inputs_prf_tile)
+floorplan_inputs_prf_top_spare = $(floorplan_inputs_prf_top)
+place_inputs_prf_top_spare = $(place_inputs_prf_top) flow/spares.tcl $(wildcard flow/prf_top_spare/*.tcl)
+cts_inputs_prf_top_spare = $(cts_inputs_prf_top) flow/spares_keep.tcl $(wildcard flow/prf_top_spare/*.tcl)
+final_inputs_prf_top_spare = $(final_inputs_prf_top)
+route_eco_prf_tile_spare = $(call run_flow,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/prf_tile_r96/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
 RTL := $(rtl_$(LEVEL))
 BLACKBOXES := $(blackboxes_$(LEVEL))
 FLOORPLAN_SCRIPT := $(floorplan_script_$(LEVEL))
@@ -196,6 +221,7 @@ block_libs_prf_top = $(CURDIR)/$(TILE_BUILD)/views/prf_tile_$(1).lib
 block_libs_prf_top_950 = $(block_libs_prf_top)
 block_libs_prf_top_lp = $(block_libs_prf_top)
 block_libs_prf_top_r96 = $(block_libs_prf_top)
+block_libs_prf_top_spare = $(block_libs_prf_top)
 CORNER_LIBS_slow = $(call flow_value,WC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),slow)
 CORNER_LIBS_typical = $(call flow_value,TC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),typical)
 CORNER_LIBS_fast = $(call flow_value,BC_NLDM_LIB_FILES) $(call block_libs_$(LEVEL),fast)

@@ -1,0 +1,157 @@
+Engineering change 2 on spare cells
+===================================
+
+Release 1.5 changes the AHB-Lite slave of the derivative at 96 registers
+(release 1.4) after tape-out, on its metal masks alone. The change adds the
+sticky bit ``STATUS.ERROR`` and reads version 3 in ``ID`` (see the interface,
+section Error status (release 1.5)). A metal-only change needs cells in the
+base layers, so release 1.5 is made in two steps. First a spare-cell base of
+release 1.4 is laid out, signed off and fixed. Then the change is mapped onto
+that base's spare cells and routed on the lower metals, with no cell added,
+removed, moved or resized.
+
+This note holds the spare plan, written before the base was laid out and
+before the change's patch was synthesized, and then the change.
+
+Spare plan
+----------
+
+The base is release 1.4's sources, constraints, flow, outlines, pins, tile
+column, grid and bumps, with spare groups added to both levels by the flow.
+There is no RTL change.
+
+Group
+~~~~~
+
+Every group is one row segment of 14 cells, 5.94 um long and 1.604 um²:
+
+==========================  =====  ============================================================
+cell                        count  reason
+==========================  =====  ============================================================
+``INVx1``                   2      polarity fixes; engineering change 1 added 7 inverters
+``BUFx2``                   1      a hold or repeater fix, or a delayed copy of a signal
+``NAND2x1``                 2      decode terms; with an inverter, an AND of two
+``NOR2x1``                  2      decode terms and ORs of two; wide ORs and ANDs (change 1 added
+                                   four ``AND4``, three ``OR3`` and two each of ``OR4`` and ``OR5``)
+                                   are built as trees of these
+``AO21x1``                  1      a sticky bit's next state (set or hold), an extra term in a read mux
+``OA211x2``                 1      a qualified clear or enable; change 1 added three
+``XOR2x1``                  1      a compare or parity bit, or an inverter that a signal controls
+``TIELOx1``, ``TIEHIx1``    1 + 1  ties for the group's own inputs, and for inputs that a fix
+                                   frees
+``ICGx1``                   1      the clock gate of the group's flop (review row M1)
+``SDFHx1``                  1      a register of a fix (a sticky bit, a status flag, a pipeline stage)
+==========================  =====  ============================================================
+
+All cells are RVT, as the flow's flops, clock cells and ties are. Every
+logic input and the data input of the flop are tied low, so no spare
+switches. The clock gate's enable is tied low and its test enable is
+``scan_en``. The flop is a scan flop behind that gate, stitched into its
+level's chains, so it shifts in scan mode and takes no clock in functional
+mode. Outputs are left open, except the flop's, which drives the next scan
+input.
+
+A fix that needs a register drives or ties its group's gate enable by
+metal. The tree and the chains stay as they are. A flop loaded only on some
+cycles takes its condition as the gate's enable, which also saves the mux
+in front of its data input.
+
+Distance rule
+~~~~~~~~~~~~~
+
+A fix that takes a spare puts a detour into its path, from the old driver
+to the spare and on to the old load. With a group within ``D`` of every
+function cell, the detour is at most ``2D`` of wire, driven by an x1 spare.
+At SS an ``INVx1`` adds 6.4 ps for each fF of load, and the flow's signal
+wire has 32.3 Ω and 0.173 fF a micron, so the detour costs
+
+.. math::
+
+   t = 6.4 \cdot 0.173 \cdot 2D + 0.5 \cdot 0.0323 \cdot 0.173 \cdot (2D)^2
+     \approx 2.2\,D + 0.011\,D^2 \ \mathrm{ps}
+
+We allow a fix 40 ps of detour at SS, 3.4% of the 1,176 ps period. That is
+the setup margin that the top keeps above zero at sign-off (its goal is
++35 ps), so a fix on such a path still meets timing, and every path of the
+fabric domain (2.5 ns) has far more. A fix on a path with less margin than
+its detour needs a new layout in any case. ``D`` = 16 um gives 38.3 ps.
+
+The groups sit on a grid whose pitch is at most 16 um both ways, one group
+in the middle of each grid cell, so that every point of the area lies within
+16 um (Manhattan) of a group. The area is where a level's function cells
+are:
+
+- the tile's core, 104.112 x 40.23 um, in 7 x 3 groups at 14.87 x 13.41 um,
+  so at most 14.1 um from a group;
+- the top's control region north of tile 7, 118.368 x 22.344 um, where
+  every cell of the synthesized top is placed, in 8 x 2 groups at
+  14.80 x 11.17 um, so at most 13.0 um from a group. The port buffers in
+  the strips beside the column and the repeaters along it are the layout's
+  own, and a change replaces them with a wire, not with logic.
+
+Count and area
+~~~~~~~~~~~~~~
+
+Against the function's cell area of release 1.4's final layouts (fill, decap
+and tap cells aside):
+
+=====  ======  ======  =========  ==================  =======
+level  groups  cells   area um²   function area um²   share
+=====  ======  ======  =========  ==================  =======
+tile   21      294     33.68      2,397.8             1.40%
+top    16      224     25.66      1,824.5             1.41%
+=====  ======  ======  =========  ==================  =======
+
+Both lie within the 0.5% to 2% that the plan allows. The outlines stay
+release 1.4's, so the starting utilization stays 52% of the function's
+cells, and the routed utilization with the spares is reported.
+
+Clock domains
+~~~~~~~~~~~~~
+
+In the tile every spare gate hangs on the tile gate's output, directly
+below the tile gate as a row gate does. Every tile flop then keeps two gate
+levels above it, and the spare flops count as gated. In the top a group
+takes the clock of most flops within 16 um of its centre (``clk`` where
+there is a tie): the groups beside the AHB slave are on ``fab_clk``, the
+others on ``clk``. The scan stitch puts every spare flop into a chain of its
+domain.
+
+Power
+~~~~~
+
+A spare flop behind its closed gate draws leakage only. The gate's clock pin
+toggles with its parent's clock, the tile gate's in the tile and the port
+clock in the top, and takes its share of the tree above it. These are the
+spares' own power (review row M3), read by group from the base's power
+reports at three corners, and they must stay within 1% of the level's full
+load. The base's full load less the spares' power must stay within 1% of
+release 1.4's reference at every corner and seed.
+
+Keeping them
+~~~~~~~~~~~~
+
+The groups are made by ``flow/spares.tcl``, run after the first global
+placement and before the chains are stitched. It reads the rows, the fixed
+cells, the blockages and the flops' places by query, puts each group into
+the free row segment nearest its grid point and holds it there (FIRM), so
+the later placement works around it. Logic cells, ties and the tie nets are
+kept from resizing and removal on creation. The spare gates and flops stay
+free until the tree is built and the chains are stitched, because the tree
+builder and the stitch cannot connect a kept cell, and are kept from then on
+(``flow/spares_keep.tcl``, which first checks that every spare flop is in a
+chain and behind its own gate, and every gate on a clock). The change's
+session releases the spares that it uses (review row M4).
+
+Goals of the base
+~~~~~~~~~~~~~~~~~
+
+Set in both sign-off configurations before the first base layout, from
+release 1.4: ``die_area_um2`` at most 4,505 (tile) and 48,684 (top), setup
+at least +11 ps and +35 ps, hold at least +5 ps, ``power_mw`` below release
+1.3's (3.568 mW and 33.048 mW), and throughput 8 and 4. The own checks are
+release 1.4's (flat timing with +31 ps of setup at SS and +5 ps of hold at
+FF, port registers within 5% of the period, scan shift through every chain,
+the four-state reset simulation, SLVT share, the gating check with spares
+counted, IR within the shares, power at three seeds and three corners),
+with the spares' power and the reference check of review row M3.

@@ -1,0 +1,4 @@
+# The tree is built, so the spare clock gates and flops are kept before the
+# top's repair after the tree (flow/prf_top/cts_repair.tcl).
+source $::env(FLOW_DIR_SPARES)/spares_keep.tcl
+source $::env(FLOW_DIR_SPARES)/prf_top/cts_repair.tcl

@@ -1,0 +1,17 @@
+# FIRST PLACEMENT
+# Placed once, untimed, as for the chains. The spare groups then take their
+# places by the grid and the chains are stitched with the spare flops in
+# them (flow/prf_top/scan_stitch.tcl).
+set unplaced 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  global_placement -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+source $::env(FLOW_DIR_SPARES)/spares.tcl
+source $::env(FLOW_DIR_SPARES)/prf_top/scan_stitch.tcl
