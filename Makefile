@@ -526,3 +526,4 @@ include scripts/lp_checks.mk
 include scripts/r96.mk
 include scripts/eco2.mk
 include scripts/eco2_bench.mk
+include scripts/spare.mk

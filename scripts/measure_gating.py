@@ -12,6 +12,7 @@ FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)\w*_ASAP7_")
 GATE = re.compile(r"^ICG\w*_ASAP7_")
 REPEATER = re.compile(r"^(BUF|HB|INV)\w*_ASAP7_")
 OUTPUTS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
+SPARE_FLOP = re.compile(r"^spare_g\d+_flop$")
 
 
 def net_name(text):
@@ -119,6 +120,8 @@ def main():
     parser.add_argument("--tile", required=True, help="netlist of the tile")
     parser.add_argument("--top", required=True, help="netlist of the top, with the tiles as instances")
     parser.add_argument("--limit", type=float, default=LIMIT)
+    parser.add_argument("--spare-groups", type=int, nargs=2, metavar=("TILE", "TOP"),
+                        help="spare groups of each level, whose flops must sit behind their own group's gate")
     args = parser.parse_args()
 
     tile, tile_flops, tile_gates, _ = measure(args.tile)
@@ -159,6 +162,18 @@ def main():
     share = gated / flops if flops else 0.0
     if share < args.limit:
         problems.append(f"gated share {100 * share:.1f}% under {100 * args.limit:.0f}%")
+
+    # SPARE FLOPS
+    # Counted above like every other flop. Each must hang below its own
+    # group's gate, which in the tile hangs below the tile gate.
+    if args.spare_groups:
+        for level, traced, groups in ((tile, tile_flops, args.spare_groups[0]), (top, top_flops, args.spare_groups[1])):
+            spares = {name: gates for name, (gates, _) in traced.items() if SPARE_FLOP.match(name)}
+            own = sum(1 for name, gates in spares.items() if gates and gates[0] == name.replace("_flop", "_icg"))
+            print(f"{level}: {len(spares)} spare flops counted, {own} behind their own group's gate")
+            if len(spares) != groups or own != groups:
+                problems.append(f"{level}: {own} of {len(spares)} spare flops behind their own gate, "
+                                f"not {groups} of {groups}")
 
     for problem in problems:
         print(f"FAIL {problem}")

@@ -124,13 +124,16 @@ $(POWER_OUT)/parasitics.log: FORCE
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # POWER
-$(POWER_OUT)/%.power.log: $(power_dumps)/%.vcd $(POWER_OUT)/parasitics.log scripts/power_report.tcl
+# A release can report with a script of its own that reads the same way.
+POWER_REPORT_SCRIPT ?= scripts/power_report.tcl
+
+$(POWER_OUT)/%.power.log: $(power_dumps)/%.vcd $(POWER_OUT)/parasitics.log $(POWER_REPORT_SCRIPT)
 	POWER_LEF="$(call tile_flow_value,TECH_LEF) $(call tile_flow_value,SC_LEF) $(call tile_flow_value,ADDITIONAL_LEFS)" \
 	  POWER_LIBERTY="$(power_libs_$(POWER_CORNER))" POWER_SDC=$(POWER_SDC) \
 	  POWER_TILE_NETLIST=$(POWER_TILE)/prf_tile.v POWER_TOP_NETLIST=$(POWER_TOP)/prf_top.v \
 	  POWER_TILES="$(POWER_TILES)" POWER_TILE_SPEF=$(POWER_TILE_SPEF) POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
 	  POWER_SCOPE=prf_tb/dut POWER_VCD=$< \
-	  $(call layout_script,$(CURDIR)/scripts/power_report.tcl,$@.new)
+	  $(call layout_script,$(CURDIR)/$(POWER_REPORT_SCRIPT),$@.new)
 	mv $@.new $@
 
 # IR MAPS
