@@ -122,11 +122,11 @@ clocks_prf_top_spare := clk fab_clk
 floorplan_script_prf_tile_spare := flow/floorplan.py
 floorplan_script_prf_top_spare := flow/prf_top/floorplan.py
 floorplan_inputs_prf_tile_spare = $(floorplan_inputs_prf_tile)
-place_inputs_prf_tile_spare = $(place_inputs_prf_tile) flow/spares.tcl $(wildcard flow/prf_tile_spare/*.tcl)
+place_inputs_prf_tile_spare = $(place_inputs_prf_tile) flow/spares.tcl flow/spare_chains.tcl $(wildcard flow/prf_tile_spare/*.tcl)
 cts_inputs_prf_tile_spare = $(cts_inputs_prf_tile) flow/spares_keep.tcl flow/prf_tile_r96/row_gates.tcl $(wildcard flow/prf_tile_spare/*.tcl)
 final_inputs_prf_tile_spare = $(final_inputs_prf_tile)
 floorplan_inputs_prf_top_spare = $(floorplan_inputs_prf_top)
-place_inputs_prf_top_spare = $(place_inputs_prf_top) flow/spares.tcl $(wildcard flow/prf_top_spare/*.tcl)
+place_inputs_prf_top_spare = $(place_inputs_prf_top) flow/spares.tcl flow/spare_chains.tcl $(wildcard flow/prf_top_spare/*.tcl)
 cts_inputs_prf_top_spare = $(cts_inputs_prf_top) flow/spares_keep.tcl $(wildcard flow/prf_top_spare/*.tcl)
 final_inputs_prf_top_spare = $(final_inputs_prf_top)
 route_eco_prf_tile_spare = $(call run_flow,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/prf_tile_r96/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco)

@@ -45,10 +45,19 @@ cell                        count  reason
 
 All cells are RVT, as the flow's flops, clock cells and ties are. Every
 logic input and the data input of the flop are tied low, so no spare
-switches. The clock gate's enable is tied low and its test enable is
-``scan_en``. The flop is a scan flop behind that gate, stitched into its
-level's chains, so it shifts in scan mode and takes no clock in functional
-mode. Outputs are left open, except the flop's, which drives the next scan
+switches. The clock gate's enable and its test enable are both on
+``scan_en``, which holds the gate closed in functional mode and open in
+shift. The flop is a scan flop behind that gate, stitched into its level's
+chains, so it shifts in scan mode and takes no clock in functional mode.
+
+The plan ties the enable low. The base's first sign-off showed why it is
+not: the timer takes a gate whose enable is a constant 0 as closed whatever
+its test enable, so the spare flops had no clock in shift mode either, and
+the scan path behind each of them went untimed in both modes (18 scan inputs
+of the tile's function flops, then its 4 scan outputs once the spare flops
+were moved to the chain tails). With the enable on ``scan_en`` the gate is
+just as closed in functional mode, draws the same power, and the timer sees
+the shift clock. A fix still drives or ties the enable by metal. Outputs are left open, except the flop's, which drives the next scan
 input.
 
 A fix that needs a register drives or ties its group's gate enable by
@@ -111,11 +120,14 @@ Clock domains
 
 In the tile every spare gate hangs on the tile gate's output, directly
 below the tile gate as a row gate does. Every tile flop then keeps two gate
-levels above it, and the spare flops count as gated. In the top a group
-takes the clock of most flops within 16 um of its centre (``clk`` where
-there is a tie): the groups beside the AHB slave are on ``fab_clk``, the
-others on ``clk``. The scan stitch puts every spare flop into a chain of its
-domain.
+levels above it, and the spare flops count as gated. In the top the groups are shared between
+``clk`` and ``fab_clk`` in proportion to their flops, at least one each.
+The fabric's groups are those nearest the centre of its flops, beside the
+AHB slave, and the others are on ``clk``. The scan stitch puts every spare flop into a chain of its
+domain, and each chain's spare flops are then moved to its tail, behind its
+last function flop. A spare flop takes no clock in functional mode, so a
+function flop behind it would have an untimed scan input and a register
+whose next state the equivalence check can't decide.
 
 Power
 ~~~~~

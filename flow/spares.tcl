@@ -4,11 +4,15 @@
 # directions, so that every point of the area lies within that Manhattan
 # distance of a group's centre. A group is one row segment that holds the
 # logic cells of SPARE_LOGIC_CELLS, a tie-low and a tie-high cell, a clock
-# gate and a scan flop behind it. Every logic input is tied low, the clock
-# gate's enable too, and its test enable is scan_en. Groups are placed
-# legally and held FIRM, so the later placement works around them.
+# gate and a scan flop behind it. Every logic input is tied low. Both
+# enables of the clock gate are on scan_en, so it is closed in functional
+# mode and open in shift. A tie on its enable would do the same, but the
+# timer takes a gate whose enable is a constant 0 as closed in shift mode
+# too, and the scan path behind its flop then goes untimed in both modes.
+# Groups are placed legally and held FIRM, so the later placement works
+# around them.
 # The flow may source this in a procedure, and the procedures below read these.
-global units site_width obstacles flops
+global units site_width obstacles
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -127,31 +131,43 @@ proc spare_clock_port {iterm} {
 }
 
 # In the tile every group hangs below the tile gate (SPARE_CLOCK_GATE), as a
-# row gate does. Elsewhere the domain of a group it is the port clock of most flops within the
-# spare distance of the group's centre, clk where none is near or on a tie.
-set flops {}
-if {$::env(SPARE_CLOCK_GATE) eq ""} {
-  foreach inst [$block getInsts] {
+# row gate does. In the top the groups are shared between clk and fab_clk in
+# proportion to their flops, at least one each, and the fabric's are the
+# groups nearest the centre of its flops, beside the AHB slave.
+proc spare_fabric_groups {points} {
+  set counts [dict create clk 0 fab_clk 0]
+  set sx 0.0
+  set sy 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
-    set box [$inst getBBox]
-    lappend flops [list [spare_clock_port [$inst findITerm CLK]] \
-      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-}
-
-proc spare_domain {cx cy} {
-  set reach [expr {round($::env(SPARE_DISTANCE_UM) * $::units)}]
-  set count [dict create clk 0 fab_clk 0]
-  foreach flop $::flops {
-    lassign $flop port x y
-    if {abs($x - $cx) + abs($y - $cy) <= $reach && [dict exists $count $port]} {
-      dict incr count $port
+    set port [spare_clock_port [$inst findITerm CLK]]
+    if {![dict exists $counts $port]} { continue }
+    dict incr counts $port
+    if {$port eq "fab_clk"} {
+      set box [$inst getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
     }
   }
-  if {[dict get $count fab_clk] > [dict get $count clk]} {
-    return fab_clk
+  set fabric [dict get $counts fab_clk]
+  set total [expr {$fabric + [dict get $counts clk]}]
+  if {$fabric == 0} {
+    utl::error FLW 989 "no fab_clk flops for the spare groups"
   }
-  return clk
+  set share [expr {max(1, min([llength $points] - 1, round([llength $points] * $fabric / double($total))))}]
+  set cx [expr {$sx / $fabric}]
+  set cy [expr {$sy / $fabric}]
+  set ranked {}
+  foreach point $points {
+    lassign $point group x y
+    lappend ranked [list $group [expr {abs($x - $cx) + abs($y - $cy)}]]
+  }
+  set chosen {}
+  foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$share - 1}]] {
+    lappend chosen [lindex $entry 0]
+  }
+  utl::info FLW 989 "spare groups on fab_clk: $share of [llength $points] ($fabric of $total flops), nearest [format %.1f [expr {$cx / 1000.0}]] [format %.1f [expr {$cy / 1000.0}]] um"
+  return $chosen
 }
 
 proc spare_connect {inst pin net} {
@@ -167,74 +183,84 @@ set scan_enable [$block findNet scan_en]
 if {$scan_enable == "NULL"} {
   utl::error FLW 984 "no net scan_en for the spare clock gates"
 }
-set logic_cells {}
-set kept_nets {}
+set points {}
 set group 0
 for {set r 0} {$r < $rows} {incr r} {
   for {set c 0} {$c < $columns} {incr c} {
-    set cx [expr {round(($ax0 + ($c + 0.5) * $column_pitch) * $units)}]
-    set cy [expr {round(($ay0 + ($r + 0.5) * $row_pitch) * $units)}]
-    set prefix [format "spare_g%02d" $group]
-    lassign [spare_place $cx $cy $group_width] row x
-    set y [[$row getBBox] yMin]
-    set orient [$row getOrient]
-
-    if {$::env(SPARE_CLOCK_GATE) ne ""} {
-      set domain clk
-      set clock_net [[[$block findInst $::env(SPARE_CLOCK_GATE)] findITerm GCLK] getNet]
-    } else {
-      set domain [spare_domain $cx $cy]
-      set clock_net [[$block findBTerm $domain] getNet]
-    }
-    if {$clock_net == "NULL"} {
-      utl::error FLW 985 "$prefix: no clock net for $domain"
-    }
-
-    set low [odb::dbNet_create $block "${prefix}_low"]
-    set high [odb::dbNet_create $block "${prefix}_high"]
-    set gated [odb::dbNet_create $block "${prefix}_gclk"]
-    $gated setSigType CLOCK
-    lappend kept_nets $low $high
-
-    set kinds [dict create]
-    foreach cell $group_cells {
-      lassign $cell kind master
-      set inst [odb::dbInst_create $block $master "${prefix}_$kind"]
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      incr x [$master getWidth]
-      dict set kinds $kind $inst
-      switch $kind {
-        tielo { spare_connect $inst L $low }
-        tiehi { spare_connect $inst H $high }
-        icg {
-          spare_connect $inst CLK $clock_net
-          spare_connect $inst ENA $low
-          spare_connect $inst SE $scan_enable
-          spare_connect $inst GCLK $gated
-        }
-        flop {
-          spare_connect $inst CLK $gated
-          spare_connect $inst D $low
-          spare_connect $inst SE $scan_enable
-        }
-        default {
-          foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-              $iterm connect $low
-            }
-          }
-          lappend logic_cells $inst
-        }
-      }
-    }
-    lappend logic_cells [dict get $kinds tielo] [dict get $kinds tiehi]
-    lappend obstacles [list [expr {$x - $group_width}] $y $x [expr {$y + $row_height}]]
-    utl::info FLW 986 "$prefix: [llength $group_cells] cells at [format %.3f [expr {($x - $group_width) / double($units)}]] [format %.3f [expr {$y / double($units)}]] um, $domain"
+    lappend points [list $group [expr {round(($ax0 + ($c + 0.5) * $column_pitch) * $units)}] \
+      [expr {round(($ay0 + ($r + 0.5) * $row_pitch) * $units)}]]
     incr group
   }
 }
+set fabric_groups {}
+if {$::env(SPARE_CLOCK_GATE) eq ""} {
+  set fabric_groups [spare_fabric_groups $points]
+}
+
+set logic_cells {}
+set kept_nets {}
+foreach point $points {
+  lassign $point group cx cy
+  set prefix [format "spare_g%02d" $group]
+  lassign [spare_place $cx $cy $group_width] row x
+  set y [[$row getBBox] yMin]
+  set orient [$row getOrient]
+
+  if {$::env(SPARE_CLOCK_GATE) ne ""} {
+    set domain clk
+    set clock_net [[[$block findInst $::env(SPARE_CLOCK_GATE)] findITerm GCLK] getNet]
+  } else {
+    set domain [expr {[lsearch -exact $fabric_groups $group] >= 0 ? "fab_clk" : "clk"}]
+    set clock_net [[$block findBTerm $domain] getNet]
+  }
+  if {$clock_net == "NULL"} {
+    utl::error FLW 985 "$prefix: no clock net for $domain"
+  }
+
+  set low [odb::dbNet_create $block "${prefix}_low"]
+  set high [odb::dbNet_create $block "${prefix}_high"]
+  set gated [odb::dbNet_create $block "${prefix}_gclk"]
+  $gated setSigType CLOCK
+  lappend kept_nets $low $high
+
+  set kinds [dict create]
+  foreach cell $group_cells {
+    lassign $cell kind master
+    set inst [odb::dbInst_create $block $master "${prefix}_$kind"]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr x [$master getWidth]
+    dict set kinds $kind $inst
+    switch $kind {
+      tielo { spare_connect $inst L $low }
+      tiehi { spare_connect $inst H $high }
+      icg {
+        spare_connect $inst CLK $clock_net
+        spare_connect $inst ENA $scan_enable
+        spare_connect $inst SE $scan_enable
+        spare_connect $inst GCLK $gated
+      }
+      flop {
+        spare_connect $inst CLK $gated
+        spare_connect $inst D $low
+        spare_connect $inst SE $scan_enable
+      }
+      default {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $low
+          }
+        }
+        lappend logic_cells $inst
+      }
+    }
+  }
+  lappend logic_cells [dict get $kinds tielo] [dict get $kinds tiehi]
+  lappend obstacles [list [expr {$x - $group_width}] $y $x [expr {$y + $row_height}]]
+  utl::info FLW 986 "$prefix: [llength $group_cells] cells at [format %.3f [expr {($x - $group_width) / double($units)}]] [format %.3f [expr {$y / double($units)}]] um, $domain"
+}
+set group [llength $points]
 
 if {$group != $::env(SPARE_GROUPS)} {
   utl::error FLW 988 "$group spare groups, not SPARE_GROUPS $::env(SPARE_GROUPS)"

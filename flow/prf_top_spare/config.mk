@@ -57,9 +57,9 @@ export DONT_BUFFER_PORTS = 1
 # are stitched (flow/prf_top_spare/first_placement.tcl), on a grid over the
 # control region, where every cell of the synthesized top is placed. A
 # group lies within SPARE_DISTANCE_UM of every point of the region (the
-# distance rule of the spare plan), which takes 8 x 2 groups. Each group
-# takes the clock of most flops within that distance, so the groups beside
-# the AHB slave are on fab_clk.
+# distance rule of the spare plan), which takes 8 x 2 groups. The groups
+# are shared between clk and fab_clk in proportion to their flops, and the
+# fabric's are those nearest the centre of its flops, beside the AHB slave.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(hook_dir)/first_placement.tcl
 export SPARE_AREA = $(CONTROL_REGION)
 export SPARE_DISTANCE_UM = 16

@@ -1,7 +1,8 @@
 # FIRST PLACEMENT
 # Placed once, untimed, as for the chains. The spare groups then take their
-# places by the grid and the chains are stitched with the spare flops in
-# them (flow/prf_top/scan_stitch.tcl).
+# places by the grid, the chains are stitched with the spare flops in them
+# (flow/prf_top/scan_stitch.tcl), and the spare flops go to the chain tails
+# (flow/spare_chains.tcl).
 set unplaced 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isPlaced]} {
@@ -15,3 +16,4 @@ if {$unplaced > 0} {
 }
 source $::env(FLOW_DIR_SPARES)/spares.tcl
 source $::env(FLOW_DIR_SPARES)/prf_top/scan_stitch.tcl
+source $::env(FLOW_DIR_SPARES)/spare_chains.tcl
