@@ -19,10 +19,16 @@ GRADE_RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile_950) $(handoff_inputs_pr
 LP_RELEASE_COMMIT := 52ec706e5a62df9915d4f81300aa44b0f3829616
 LP_RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile_lp) $(handoff_inputs_prf_top_lp))
 
+# The inputs of release 1.4's layouts stay as its release commit left them,
+# since the spare-cell base of release 1.5 builds beside it from them.
+R96_RELEASE_COMMIT := 040e376fcec91f735fc0174c8f7d9da73cb9a0a8
+R96_RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile_r96) $(handoff_inputs_prf_top_r96))
+
 release-inputs:
 	$(PYTHON) scripts/release_inputs.py --commit $(RELEASE_COMMIT) $(RELEASE_INPUTS)
 	$(PYTHON) scripts/release_inputs.py --commit $(GRADE_RELEASE_COMMIT) $(GRADE_RELEASE_INPUTS)
 	$(PYTHON) scripts/release_inputs.py --commit $(LP_RELEASE_COMMIT) $(LP_RELEASE_INPUTS)
+	$(PYTHON) scripts/release_inputs.py --commit $(R96_RELEASE_COMMIT) $(R96_RELEASE_INPUTS)
 
 # TILE AREA OF THE GRADE
 # The grade's tile keeps release 1.1's outline, and the floorplan derives the
