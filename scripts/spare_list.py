@@ -6,7 +6,7 @@ from collections import Counter
 from pathlib import Path
 
 from measure_gating import ClockTrace, read_netlist
-from spare_layout import KINDS, Layout, spare_groups
+from spare_layout import KINDS, SPARE, Layout, spare_groups
 
 
 def read_chains(path):
@@ -54,6 +54,8 @@ def main():
     trace = ClockTrace(module, inputs, aliases, instances)
     places = read_chains(args.chains)
     domains = chain_domains(args.chain_domain)
+    lengths = Counter(chain for chain, _ in places.values())
+    spares_in = Counter(chain for name, (chain, _) in places.items() if SPARE.match(name))
     problems = []
 
     def pins(name):
@@ -83,26 +85,34 @@ def main():
         if flop_gates[:1] != (f"{prefix}_icg",) or flop_domain != domain:
             problems.append(f"{prefix}_flop: clocked through {list(flop_gates)} from {flop_domain}, "
                             f"not through {prefix}_icg")
-        for name, pin, wanted in ((f"{prefix}_icg", "ENA", low), (f"{prefix}_flop", "D", low),
-                                  (f"{prefix}_tielo", "L", low), (f"{prefix}_tiehi", "H", f"{prefix}_high")):
+        for name, pin, wanted in ((f"{prefix}_flop", "D", low), (f"{prefix}_tielo", "L", low),
+                                  (f"{prefix}_tiehi", "H", f"{prefix}_high")):
             if pins(name).get(pin) != wanted:
                 problems.append(f"{name}: {pin} on {pins(name).get(pin)}, not on {wanted}")
-        for name in (f"{prefix}_icg", f"{prefix}_flop"):
-            enable = pins(name).get("SE")
+
+        # The gate's enable is on scan_en with its test enable, which keeps
+        # it closed in functional mode and open in shift.
+        for name, pin in ((f"{prefix}_icg", "ENA"), (f"{prefix}_icg", "SE"), (f"{prefix}_flop", "SE")):
+            enable = pins(name).get(pin)
             if enable is None or port(enable)[1] != "scan_en":
-                problems.append(f"{name}: SE is not on scan_en")
+                problems.append(f"{name}: {pin} is not on scan_en")
         for kind in KINDS[:10]:
             stray = [pin for pin, net in pins(f"{prefix}_{kind}").items() if pin != "Y" and net != low]
             if stray:
                 problems.append(f"{prefix}_{kind}: inputs {stray} not tied low")
 
         # SCAN CHAIN
+        # A spare flop takes no clock in functional mode, so the spare flops
+        # of a chain must be its last ones, behind every function flop.
         flop_name = f"{prefix}_flop"
         chain, position = places.get(flop_name, (None, None))
         if chain is None:
             problems.append(f"{flop_name} is in no chain")
         elif domains.get(chain) != domain:
             problems.append(f"{flop_name} is in chain {chain} ({domains.get(chain)}), not in a chain of {domain}")
+        elif position < lengths[chain] - spares_in[chain]:
+            problems.append(f"{flop_name} is at position {position} of chain {chain}, ahead of function flops "
+                            f"(the chain's last {spares_in[chain]} of {lengths[chain]} must be its spare flops)")
 
         path = " < ".join(flop_gates + (domain or "?",))
         for kind in KINDS:
@@ -126,7 +136,7 @@ def main():
     Path(args.out).write_text(header + "\n".join(rows) + "\n")
     flops = Counter(row.split()[5] for row in rows if row.split()[0].endswith("_flop"))
     print(f"{args.level}: {len(rows)} spare cells in {len(groups)} groups, flops by domain {dict(sorted(flops.items()))}, "
-          f"each in a chain of its domain, written to {args.out}")
+          f"each in a chain of its domain behind the chain's function flops, written to {args.out}")
     print(f"{args.level} spare list: PASS")
     return 0
 
