@@ -95,6 +95,8 @@ def spare_groups(layout, expected):
         match = SPARE.match(name)
         if match:
             groups.setdefault(int(match.group(1)), {})[match.group(2)] = (name, cell)
+    if not groups:
+        sys.exit(f"error: {layout.path} has no spare group")
     if sorted(groups) != list(range(expected)):
         sys.exit(f"error: {layout.path} has spare groups {sorted(groups)}, not 0 to {expected - 1}")
     for number, kinds in sorted(groups.items()):
