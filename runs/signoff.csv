@@ -67,6 +67,23 @@ prf_tile_r96,setup_slack_ns,0.034555
 prf_tile_r96,synth_cells,14496
 prf_tile_r96,timed_endpoints,7370
 prf_tile_r96,wire_length_um,175655
+prf_tile_spare,bench_cycles,1400
+prf_tile_spare,bench_operands_per_cycle,8
+prf_tile_spare,bench_window_end_ns,1293.01
+prf_tile_spare,bench_window_start_ns,115.836
+prf_tile_spare,bench_writes_per_cycle,4
+prf_tile_spare,cell_area_um2,2431.27
+prf_tile_spare,core_area_um2,4188.43
+prf_tile_spare,die_area_um2,4504.87
+prf_tile_spare,excepted_endpoints,0
+prf_tile_spare,exceptions,2
+prf_tile_spare,hold_slack_ns,0.009485
+prf_tile_spare,period_ns,1.176
+prf_tile_spare,power_mw,3.20482
+prf_tile_spare,setup_slack_ns,0.034452
+prf_tile_spare,synth_cells,14496
+prf_tile_spare,timed_endpoints,7387
+prf_tile_spare,wire_length_um,171924
 prf_top,bench_cycles,1400
 prf_top,bench_operands_per_cycle,8
 prf_top,bench_window_end_ns,1293.01
