@@ -147,7 +147,7 @@ PLACED := $(BUILD)/place/$(DESIGN).def
 flow_value = $(shell $(call run_flow,$(LEVEL),print-$(1)) | sed -n 's/^$(1): //p')
 DONT_USE = $(call flow_value,DONT_USE_CELLS)
 
-.PHONY: synth floorplan place ci-place equiv-place picture clean ci trace-check pictures check-top-chains handoff signoff signoff-releases eco-signoff grade-signoff lp-signoff r96-signoff FORCE
+.PHONY: synth floorplan place ci-place equiv-place picture clean ci trace-check pictures check-top-chains handoff signoff signoff-releases eco-signoff grade-signoff lp-signoff r96-signoff r15-signoff FORCE
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(PLACED)
@@ -216,6 +216,12 @@ CTS_DB := $(RESULTS)/4_cts.odb
 ROUTED_DB := $(RESULTS)/5_route.odb
 FINAL := $(BUILD)/final/$(DESIGN)
 VIEWS := $(BUILD)/views/$(DESIGN)
+# The base's tile ends each chain on spare flops, which take a clock in shift
+# mode only, so its model is written with scan_en free: with it held low the
+# model has no arc to scan_out, and the top's scan outputs go untimed in
+# both modes.
+view_env_prf_tile_spare := SCAN_EN_FREE=1
+
 # The top's views also need the tile's own model of the same corner.
 block_libs_prf_top = $(CURDIR)/$(TILE_BUILD)/views/prf_tile_$(1).lib
 block_libs_prf_top_950 = $(block_libs_prf_top)
@@ -292,7 +298,7 @@ ifeq ($(DESIGN),prf_top)
 	  $(call layout_script,$(CURDIR)/flow/prf_top/write_views.tcl,$(BUILD)/views/$*.log)
 else
 	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$(CORNER_LIBS_$*)" VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(FINAL).spef \
-	  VIEW_SDC=$< VIEW_LIBRARY=$(DESIGN)_$* VIEW_LIB=$@ VIEW_LEF=$(if $(filter slow,$*),$(VIEWS).lef) \
+	  VIEW_SDC=$< VIEW_LIBRARY=$(DESIGN)_$* VIEW_LIB=$@ VIEW_LEF=$(if $(filter slow,$*),$(VIEWS).lef) $(view_env_$(LEVEL)) \
 	  $(call layout_script,$(CURDIR)/flow/write_views.tcl,$(BUILD)/views/$*.log)
 endif
 
@@ -378,6 +384,14 @@ ci:
 	$(SIGNOFF) run signoff/prf_top_r96.toml --only lock,design,bench --out $(CI)/prf_top_r96
 	$(MAKE) synth LEVEL=prf_tile_r96
 	$(MAKE) synth LEVEL=prf_top_r96
+	$(MAKE) eco2-src eco2-spec-check
+	$(SIGNOFF) run signoff/prf_tile_spare.toml --only lock,design,bench --out $(CI)/prf_tile_spare
+	$(SIGNOFF) run signoff/prf_top_spare.toml --only lock,design,bench --out $(CI)/prf_top_spare
+	$(SIGNOFF) run signoff/prf_top_eco2.toml --only lock,design,bench --out $(CI)/prf_top_eco2
+	$(MAKE) eco2-bench-checks
+	$(MAKE) synth LEVEL=prf_tile_spare
+	$(MAKE) synth LEVEL=prf_top_spare
+	$(MAKE) eco2-synth
 include scripts/power.mk
 
 # PICTURES FOR THE DOCUMENTS
@@ -426,11 +440,12 @@ signoff:
 	$(MAKE) r96-src
 	status=0; rm -f build/later-failed.txt; \
 	  { $(MAKE) lp-signoff > build/lp-signoff.log 2>&1 || echo lp-signoff >> build/later-failed.txt; \
-	    $(MAKE) r96-signoff > build/r96-signoff.log 2>&1 || echo r96-signoff >> build/later-failed.txt; } & later=$$!; \
+	    $(MAKE) r96-signoff > build/r96-signoff.log 2>&1 || echo r96-signoff >> build/later-failed.txt; \
+	    $(MAKE) r15-signoff > build/r15-signoff.log 2>&1 || echo r15-signoff >> build/later-failed.txt; } & later=$$!; \
 	  $(MAKE) signoff-releases || status=1; wait $$later; \
-	  tail -40 build/lp-signoff.log build/r96-signoff.log; \
+	  tail -40 build/lp-signoff.log build/r96-signoff.log build/r15-signoff.log; \
 	  if [ -s build/later-failed.txt ]; then echo "failed:" $$(cat build/later-failed.txt); status=1; fi; exit $$status
-	status=0; tables='power-seeds-1.1-check lp-power-seeds r96-power-seeds'; pids=(); \
+	status=0; tables='power-seeds-1.1-check lp-power-seeds r96-power-seeds spare-power-seeds eco2-power-seeds'; pids=(); \
 	  for table in $$tables; do $(MAKE) $$table > build/$$table.log 2>&1 & pids+=($$!); done; \
 	  index=0; for table in $$tables; do \
 	    wait $${pids[$$index]} || { status=1; echo "$$table failed"; }; index=$$((index + 1)); tail -25 build/$$table.log; \
@@ -514,6 +529,22 @@ r96-signoff:
 	$(MAKE) r96-own-checks
 	$(SIGNOFF) run signoff/prf_tile_r96.toml --release
 	$(SIGNOFF) run signoff/prf_top_r96.toml --release
+# Release 1.5: the spare-cell base, signed off and fixed, and then the
+# metal-only change on it, with its own checks and the release bars.
+r15-signoff:
+	$(MAKE) r96-src eco2-src
+	$(MAKE) r96-bench-check eco2-spec-check eco2-bench eco2-bench-checks eco2-trace-check
+	$(MAKE) final views LEVEL=prf_tile_spare
+	$(MAKE) final views LEVEL=prf_top_spare
+	$(MAKE) spare-power-seeds POWER_CORNER_LIST=TT
+	$(MAKE) spare-own-checks
+	$(SIGNOFF) run signoff/prf_tile_spare.toml --release
+	$(SIGNOFF) run signoff/prf_top_spare.toml --release
+	$(MAKE) eco2
+	$(MAKE) eco2-power-seeds POWER_CORNER_LIST=TT
+	$(MAKE) eco2-own-checks
+	$(SIGNOFF) run signoff/prf_top_eco2.toml --release
+
 include scripts/gate_force.mk
 include scripts/mutant_runs.mk
 include scripts/eco.mk
