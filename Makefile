@@ -130,6 +130,7 @@ place_inputs_prf_top_spare = $(place_inputs_prf_top) flow/spares.tcl flow/spare_
 cts_inputs_prf_top_spare = $(cts_inputs_prf_top) flow/spares_keep.tcl $(wildcard flow/prf_top_spare/*.tcl)
 final_inputs_prf_top_spare = $(final_inputs_prf_top)
 route_eco_prf_tile_spare = $(call run_flow,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/prf_tile_r96/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+route_eco_prf_top_spare = $(call run_flow,$(LEVEL),run RUN_SCRIPT=$(CURDIR)/flow/prf_top_spare/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 RTL := $(rtl_$(LEVEL))
 BLACKBOXES := $(blackboxes_$(LEVEL))

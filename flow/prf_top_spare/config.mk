@@ -106,5 +106,14 @@ export HOLD_SLACK_MARGIN = 5
 # the margin above, 12 ps leaves the block's inputs the tile's own hold margin.
 export PORT_HOLD_OFFSET = 12
 
+# ROUTING
+# After routing, the RVT buffers of the input paths into the tiles below
+# PORT_SETUP_TARGET_PS take their LVT twin unless hold then falls below its
+# margin (flow/prf_top_spare/route_eco.tcl). In the base's first layouts
+# these paths set the worst setup (+18.95 to +29.55 ps in the flow), with
+# hold buffers that the repair after the tree had put in and that routing
+# left 15 to 23 ps above the margin at FF.
+export PORT_SETUP_TARGET_PS = 45
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(level_dir)/final_rc.tcl
