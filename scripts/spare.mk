@@ -118,8 +118,10 @@ spare-utilization:
 # unread drivers (scripts/spare_power_report.tcl).
 SPARE_POWER_GOALS := --half-goal-pct 58
 SPARE_POWER_SEEDS := $(POWER_SEEDS_OUT)/release-1.5-base
+SPARE_SIGNOFF_TILE := build/signoff/prf_tile_spare
+SPARE_SIGNOFF_TOP := build/signoff/prf_top_spare
 power_release_1_5_base = POWER_TILE=$(SPARE_TILE)/final POWER_TOP=$(SPARE_TOP)/final \
-  POWER_SIGNOFF_TILE=build/signoff/prf_tile_spare POWER_SIGNOFF_TOP=build/signoff/prf_top_spare POWER_TB=$(R96_TB)/prf_tb.sv \
+  POWER_SIGNOFF_TILE=$(SPARE_SIGNOFF_TILE) POWER_SIGNOFF_TOP=$(SPARE_SIGNOFF_TOP) POWER_TB=$(R96_TB)/prf_tb.sv \
   POWER_SDC=constraints/prf_top_r96_func.sdc TILE_FLOW=$(SPARE_FLOW) POWER_REPORT_SCRIPT=scripts/spare_power_report.tcl \
   CELL_MODEL_OPTIONS="--gate-model tests/models/ICGx1_ASAP7_75t_R.v"
 
