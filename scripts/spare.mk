@@ -21,7 +21,8 @@ SPARE_CHECK_VARS = GRADE_TILE_LEVEL=prf_tile_spare GRADE_TOP_LEVEL=prf_top_spare
 SPARE_OWN_CHECKS := spare-check-top-chains spare-measure-slvt spare-measure-gating spare-scan-shift \
   spare-reset-sim-final spare-flat-timing spare-lists spare-distance spare-utilization
 
-.PHONY: spare-own-checks $(SPARE_OWN_CHECKS) spare-power-layouts spare-power-seeds spare-power-table
+.PHONY: spare-own-checks $(SPARE_OWN_CHECKS) spare-power-layouts spare-power-seeds spare-power-ratios spare-power-spares \
+  spare-power-table
 
 # Every check runs even after one has failed, and the failed ones are named
 # at the end.
@@ -125,32 +126,39 @@ power_release_1_5_base = POWER_TILE=$(SPARE_TILE)/final POWER_TOP=$(SPARE_TOP)/f
   POWER_SDC=constraints/prf_top_r96_func.sdc TILE_FLOW=$(SPARE_FLOW) POWER_REPORT_SCRIPT=scripts/spare_power_report.tcl \
   CELL_MODEL_OPTIONS="--gate-model tests/models/ICGx1_ASAP7_75t_R.v"
 
-define spare_power_tables
-	status=0; \
-	$(PYTHON) scripts/power_seeds.py --release release-1.5-base --folder $(SPARE_POWER_SEEDS) \
-	  --corners $(POWER_CORNER_LIST) > $(SPARE_POWER_SEEDS)/table.txt || status=1; \
-	cat $(SPARE_POWER_SEEDS)/table.txt; \
-	$(PYTHON) scripts/spare_power.py --release release-1.5-base --folder $(SPARE_POWER_SEEDS) \
-	  --tile-netlist $(SPARE_TILE_FINAL).v --top-netlist $(SPARE_TOP_FINAL).v --reference-table $(R96_POWER_REFERENCE) \
-	  --corners $(POWER_CORNER_LIST) --details $(SPARE_POWER_SEEDS)/spares > $(SPARE_POWER_SEEDS)/spares.txt || status=1; \
-	cat $(SPARE_POWER_SEEDS)/spares.txt; \
-	exit $$status
-endef
+# The base's table: idle and half load against full load in every report
+spare_power_ratios = $(PYTHON) scripts/power_seeds.py --release release-1.5-base --folder $(SPARE_POWER_SEEDS) \
+  --corners $(POWER_CORNER_LIST) > $(SPARE_POWER_SEEDS)/table.txt
+
+# The spares' own power by level, and the base less its spares against the reference
+spare_power_spares = $(PYTHON) scripts/spare_power.py --release release-1.5-base --folder $(SPARE_POWER_SEEDS) \
+  --tile-netlist $(SPARE_TILE_FINAL).v --top-netlist $(SPARE_TOP_FINAL).v --reference-table $(R96_POWER_REFERENCE) \
+  --corners $(POWER_CORNER_LIST) --details $(SPARE_POWER_SEEDS)/spares > $(SPARE_POWER_SEEDS)/spares.txt
 
 spare-power-layouts:
 	for file in $(foreach kind,v def spef,$(SPARE_TILE_FINAL).$(kind) $(SPARE_TOP_FINAL).$(kind)); do \
 	  test -s $$file || { echo "FAIL power seeds: $$file is missing"; exit 1; }; \
 	done
 
+# Both tables are printed, also where the first fails.
 spare-power-seeds: $(R96_SRC)/.patched spare-power-layouts
 	$(call power_seed_runs,release-1.5-base,$(power_release_1_5_base),POWER_GOALS="$(SPARE_POWER_GOALS)")
-	$(spare_power_tables)
+	status=0; $(spare_power_ratios) || status=1; cat $(SPARE_POWER_SEEDS)/table.txt; \
+	$(spare_power_spares) || status=1; cat $(SPARE_POWER_SEEDS)/spares.txt; exit $$status
 
-# The reports again from the power logs as they stand, and both tables
-spare-power-table:
+# The reports again from the power logs as they stand, and the base's table
+spare-power-ratios:
 	set -e; for seed in $(POWER_SEED_LIST); do for corner in $(POWER_CORNER_LIST); do \
 	  $(MAKE) --no-print-directory power-report $(power_release_1_5_base) POWER=$(SPARE_POWER_SEEDS)/seed$$seed \
 	    POWER_SEED=$$seed POWER_CORNER=$$corner POWER_GOALS="$(SPARE_POWER_GOALS)" > $(SPARE_POWER_SEEDS)/seed$$seed-$$corner.log 2>&1 \
 	    || echo "report exit $$?" >> $(SPARE_POWER_SEEDS)/seed$$seed-$$corner.log; \
 	done; done
-	$(spare_power_tables)
+	status=0; $(spare_power_ratios) || status=1; cat $(SPARE_POWER_SEEDS)/table.txt; exit $$status
+
+# The spares' table from the power reports as they stand
+spare-power-spares:
+	status=0; $(spare_power_spares) || status=1; cat $(SPARE_POWER_SEEDS)/spares.txt; exit $$status
+
+spare-power-table:
+	+status=0; $(MAKE) --no-print-directory spare-power-ratios || status=1; \
+	$(MAKE) --no-print-directory spare-power-spares || status=1; exit $$status
