@@ -84,3 +84,40 @@ reason = "scan flops are swapped in and stitched by placement after the floorpla
 
 [power]
 workload = "test=workload,seed=1"
+
+# FAULTS
+# The base's own checks on the tile, each planted in a copy of the build.
+[[fault]]
+name = "spare_tile_flop_above_gate"
+build = "python3 tests/faults/spare_clock.py --netlist build/prf_tile_spare/final/prf_tile.v --group 7"
+command = "make spare-measure-gating THREADS=4"
+says = "prf_tile: 20 of 21 spare flops behind their own gate"
+needs = ["build/prf_tile_spare/final/prf_tile.v", "build/prf_top_spare/final/prf_top.v"]
+
+[[fault]]
+name = "spare_tile_third_slvt"
+build = "python3 tests/faults/slvt_cells.py --def build/prf_tile_spare/final/prf_tile.def"
+command = "make spare-measure-slvt THREADS=4"
+says = "limit 28% at every level: FAIL"
+needs = ["build/prf_tile_spare/final/prf_tile.def", "build/prf_top_spare/final/prf_top.def"]
+
+[[fault]]
+name = "spare_tile_scan_inputs_swapped"
+build = "python3 scripts/break_chain.py --netlist build/prf_tile_spare/final/prf_tile.v --chains build/prf_tile_spare/place/scan_chains.txt --chain 0 --position 100 --out build/prf_tile_spare/final/prf_tile.v"
+command = "make spare-scan-shift THREADS=4"
+says = "FAIL chain 0 has"
+needs = ["build/prf_tile_spare/final/prf_tile.v", "build/prf_top_spare/final/prf_top.v", "build/prf_tile_spare/place/scan_chains.txt", "build/prf_top_spare/place/scan_chains.txt"]
+
+[[fault]]
+name = "spare_tile_group_moved"
+build = "python3 tests/faults/move_spare_group.py --def build/prf_tile_spare/final/prf_tile.def --group 0 --dx 40"
+command = "make spare-distance THREADS=4"
+says = "(Manhattan) of a spare group's centre: FAIL"
+needs = ["build/prf_tile_spare/final/prf_tile.def", "build/prf_top_spare/final/prf_top.def", "build/prf_top_spare/synth/prf_top.v"]
+
+[[fault]]
+name = "spare_tile_flop_out_of_chain"
+build = "sed -i '/ spare_g05_flop/d' build/prf_tile_spare/place/scan_chains.txt"
+command = "make spare-lists THREADS=4"
+says = "FAIL prf_tile: spare_g05_flop is in no chain"
+needs = ["build/prf_tile_spare/final/prf_tile.def", "build/prf_tile_spare/final/prf_tile.v", "build/prf_tile_spare/place/scan_chains.txt", "build/prf_top_spare/final/prf_top.def", "build/prf_top_spare/final/prf_top.v", "build/prf_top_spare/place/scan_chains.txt"]
