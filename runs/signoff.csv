@@ -174,3 +174,21 @@ prf_top_r96,setup_slack_ns,0.041063
 prf_top_r96,synth_cells,7544
 prf_top_r96,timed_endpoints,14370
 prf_top_r96,wire_length_um,167469
+prf_top_spare,bench_cycles,1400
+prf_top_spare,bench_operands_per_cycle,8
+prf_top_spare,bench_window_end_ns,1293.01
+prf_top_spare,bench_window_start_ns,115.836
+prf_top_spare,bench_writes_per_cycle,4
+prf_top_spare,cell_area_um2,1834.16
+prf_top_spare,core_area_um2,47555.5
+prf_top_spare,die_area_um2,48683.7
+prf_top_spare,excepted_endpoints,1740
+prf_top_spare,exceptions,26
+prf_top_spare,hold_slack_ns,0.007202
+prf_top_spare,max_delays_ns,1.176
+prf_top_spare,period_ns,1.176
+prf_top_spare,power_mw,29.9868
+prf_top_spare,setup_slack_ns,0.038912
+prf_top_spare,synth_cells,7544
+prf_top_spare,timed_endpoints,14381
+prf_top_spare,wire_length_um,168532
