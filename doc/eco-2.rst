@@ -167,3 +167,64 @@ FF, port registers within 5% of the period, scan shift through every chain,
 the four-state reset simulation, SLVT share, the gating check with spares
 counted, IR within the shares, power at three seeds and three corners),
 with the spares' power and the reference check of review row M3.
+
+The change
+----------
+
+The change is ``eco2/rtl.patch`` on release 1.4's RTL. Synthesis of the
+patched top with the base's settings (``make eco2-synth``) gives the error
+register a next state of 16 cells, counted back to registers and ports with
+the decodes that it shares, and folds ``ID`` bit 0 and ``STATUS`` bit 1 into
+the read multiplexer. No tie carries ``ID`` bit 0 (review row M5): it is a
+decode of the ``ID`` offset ORed into ``ahb_hrdata[0]``.
+
+Mapping
+~~~~~~~
+
+The base already holds every decode that the change needs: the read-data
+enable, the set (``~fab_reset`` and the first ERROR cycle, which the
+response logic decodes for ``ahb_hresp``), the fabric reset and four partial
+decodes of the word index. The change is built from them and 18 spare cells
+of four groups, three of them on ``fab_clk``:
+
+======================  ==========================================  ================================================
+spare                   function                                    inputs
+======================  ==========================================  ================================================
+``spare_g01_nand0``     not (index bits 0, 1, 8, 9 and 7:4 low)     two partial decodes
+``spare_g01_nand1``     not (read enable and index bits 3:2 low)    partial decode, read-data enable
+``spare_g01_nor0``      read of ``ID``                              the two above
+``spare_g01_ao0``       ``ahb_hrdata[0]`` of release 1.5            read of ``ID`` (and the group's tie-high), old bit 0
+``spare_g09_nand0``     not (index is 2 in bits 0, 1, 8, 9, 7:4)    two partial decodes
+``spare_g09_nor0``      read of ``STATUS``                          the one above, ``spare_g01_nand1``
+``spare_g00_ao0``       ``ahb_hrdata[1]`` of release 1.5            read of ``STATUS``, ``ERROR``, old bit 1
+``spare_g10_buf0``      port buffer of ``ahb_hwdata[1]``            the port
+``spare_g10_nor0``      write data phase                            ``phase_valid_q`` and ``phase_write_q`` (QN)
+``spare_g09_nand1``     not (write data phase and ``hwdata[1]``)    the two above
+``spare_g09_nor1``      clear, but for index bits 3:2               the one above, ``spare_g09_nand0``
+``spare_g09_xor0``      fabric reset or set                         fabric reset, set (never both high)
+``spare_g10_ao0``       gate enable: clear, reset or set            the three above, partial decode
+``spare_g09_icg``       clock gate of ``ERROR`` (``ENA``)           gate enable
+``spare_g09_inv0``      next value, inverted                        set
+``spare_g09_flop``      ``ERROR`` on its ``QN``                     the one above
+======================  ==========================================  ================================================
+
+The flop loads only when its gate opens, on a fabric reset, a set or a
+clear, and then takes the set, which is low in a reset cycle. The set and
+the reset therefore win over a clear, as the interface asks, and no
+multiplexer holds the bit. The flop stays at the tail of fabric chain 36,
+and its gate keeps ``scan_en`` on its test enable. Both read-data terms are
+ORed in ahead of the port buffers, whose inputs move to the new nets. No
+input of the old logic is freed, so no tie is added to it, and the change
+uses one existing tie cell (``spare_g01_tiehi``).
+
+Bound on rerouted nets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mapping touches 33 nets: 14 new nets, 15 existing nets that gain or
+lose a pin (nine decodes and flop outputs, the two read-data nets ahead of
+the port buffers, ``ahb_hwdata[1]``, the end of chain 36, one tie-high net
+and the branch of ``scan_en`` that the gate's enable leaves), and the
+tie-low nets of the four groups. The bound is 36, which leaves room for one
+timing fix from a spare buffer (a net split in two and a tie net). The ``[frozen]`` goals of the change are therefore ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and
+``nets_rerouted`` at most 36.

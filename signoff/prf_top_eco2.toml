@@ -6,6 +6,50 @@ synth = "build/eco2/synth/prf_top.v"
 def = "build/eco2/final/prf_top.def"
 gds = "build/eco2/final/prf_top.gds"
 
+# FROZEN BASE
+# The start is the base's final top as DEF, since sign-off's reader is
+# older than the router's database.
+[frozen]
+start = "build/prf_top_spare/final/prf_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "engineering change 2 is made on metal alone: spare cells of the base are wired on M2 to M5 under the trunks and the grid, and no cell is added, removed, moved or resized"
+
+# GOALS OF THE CHANGE
+# Set before the layout was edited (Engineering change 2 on spare cells,
+# section Bound on rerouted nets), and release 1.4's timing and power goals.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 36
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.035
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "power_mw"
+max = 33.048
+
 # MODES
 [[mode]]
 name = "func"
