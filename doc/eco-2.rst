@@ -184,8 +184,8 @@ Mapping
 The base already holds every decode that the change needs: the read-data
 enable, the set (``~fab_reset`` and the first ERROR cycle, which the
 response logic decodes for ``ahb_hresp``), the fabric reset and four partial
-decodes of the word index. The change is built from them and 18 spare cells
-of four groups, three of them on ``fab_clk``:
+decodes of the word index. The change is built from them and 16 spare cells
+of four groups, two of which are on ``fab_clk``:
 
 ======================  ==========================================  ================================================
 spare                   function                                    inputs
@@ -213,7 +213,10 @@ clear, and then takes the set, which is low in a reset cycle. The set and
 the reset therefore win over a clear, as the interface asks, and no
 multiplexer holds the bit. The flop stays at the tail of fabric chain 36,
 and its gate keeps ``scan_en`` on its test enable. Both read-data terms are
-ORed in ahead of the port buffers, whose inputs move to the new nets. No
+ORed in where the old read data leaves its logic: bit 1 ahead of its port
+buffer, bit 0 ahead of its repeater, since the net from that repeater to
+the port buffer runs on M6 and M7 and must not be routed again. The inputs
+of the port buffer and the repeater move to the new nets. No
 input of the old logic is freed, so no tie is added to it, and the change
 uses one existing tie cell (``spare_g01_tiehi``).
 
@@ -221,8 +224,7 @@ Bound on rerouted nets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The mapping touches 33 nets: 14 new nets, 15 existing nets that gain or
-lose a pin (nine decodes and flop outputs, the two read-data nets ahead of
-the port buffers, ``ahb_hwdata[1]``, the end of chain 36, one tie-high net
+lose a pin (nine decodes and flop outputs, the two old read-data nets, ``ahb_hwdata[1]``, the end of chain 36, one tie-high net
 and the branch of ``scan_en`` that the gate's enable leaves), and the
 tie-low nets of the four groups. The bound is 36, which leaves room for one
 timing fix from a spare buffer (a net split in two and a tie net). The ``[frozen]`` goals of the change are therefore ``cells_added``,

@@ -13,7 +13,9 @@
 #   _01844_  phase_index_q[7:4] all low
 #   _01840_  phase_index_q[3:2] all low
 #   net1154  QN of spare_g09_flop, the end of fabric chain 36
-#   ahb_hrdata_0_port, ahb_hrdata_1_port  read data bits 0 and 1 ahead of their port buffers
+#   net2827  read data bit 0 ahead of its repeater (rebuffer2833), whose
+#            output runs on M6 and M7 to the port buffer and stays as it is
+#   ahb_hrdata_1_port  read data bit 1 ahead of its port buffer
 
 set eco_new_nets {
   eco2_id_upper_n eco2_read_low_n eco2_id_read eco2_hrdata_0
@@ -33,9 +35,9 @@ set eco_connect {
   {spare_g01_nor0 Y eco2_id_read}
   {spare_g01_ao0 A1 eco2_id_read}
   {spare_g01_ao0 A2 spare_g01_high}
-  {spare_g01_ao0 B ahb_hrdata_0_port}
+  {spare_g01_ao0 B net2827}
   {spare_g01_ao0 Y eco2_hrdata_0}
-  {port_buffer_ahb_hrdata_0 A eco2_hrdata_0}
+  {rebuffer2833 A eco2_hrdata_0}
 
   {spare_g09_nand0 A _01829_}
   {spare_g09_nand0 B _01844_}

@@ -87,6 +87,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# NETS ON THE UPPER LAYERS
+# The change reroutes on M2 to M5 only, so a touched net that the base wired
+# on M6 or above would lose those wires from masks that must not change.
+set shape [odb::dbShape]
+foreach name [lsort [dict keys $touched]] {
+  set wire [[find_net $block $name] getWire]
+  if {$wire eq "NULL"} { continue }
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set layer [[[$shape getTechVia] getTopLayer] getRoutingLevel]
+    } else {
+      set layer [[$shape getTechLayer] getRoutingLevel]
+    }
+    if {$layer >= 6} {
+      error "net $name is wired on routing level $layer, above M5"
+    }
+  }
+}
+
 # WIRING OF TOUCHED NETS
 set routed {}
 foreach name [lsort [dict keys $touched]] {
