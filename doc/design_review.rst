@@ -485,3 +485,69 @@ registers". Severities are graded as for the grade above.
      - ``make release-inputs`` in CI, seen to fail on an edited release 1.3
        input; the tree hook's count of 112 gates in the derivative's tile
        (``FLW-0963``)
+   * - M1
+     - A tile spare flop with no gate of its own must hang on a row or port
+       gate (open about 4% of cycles at full load) to keep two gate levels
+       above every tile flop, so a fix that needs a register loaded every
+       cycle gets the wrong data, and moving its clock pin breaks the frozen
+       clock tree.
+     - medium
+     - Every spare group holds a spare clock gate with its scan flop behind
+       it; in the tile the gate hangs directly below the tile gate. The gate
+       is closed in functional mode and open in shift: its enable and test
+       enable are both on ``scan_en``, not on a tie, because the timer takes
+       a gate with a constant-0 enable as closed in shift mode too and left
+       the scan path behind each spare flop untimed in both modes. Spare
+       flops sit at the tails of their chains. A fix drives the enable by
+       metal; the change does so for ``spare_g09_icg``.
+     - The base's tile sign-off (``constrained``, ``equiv``), the gating
+       check with spares counted and scan shift through every chain (own
+       checks of the base), and the change's use of ``spare_g09_flop``
+       behind its own gate (the change's ``equiv`` and ``rtl``, the bench of
+       release 1.5)
+   * - M2
+     - Read-to-clear loses the bit on a narrow read: a byte read of
+       ``STATUS`` at 0x009 is answered as a word read, the master keeps lane
+       1 only, and bit 1 is cleared unseen.
+     - medium
+     - ``STATUS[1]`` is write-one-to-clear with ``ahb_hwdata[1]``; reads
+       have no side effect; the interface tells software to clear it with a
+       word write, as for ``CONTROL``.
+     - Bench runs of the change (``+test=ahb``): narrow reads leave the bit
+       set, a word write of one clears it, a write of zero keeps it; the
+       deliberate bugs ``read_clears_error`` and ``narrow_read_clears`` are
+       caught (``make eco2-bench-checks``)
+   * - M3
+     - The power allowance covered the spares' leakage only, but a clocked
+       spare flop draws about 0.5 uW at SS, 6 to 40 times its whole group's
+       leakage.
+     - medium
+     - Spare flops sit behind closed spare gates (M1). The spares' own
+       power, leakage and clock pins with their tree share, is at most 1% of
+       the level's full load, and the base's full load less it is within 1%
+       of release 1.4's reference.
+     - The base's power table with the spares read by group at three seeds
+       and three corners against release 1.4's reference
+       (``make spare-power-seeds``)
+   * - M4
+     - Keeping the spares from resizing and removal on creation stops the
+       tree builder and the scan stitch from connecting spare flops.
+     - low
+     - Spare logic cells and their tie nets are kept on creation; spare
+       gates and flops are kept only after the tree and the chains
+       (``flow/spares_keep.tcl``, which first checks that each flop is in a
+       chain and behind its own gate); the change's edit releases the spares
+       that it uses.
+     - The base's tree and scan stages (``FLW-0993``: 42 and 32 spare gates
+       and flops kept), the spare-cell lists (``make spare-lists``)
+   * - M5
+     - The plan counted an ``ID`` tie for version 3, but synthesis folds the
+       constant ``ID`` into the read mux, so no tie carries bit 0.
+     - low
+     - Version bit 0 is a decode of the ``ID`` offset (two of the base's
+       partial decodes through a NAND2, the read enable and the third
+       through another, joined by a NOR2) ORed into ``ahb_hrdata[0]`` by an
+       AO21, all spares, counted in the planned mapping and the bound on
+       nets rerouted.
+     - The change's ``equiv`` and ``rtl`` proofs; every ``ID`` read of the
+       bench expects 0x5052_6003 (deliberate bug ``id_version_2``)
