@@ -546,6 +546,41 @@ the views are told apart only by their folder and manifest. The two sizes
 must therefore never be loaded into one library, netlist or timing session:
 a chip that holds both must rename one of them first.
 
+Spare cells and engineering change 2 (release 1.5)
+--------------------------------------------------
+
+Release 1.5 is release 1.4 with spare cells in both levels and one change
+to the AHB-Lite slave made on metal alone. Its ports, pins, outlines,
+clocks, budgets and bumps are release 1.4's, with these differences:
+
+- ``STATUS[1]`` (``ERROR``) is set by every ERROR response of the slave and
+  cleared by a write to ``STATUS`` with ``ahb_hwdata[1]`` high; a fabric
+  reset clears it and a core reset keeps it. Reads have no side effect.
+  Software must clear it with a word write of 0x0000_0002. The interface
+  gives the cycle in which it is set and what a ``STATUS`` access in either
+  ERROR cycle sees.
+- ``ahb_hwdata[1]`` is read, so it is no longer among the unread AHB inputs,
+  and it has a buffer at its pin like every other used port.
+- The ``ID`` register reads 0x5052_6003.
+- Each tile holds 21 spare groups and the top 16, each of two inverters, a
+  buffer, two NAND2, two NOR2, an AO21, an OA211, an XOR2, a tie-low, a
+  tie-high, a clock gate and a scan flop. The change uses 16 cells of four
+  of the top's groups; the tiles' spares are all free. The spare-cell lists
+  (instance, cell, place, clock domain, chain) of both levels are in the
+  hand-off, and a later metal fix should start from them.
+- Every spare flop is the last flop or among the last flops of its scan
+  chain (its chain report gives its place), and takes a clock in shift mode
+  only, since its gate's enable and test enable are both on ``scan_en``.
+  The tile's model is written with ``scan_en`` free, so it holds the arcs of
+  both modes.
+- The views are in ``handoff/release-1.5/`` (text views, spare lists and
+  manifest) and ``build/handoff_r15/`` (``make r15-handoff``): the base's
+  tile and the changed top.
+
+Release 1.5 and release 1.4 keep the module names and sizes of each other,
+so the rule above holds for them too: never load both into one library,
+netlist or timing session.
+
 Status
 ------
 
