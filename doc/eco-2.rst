@@ -83,20 +83,32 @@ We allow a fix 40 ps of detour at SS, 3.4% of the 1,176 ps period. That is
 the setup margin that the top keeps above zero at sign-off (its goal is
 +35 ps), so a fix on such a path still meets timing, and every path of the
 fabric domain (2.5 ns) has far more. A fix on a path with less margin than
-its detour needs a new layout in any case. ``D`` = 16 um gives 38.3 ps.
+its detour needs a new layout in any case. 40 ps gives ``D`` = 16.67 um.
 
-The groups sit on a grid whose pitch is at most 16 um both ways, one group
-in the middle of each grid cell, so that every point of the area lies within
-16 um (Manhattan) of a group. The area is where a level's function cells
-are:
+The groups sit one in the middle of each cell of a grid. A point of a cell
+lies at most half its width plus half its height from the middle, so the
+grid takes the fewest groups whose half pitches add up to 16.67 um or less.
+The area is where a level's function cells are:
 
-- the tile's core, 104.112 x 40.23 um, in 7 x 3 groups at 14.87 x 13.41 um,
-  so at most 14.1 um from a group;
+- the tile's core, 104.112 x 40.23 um, in 8 x 2 groups at 13.01 x
+  20.12 um, at most 16.56 um from a group;
 - the top's control region north of tile 7, 118.368 x 22.344 um, where
-  every cell of the synthesized top is placed, in 8 x 2 groups at
-  14.80 x 11.17 um, so at most 13.0 um from a group. The port buffers in
-  the strips beside the column and the repeaters along it are the layout's
-  own, and a change replaces them with a wire, not with logic.
+  every cell of the synthesized top is placed, in 11 x 1 groups at 10.76 x
+  22.34 um, at most 16.55 um from a group. The port buffers in the strips
+  beside the column and the repeaters along it are the layout's own, and a
+  change replaces them with a wire, not with logic.
+
+The plan's first grid took a pitch of at most 16 um in both directions, a
+stricter rule than the distance asks, and placed 21 groups in the tile and
+16 in the top. On that base the spares' own power came to 1.16 to 1.21% of
+the tiles' full load and 1.50 to 1.57% of the top's (review row M3 allows
+1%): a spare gate below the tile gate takes its share of the tile gate's
+tree, and in the top the tree builder gave every spare gate's one-flop
+branch buffers of its own, up to three in a row on ``fab_clk``. The grid
+now takes the fewest groups that the distance allows, and in the top each
+spare gate moves to the nearest leaf of its clock once the tree is built
+(``flow/prf_top_spare/spare_clocks.tcl``), and the buffers left without a
+load are removed.
 
 Count and area
 ~~~~~~~~~~~~~~
@@ -107,8 +119,8 @@ and tap cells aside):
 =====  ======  ======  =========  ==================  =======
 level  groups  cells   area um²   function area um²   share
 =====  ======  ======  =========  ==================  =======
-tile   21      294     33.68      2,397.8             1.40%
-top    16      224     25.66      1,824.5             1.41%
+tile   16      224     25.66      2,397.8             1.07%
+top    11      154     17.64      1,824.5             0.97%
 =====  ======  ======  =========  ==================  =======
 
 Both lie within the 0.5% to 2% that the plan allows. The outlines stay

@@ -1,8 +1,7 @@
 # SPARE CELLS
 # Groups of spare cells on a grid over SPARE_AREA (x0 y0 x1 y1 in um), one
-# group in each grid cell, whose pitch is at most SPARE_DISTANCE_UM in both
-# directions, so that every point of the area lies within that Manhattan
-# distance of a group's centre. A group is one row segment that holds the
+# group in the middle of each grid cell, so that every point of the area
+# lies within SPARE_DISTANCE_UM (Manhattan) of a group's centre. A group is one row segment that holds the
 # logic cells of SPARE_LOGIC_CELLS, a tie-low and a tie-high cell, a clock
 # gate and a scan flop behind it. Every logic input is tied low. Both
 # enables of the clock gate are on scan_en, so it is closed in functional
@@ -43,13 +42,26 @@ foreach cell $group_cells {
 }
 
 # GRID
+# A point of a grid cell lies at most half its width plus half its height
+# from the cell's middle, so the grid takes the fewest groups whose half
+# pitches add up to SPARE_DISTANCE_UM or less.
 lassign $::env(SPARE_AREA) ax0 ay0 ax1 ay1
-set pitch $::env(SPARE_DISTANCE_UM)
-set columns [expr {int(ceil(($ax1 - $ax0) / $pitch))}]
-set rows [expr {int(ceil(($ay1 - $ay0) / $pitch))}]
-set column_pitch [expr {($ax1 - $ax0) / $columns}]
-set row_pitch [expr {($ay1 - $ay0) / $rows}]
-utl::info FLW 981 "spare grid: $columns x $rows groups, pitch [format %.2f $column_pitch] x [format %.2f $row_pitch] um"
+set reach $::env(SPARE_DISTANCE_UM)
+set width [expr {$ax1 - $ax0}]
+set height [expr {$ay1 - $ay0}]
+set columns 0
+for {set r 1} {$height / $r >= 2 * $reach} {incr r} {}
+for {} {$r <= int(ceil($height / 0.27))} {incr r} {
+  set c [expr {int(ceil($width / (2 * $reach - $height / $r)))}]
+  if {$columns == 0 || $r * $c < $columns * $rows} {
+    set columns $c
+    set rows $r
+  }
+  if {$c == 1} { break }
+}
+set column_pitch [expr {$width / $columns}]
+set row_pitch [expr {$height / $rows}]
+utl::info FLW 981 "spare grid: $columns x $rows groups, pitch [format %.2f $column_pitch] x [format %.2f $row_pitch] um, at most [format %.2f [expr {($column_pitch + $row_pitch) / 2}]] um from a group"
 
 # OCCUPIED SPANS
 # Fixed and firm cells (taps, port buffers, tiles, earlier groups) and

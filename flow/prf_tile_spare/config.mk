@@ -37,11 +37,11 @@ export MAX_ROUTING_LAYER = M5
 # stitched (flow/prf_tile_spare/first_placement.tcl). Each group is 14 cells
 # in one row segment, 5.94 um long, and a group lies within
 # SPARE_DISTANCE_UM of every point of the core (the distance rule of the
-# spare plan), which takes 7 x 3 groups.
+# spare plan), which takes 8 x 2 groups.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/first_placement.tcl
 export SPARE_AREA = $(CORE_AREA)
-export SPARE_DISTANCE_UM = 16
-export SPARE_GROUPS = 21
+export SPARE_DISTANCE_UM = 16.67
+export SPARE_GROUPS = 16
 export SPARE_LOGIC_CELLS = inv0:INVx1_ASAP7_75t_R inv1:INVx1_ASAP7_75t_R buf0:BUFx2_ASAP7_75t_R \
   nand0:NAND2x1_ASAP7_75t_R nand1:NAND2x1_ASAP7_75t_R nor0:NOR2x1_ASAP7_75t_R nor1:NOR2x1_ASAP7_75t_R \
   ao0:AO21x1_ASAP7_75t_R oa0:OA211x2_ASAP7_75t_R xor0:XOR2x1_ASAP7_75t_R

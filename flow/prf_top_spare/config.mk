@@ -57,13 +57,13 @@ export DONT_BUFFER_PORTS = 1
 # are stitched (flow/prf_top_spare/first_placement.tcl), on a grid over the
 # control region, where every cell of the synthesized top is placed. A
 # group lies within SPARE_DISTANCE_UM of every point of the region (the
-# distance rule of the spare plan), which takes 8 x 2 groups. The groups
+# distance rule of the spare plan), which takes 11 x 1 groups. The groups
 # are shared between clk and fab_clk in proportion to their flops, and the
 # fabric's are those nearest the centre of its flops, beside the AHB slave.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(hook_dir)/first_placement.tcl
 export SPARE_AREA = $(CONTROL_REGION)
-export SPARE_DISTANCE_UM = 16
-export SPARE_GROUPS = 16
+export SPARE_DISTANCE_UM = 16.67
+export SPARE_GROUPS = 11
 export SPARE_LOGIC_CELLS = inv0:INVx1_ASAP7_75t_R inv1:INVx1_ASAP7_75t_R buf0:BUFx2_ASAP7_75t_R \
   nand0:NAND2x1_ASAP7_75t_R nand1:NAND2x1_ASAP7_75t_R nor0:NOR2x1_ASAP7_75t_R nor1:NOR2x1_ASAP7_75t_R \
   ao0:AO21x1_ASAP7_75t_R oa0:OA211x2_ASAP7_75t_R xor0:XOR2x1_ASAP7_75t_R
