@@ -559,3 +559,4 @@ include scripts/r96.mk
 include scripts/eco2.mk
 include scripts/eco2_bench.mk
 include scripts/spare.mk
+include scripts/eco2_checks.mk
