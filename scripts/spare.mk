@@ -8,8 +8,8 @@ SPARE_TILE_FINAL := $(SPARE_TILE)/final/prf_tile
 SPARE_TOP_FINAL := $(SPARE_TOP)/final/prf_top
 SPARE_TILE_CHAINS := $(SPARE_TILE)/place/scan_chains.txt
 SPARE_TOP_CHAINS := $(SPARE_TOP)/place/scan_chains.txt
-SPARE_TILE_GROUPS := 21
-SPARE_TOP_GROUPS := 16
+SPARE_TILE_GROUPS := 16
+SPARE_TOP_GROUPS := 11
 SPARE_FLOW := prf_tile_spare
 spare_flow_value = $(shell $(call run_flow,$(SPARE_FLOW),print-$(1)) | sed -n 's/^$(1): //p')
 spare_lefs = $(call spare_flow_value,SC_LEF) $(call spare_flow_value,ADDITIONAL_LEFS)
@@ -88,14 +88,17 @@ spare-lists:
 	  --groups $(SPARE_TOP_GROUPS) --out $(SPARE_OUT)/prf_top_spare_cells.txt || status=1; \
 	exit $$status
 
-# In the top only the synthesized cells count as the function, since the
-# port buffers and repeaters of the layout give way to wire in a change.
+# The distance is the spare plan's, from 40 ps of detour at SS. In the top
+# only the synthesized cells count as the function, since the port buffers
+# and repeaters of the layout give way to wire in a change.
+SPARE_DISTANCE_UM := 16.67
+
 spare-distance:
 	+status=0; \
 	$(PYTHON) scripts/spare_distance.py --level prf_tile --def $(SPARE_TILE_FINAL).def --lef $(spare_lefs) \
-	  --groups $(SPARE_TILE_GROUPS) || status=1; \
+	  --groups $(SPARE_TILE_GROUPS) --distance-um $(SPARE_DISTANCE_UM) || status=1; \
 	$(PYTHON) scripts/spare_distance.py --level prf_top --def $(SPARE_TOP_FINAL).def --lef $(spare_lefs) \
-	  --groups $(SPARE_TOP_GROUPS) --synthesized $(SPARE_TOP)/synth/prf_top.v || status=1; \
+	  --groups $(SPARE_TOP_GROUPS) --distance-um $(SPARE_DISTANCE_UM) --synthesized $(SPARE_TOP)/synth/prf_top.v || status=1; \
 	exit $$status
 
 spare-utilization:

@@ -7,9 +7,6 @@ from pathlib import Path
 
 from spare_layout import SPARE, Layout, group_centre, spare_groups
 
-DISTANCE_UM = 16.0
-
-
 def synthesized_names(path):
     if not Path(path).is_file():
         sys.exit(f"error: {path} is missing")
@@ -29,7 +26,7 @@ def main():
     parser.add_argument("--groups", type=int, required=True)
     parser.add_argument("--synthesized", help="netlist whose instances are the level's function cells; "
                                               "every standard cell but fill, decap, taps and spares without it")
-    parser.add_argument("--distance-um", type=float, default=DISTANCE_UM)
+    parser.add_argument("--distance-um", type=float, required=True)
     args = parser.parse_args()
 
     layout = Layout(args.layout, args.lef)

@@ -91,7 +91,7 @@ workload = "test=workload,seed=1"
 name = "spare_tile_flop_above_gate"
 build = "python3 tests/faults/spare_clock.py --netlist build/prf_tile_spare/final/prf_tile.v --group 7"
 command = "make spare-measure-gating THREADS=4"
-says = "prf_tile: 20 of 21 spare flops behind their own gate"
+says = "prf_tile: 15 of 16 spare flops behind their own gate"
 needs = ["build/prf_tile_spare/final/prf_tile.v", "build/prf_top_spare/final/prf_top.v"]
 
 [[fault]]

@@ -122,7 +122,7 @@ needs = ["build/prf_tile_spare/final/prf_tile.v", "build/prf_top_spare/final/prf
 name = "spare_top_flop_ungated"
 build = "python3 tests/faults/spare_clock.py --netlist build/prf_top_spare/final/prf_top.v --group 2"
 command = "make spare-measure-gating THREADS=4"
-says = "prf_top: 15 of 16 spare flops behind their own gate"
+says = "prf_top: 10 of 11 spare flops behind their own gate"
 needs = ["build/prf_tile_spare/final/prf_tile.v", "build/prf_top_spare/final/prf_top.v"]
 
 [[fault]]
