@@ -50,10 +50,15 @@ foreach net [$block getNets] {
 }
 
 # MOVE AND PRUNE
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g\d+_icg$} [$inst getName]]} {
+    lappend gates $inst
+  }
+}
 set moved 0
 set removed 0
-foreach gate [$block getInsts] {
-  if {![regexp {^spare_g\d+_icg$} [$gate getName]]} { continue }
+foreach gate $gates {
   set clock [[$gate findITerm CLK] getNet]
   set port [spare_port $clock]
   if {$port eq ""} {
