@@ -131,12 +131,7 @@ Clock domains
 ~~~~~~~~~~~~~
 
 In the tile every spare gate hangs on the tile gate's output, directly
-below the tile gate as a row gate does, through one buffer of their own
-beside the tree above the row and port gates. In that tree's groups their
-load slowed the clock to the row gates, which raised the tile's hold
-requirement at its inputs by 8 ps at FF and nearly doubled the top's hold
-buffers (2,655 against release 1.4's 1,355, most of them on ``res_data``),
-for 0.6 mW more in the top at full load. Every tile flop then keeps two gate
+below the tile gate as a row gate does. Every tile flop then keeps two gate
 levels above it, and the spare flops count as gated. In the top the groups are shared between
 ``clk`` and ``fab_clk`` in proportion to their flops, at least one each.
 The fabric's groups are those nearest the centre of its flops, beside the
@@ -211,18 +206,18 @@ spare                   function                                    inputs
 ``spare_g01_nand1``     not (read enable and index bits 3:2 low)    partial decode, read-data enable
 ``spare_g01_nor0``      read of ``ID``                              the two above
 ``spare_g01_ao0``       ``ahb_hrdata[0]`` of release 1.5            read of ``ID`` (and the group's tie-high), old bit 0
-``spare_g02_nand0``     not (index is 2 in bits 0, 1, 8, 9, 7:4)    two partial decodes
-``spare_g02_nor0``      read of ``STATUS``                          the one above, ``spare_g01_nand1``
+``spare_g09_nand0``     not (index is 2 in bits 0, 1, 8, 9, 7:4)    two partial decodes
+``spare_g09_nor0``      read of ``STATUS``                          the one above, ``spare_g01_nand1``
 ``spare_g00_ao0``       ``ahb_hrdata[1]`` of release 1.5            read of ``STATUS``, ``ERROR``, old bit 1
-``spare_g03_buf0``      port buffer of ``ahb_hwdata[1]``            the port
-``spare_g03_nor0``      write data phase                            ``phase_valid_q`` and ``phase_write_q`` (QN)
-``spare_g02_nand1``     not (write data phase and ``hwdata[1]``)    the two above
-``spare_g02_nor1``      clear, but for index bits 3:2               the one above, ``spare_g02_nand0``
-``spare_g02_xor0``      fabric reset or set                         fabric reset, set (never both high)
-``spare_g03_ao0``       gate enable: clear, reset or set            the three above, partial decode
-``spare_g02_icg``       clock gate of ``ERROR`` (``ENA``)           gate enable
-``spare_g02_inv0``      next value, inverted                        set
-``spare_g02_flop``      ``ERROR`` on its ``QN``                     the one above
+``spare_g10_buf0``      port buffer of ``ahb_hwdata[1]``            the port
+``spare_g10_nor0``      write data phase                            ``phase_valid_q`` and ``phase_write_q`` (QN)
+``spare_g09_nand1``     not (write data phase and ``hwdata[1]``)    the two above
+``spare_g09_nor1``      clear, but for index bits 3:2               the one above, ``spare_g09_nand0``
+``spare_g09_xor0``      fabric reset or set                         fabric reset, set (never both high)
+``spare_g10_ao0``       gate enable: clear, reset or set            the three above, partial decode
+``spare_g09_icg``       clock gate of ``ERROR`` (``ENA``)           gate enable
+``spare_g09_inv0``      next value, inverted                        set
+``spare_g09_flop``      ``ERROR`` on its ``QN``                     the one above
 ======================  ==========================================  ================================================
 
 The flop loads only when its gate opens, on a fabric reset, a set or a
@@ -241,11 +236,9 @@ Bound on rerouted nets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The mapping touches 33 nets: 14 new nets, 15 existing nets that gain or
-lose a pin (nine decodes and flop outputs, the two old read-data nets,
-``ahb_hwdata[1]``, the end of chain 36, one tie-high net and the branch of
-``scan_en`` that the gate's enable leaves), and the tie-low nets of the
-four groups. The bound is 36, which leaves room for one timing fix from a
-spare buffer (a net split in two and a tie net). The ``[frozen]`` goals of
-the change are therefore ``cells_added``, ``cells_removed``,
-``cells_moved`` and ``cells_resized`` at 0 and
+lose a pin (nine decodes and flop outputs, the two old read-data nets, ``ahb_hwdata[1]``, the end of chain 36, one tie-high net
+and the branch of ``scan_en`` that the gate's enable leaves), and the
+tie-low nets of the four groups. The bound is 36, which leaves room for one
+timing fix from a spare buffer (a net split in two and a tie net). The ``[frozen]`` goals of the change are therefore ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and
 ``nets_rerouted`` at most 36.

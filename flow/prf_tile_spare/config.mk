@@ -81,8 +81,6 @@ export UPPER_TREE_SIZES = BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t
 export UPPER_TREE_SPREAD_PS = 4
 export UPPER_TREE_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
 export UPPER_TREE_GATE_CELL = ICGx3_ASAP7_75t_R
-# The spare gates' own buffer below the tile gate
-export UPPER_TREE_SPARE_BUFFER = BUFx6f_ASAP7_75t_R
 export LOWER_TREE_BUFFER = BUFx6f_ASAP7_75t_R
 # A cell for the buffer below each row gate; empty keeps the tree builder's.
 export LOWER_TREE_ROW_BUFFER =

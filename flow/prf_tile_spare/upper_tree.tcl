@@ -135,18 +135,11 @@ if {$::env(LOWER_TREE_ROW_BUFFER) ne ""} {
 # (by x), and each column into UPPER_TREE_ROWS groups of equal count (by y),
 # so that every group buffer drives the same number of gate pins and the
 # group delays match.
-# The spare gates are kept out of the groups (see SPARE GATES below).
 set points {}
-set spare_points {}
 foreach name $pins {
   set inst [$block findInst $name]
   set box [$inst getBBox]
-  set point [list $name [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-  if {[regexp {^spare_g\d+_icg$} $name]} {
-    lappend spare_points $point
-  } else {
-    lappend points $point
-  }
+  lappend points [list $name [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 set columns $::env(UPPER_TREE_COLUMNS)
 set rows $::env(UPPER_TREE_ROWS)
@@ -206,39 +199,6 @@ for {set g 0} {$g < $groups} {incr g} {
     $iterm connect $net
   }
   utl::info FLW 964 "upper tree group $g: [llength $members($g)] gates, buffer at [format %.1f [expr {$cx / 1000.0}]] [format %.1f [expr {$cy / 1000.0}]] um"
-}
-
-# SPARE GATES
-# The spare gates hang on one buffer of their own on the trunk, beside the
-# group buffers, so they sit below the tile gate with the row gates. Among
-# the groups their load slowed the tree to the row gates, which raised the
-# tile's hold requirement at its inputs and the top's hold buffers with it.
-# On the tile gate's own output their flops came 40 ps before the earliest
-# function flop at FF, and below a group buffer 20 ps after the latest,
-# and the tile's model gives the clock's earliest and latest arrival from
-# all flops, spare ones among them.
-if {[llength $spare_points] > 0} {
-  set sx 0.0
-  set sy 0.0
-  foreach point $spare_points {
-    set sx [expr {$sx + [lindex $point 1]}]
-    set sy [expr {$sy + [lindex $point 2]}]
-  }
-  set sx [expr {$sx / [llength $spare_points]}]
-  set sy [expr {$sy / [llength $spare_points]}]
-  set buffer [odb::dbInst_create $block [$db findMaster $::env(UPPER_TREE_SPARE_BUFFER)] "upper_tree_spare_buffer"]
-  set net [odb::dbNet_create $block "upper_tree_spare_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $root_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {int($sx)}] [expr {int($sy)}]
-  $buffer setPlacementStatus PLACED
-  foreach point $spare_points {
-    set iterm [[$block findInst [lindex $point 0]] findITerm CLK]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  utl::info FLW 978 "spare gates: [llength $spare_points] on a buffer of their own ($::env(UPPER_TREE_SPARE_BUFFER)) on the trunk"
 }
 detailed_placement
 
