@@ -88,15 +88,20 @@ its detour needs a new layout in any case. 40 ps gives ``D`` = 16.67 um.
 The groups sit one in the middle of each cell of a grid. A point of a cell
 lies at most half its width plus half its height from the middle, so the
 grid takes the fewest groups whose half pitches add up to 16.67 um or less.
-The area is where a level's function cells are:
+The function cells are the cells of a level's synthesized netlist, and the
+area is where they are placed:
 
 - the tile's core, 104.112 x 40.23 um, in 8 x 2 groups at 13.01 x
   20.12 um, at most 16.56 um from a group;
 - the top's control region north of tile 7, 118.368 x 22.344 um, where
   every cell of the synthesized top is placed, in 11 x 1 groups at 10.76 x
-  22.34 um, at most 16.55 um from a group. The port buffers in the strips
-  beside the column and the repeaters along it are the layout's own, and a
-  change replaces them with a wire, not with logic.
+  22.34 um, at most 16.55 um from a group.
+
+Port buffers, repeaters and hold buffers are the layout's own, and a change
+replaces them with a wire, not with logic. In the tile the port buffers sit
+at the core's edge, and two of them lie 16.77 and 16.93 um from the nearest
+group, whose segment lies 0.3 um from its grid point; the tile's
+synthesized cells lie within 16.55 um.
 
 The plan's first grid took a pitch of at most 16 um in both directions, a
 stricter rule than the distance asks, and placed 21 groups in the tile and
@@ -131,15 +136,30 @@ Clock domains
 ~~~~~~~~~~~~~
 
 In the tile every spare gate hangs on the tile gate's output, directly
-below the tile gate as a row gate does. Every tile flop then keeps two gate
-levels above it, and the spare flops count as gated. In the top the groups are shared between
+below the tile gate as a row gate does, in the groups of the tree above the
+row and port gates. Every tile flop then keeps two gate levels above it, and
+the spare flops count as gated. In the top the groups are shared between
 ``clk`` and ``fab_clk`` in proportion to their flops, at least one each.
 The fabric's groups are those nearest the centre of its flops, beside the
-AHB slave, and the others are on ``clk``. The scan stitch puts every spare flop into a chain of its
-domain, and each chain's spare flops are then moved to its tail, behind its
-last function flop. A spare flop takes no clock in functional mode, so a
-function flop behind it would have an untimed scan input and a register
-whose next state the equivalence check can't decide.
+AHB slave, and the others are on ``clk``. Once the tree is built each spare
+gate moves to the nearest leaf net of its clock. The scan stitch puts every
+spare flop into a chain of its domain, and each chain's spare flops are
+then moved to its tail, behind its last function flop. A spare flop takes
+no clock in functional mode, so a function flop behind it would have an
+untimed scan input and a register whose next state the equivalence check
+can't decide.
+
+The spare gates' load in the tile's groups slows the clock to the row gates
+a little, and the tile's hold requirement at ``res_data`` rose by 8 ps at
+FF. The top's repair gives those inputs hold buffers: 2,655 in the base's
+top against 1,355 in release 1.4's, about 0.6 mW at full load. We tried a
+buffer of the spare gates' own, in three places (the tile gate's output,
+below a group buffer and on the trunk). It kept the requirement at release
+1.4's, or its clock came outside the function flops' (below a group buffer
+20 ps after the latest at FF), and with the two placements that the top was
+laid out on, its tree moved against the tiles and its setup in the flow fell
+from +41.8 ps to +33.8 and +15.5 ps, on the port paths into the tiles,
+against a goal of +35 ps at sign-off. The gates stay in the groups.
 
 Power
 ~~~~~

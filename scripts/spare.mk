@@ -96,7 +96,7 @@ SPARE_DISTANCE_UM := 16.67
 spare-distance:
 	+status=0; \
 	$(PYTHON) scripts/spare_distance.py --level prf_tile --def $(SPARE_TILE_FINAL).def --lef $(spare_lefs) \
-	  --groups $(SPARE_TILE_GROUPS) --distance-um $(SPARE_DISTANCE_UM) || status=1; \
+	  --groups $(SPARE_TILE_GROUPS) --distance-um $(SPARE_DISTANCE_UM) --synthesized $(SPARE_TILE)/synth/prf_tile.v || status=1; \
 	$(PYTHON) scripts/spare_distance.py --level prf_top --def $(SPARE_TOP_FINAL).def --lef $(spare_lefs) \
 	  --groups $(SPARE_TOP_GROUPS) --distance-um $(SPARE_DISTANCE_UM) --synthesized $(SPARE_TOP)/synth/prf_top.v || status=1; \
 	exit $$status
