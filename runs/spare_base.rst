@@ -10,55 +10,49 @@ Fixed layouts
 -------------
 
 Both levels were built by ``make final views LEVEL=prf_tile_spare`` and
-``LEVEL=prf_top_spare`` (8 threads) from commit ``f5df95e``, the last commit
-that touches the base's layout inputs:
+``LEVEL=prf_top_spare`` (8 threads) from commit ``dc057e0``, whose layout
+inputs are those of ``0a00482``. The same inputs built the same files twice,
+MD5 for MD5:
 
-===========================================  ====================================
-file                                         MD5
-===========================================  ====================================
-``build/prf_tile_spare/final/prf_tile.def``  ``f442e0fbda8c6be58a136fe5984a6d4b``
-``build/prf_tile_spare/final/prf_tile.gds``  ``e8d803d8143b792eb0bcbd73b1788ec0``
-``build/prf_top_spare/final/prf_top.def``    ``05407d29f76e59e44c56775de96bbc3d``
-``build/prf_top_spare/final/prf_top.gds``    ``d70a42d2b402c56a69360f0ecb070e41``
-===========================================  ====================================
+============================================  ====================================
+file                                          MD5
+============================================  ====================================
+``build/prf_tile_spare/final/prf_tile.def``   ``e9a8603a8f4cae29594c38843f32044c``
+``build/prf_tile_spare/final/prf_tile.gds``   ``36280743197d367a4351c6761f3c605b``
+``build/prf_top_spare/final/prf_top.def``     ``ff5a55097b6cf053bcafd1bfdfba954c``
+``build/prf_top_spare/final/prf_top.gds``     ``feae729711859d1204d528c059b060a7``
+============================================  ====================================
 
 Sign-off
 --------
 
-=====================  ====================  ====================
-figure                 tile                  top
-=====================  ====================  ====================
-verdict                SIGNOFF PASS          29 checks passed,
-                                             ``faults`` in error
-setup at SS            +34.5 ps (goal +11)   +38.9 ps (goal +35)
-hold                   +9.5 ps (goal +5)     +7.2 ps (goal +5)
-``power_mw``           3.205 (below 3.568)   29.987 (below 33.048)
-``die_area_um2``       4,504.9               48,684
-cell area              2,431.3 um²           1,834.2 um²
-=====================  ====================  ====================
-
-The tile's run was recorded with ``--record``. The top's run failed only
-its ``faults`` check: the three planted faults of the base's power table
-need the table's logs, which ``make r15-signoff`` makes before the sign-off
-and which did not exist yet, so their commands failed without the fault.
-Every other check passed, DRC on its drawn windows and ``levels``
-included.
+The sign-off figures of the fixed base are recorded below once its runs
+end. The first base's were: tile SIGNOFF PASS (+34.5 ps setup, +9.5 ps
+hold, 3.205 mW), top every check but ``faults`` (+38.9 ps, +7.2 ps,
+29.987 mW).
 
 Spare groups
 ------------
 
-``flow/spares.tcl`` placed 21 groups in the tile (7 x 3, pitch 14.87 x
-13.41 um) and 16 in the top's control region (8 x 2, 14.80 x 11.17 um), 14
-cells each (33.68 and 25.66 um²). In the top 4 of 16 groups went to
-``fab_clk`` (438 of 1,691 flops are fabric flops): ``spare_g02``,
-``g09``, ``g10`` and ``g11``, nearest the fabric flops' centre at (37.6,
-392.6) um. ``flow/spare_chains.tcl`` moved all 21 and 16 spare flops to
-the tails of their chains, and ``flow/spares_keep.tcl`` kept 42 and 32
-spare gates and flops after the tree, each found in a chain and behind its
-own gate.
+``flow/spares.tcl`` placed 16 groups in the tile (8 x 2, pitch 13.01 x
+20.12 um) and 11 in the top's control region (11 x 1, 10.76 x 22.34 um),
+14 cells each (25.66 and 17.64 um²). In the top 3 of 11 groups went to
+``fab_clk`` (438 of 1,691 flops are fabric flops): ``spare_g02``, ``g03``
+and ``g04``, nearest the fabric flops' centre at (37.6, 392.6) um.
+``flow/spare_chains.tcl`` moved all 16 and 11 spare flops to the tails of
+their chains. In the top ``flow/prf_top_spare/spare_clocks.tcl`` moved the
+11 spare gates to leaf nets of their clocks and removed the 13 buffers that
+the tree builder had given their branches alone. ``flow/spares_keep.tcl``
+then kept 32 and 22 spare gates and flops, each found in a chain and behind
+its own gate.
 
-What the first layouts showed
------------------------------
+How the base got here
+---------------------
+
+The first base (21 and 16 groups) was laid out and signed off before any
+change was mapped, and the change was mapped and laid out on it. Its power
+table then failed review row M3, so the base was laid out again and the
+change mapped again on the new one. What each layout showed:
 
 - The tile's first sign-off failed ``constrained`` (18 scan inputs of
   function flops untimed in both modes) and ``equiv`` (the 18 spare flops
@@ -75,8 +69,20 @@ What the first layouts showed
   repair after the tree. Once routed these held 15 to 23 ps above the hold
   margin at FF, so a stage after routing sets the RVT buffers of such paths
   below +45 ps to LVT where hold keeps its margin
-  (``flow/prf_top_spare/route_eco.tcl``): 46 paths, 75 cells, flow setup
-  +19.0 to +35.9 ps, hold unchanged at +7.3 ps.
+  (``flow/prf_top_spare/route_eco.tcl``): on the first base 46 paths and 75
+  cells, flow setup +19.0 to +35.9 ps; on the fixed base 18 cells, +26.5 to
+  +41.8 ps, hold unchanged at +5.8 ps (the flow's view, with its 12 ps hold
+  offset at the inputs).
+- The first base's power table failed M3 at every seed and corner: the
+  spares drew 1.16 to 1.21% of the tiles' full load and 1.50 to 1.57% of
+  the top's, against 1%. The grid took a pitch of at most 16 um both ways,
+  stricter than the distance asks, and in the top the tree builder had
+  given each spare gate's one-flop branch buffers of its own. The grid now
+  takes the fewest groups that the distance allows (16.67 um from the 40 ps
+  detour), and the top's spare gates move to leaf nets once the tree is
+  built.
+- A buffer of the tile's spare gates' own was tried in three places; it is
+  not kept (Engineering change 2 on spare cells, section Clock domains).
 
 The top's clock tree
 --------------------
