@@ -93,11 +93,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/route_layers.tcl
 # Leakage recovery: after routing, LVT cells with at least the candidate
 # slack go to RVT, and any path that falls below the floor gets its cells
 # back (flow/prf_tile_r96/route_eco.tcl, as in release 1.4). Spare cells are
-# RVT and never candidates. The floor keeps the sign-off goal
-# of +11 ps with the flow's extracted view up to 9 ps more hopeful than it.
-# Cells on paths from and to the ports keep their flavour (a port floor of
-# one period), so that the tile's interface timing, which the top reads from
-# the tile's views, stays the flow's.
-export RECOVERY_SETUP_FLOOR_PS = 20
+# RVT and never candidates. Cells on paths from and to the ports keep their
+# flavour (a port floor of one period), so that the tile's interface timing,
+# which the top reads from the tile's views, stays the flow's. The floor is
+# above release 1.4's 20 ps: flat timing of the base at SS, which holds +31
+# ps, reads the tile's inner paths as the flow does, and on the base's first
+# fixed layouts an address-to-operand path in tile 4 read +26.6 ps there,
+# the recovery's end in the flow (+36.2 ps at the tile's sign-off).
+export RECOVERY_SETUP_FLOOR_PS = 34
 export RECOVERY_PORT_FLOOR_PS = 1176
 export RECOVERY_CANDIDATE_SLACK_PS = 20
