@@ -10,17 +10,18 @@ Fixed layouts
 -------------
 
 Both levels were built by ``make final views LEVEL=prf_tile_spare`` and
-``LEVEL=prf_top_spare`` (8 threads) from commit ``dc057e0``, whose layout
-inputs are those of ``0a00482``. The same inputs built the same files twice,
-MD5 for MD5:
+``LEVEL=prf_top_spare`` (8 threads) from commit ``663fc86``. The top's DEF
+is the same file as with the layout inputs of ``0a00482``, built twice, and
+the tile's differs from that build only by the higher floor of its leakage
+stage (see below):
 
 ============================================  ====================================
 file                                          MD5
 ============================================  ====================================
-``build/prf_tile_spare/final/prf_tile.def``   ``e9a8603a8f4cae29594c38843f32044c``
-``build/prf_tile_spare/final/prf_tile.gds``   ``36280743197d367a4351c6761f3c605b``
+``build/prf_tile_spare/final/prf_tile.def``   ``09cba55afe8f238336698a97ec7345f3``
+``build/prf_tile_spare/final/prf_tile.gds``   ``4e9c772a7c0bf84a4ad8cdf6247c92b1``
 ``build/prf_top_spare/final/prf_top.def``     ``ff5a55097b6cf053bcafd1bfdfba954c``
-``build/prf_top_spare/final/prf_top.gds``     ``feae729711859d1204d528c059b060a7``
+``build/prf_top_spare/final/prf_top.gds``     ``f2f3f9e5aa726fbab043d530b1964365``
 ============================================  ====================================
 
 Sign-off
@@ -83,6 +84,16 @@ change mapped again on the new one. What each layout showed:
   built.
 - A buffer of the tile's spare gates' own was tried in three places; it is
   not kept (Engineering change 2 on spare cells, section Clock domains).
+- Flat timing of the base first read +26.6 ps at SS, below its floor of
+  +31 ps, on an address-to-operand path inside tile 4, where the tile's
+  leakage stage had ended in the flow (+36.2 ps at the tile's own
+  sign-off). The stage's floor is now +34 ps, or the routed setup where that
+  is lower: it ends at +32.2 ps, and flat timing reads +31.4 ps. The tile's
+  model changed in its minimum period alone, and the top, built again,
+  came out as the same DEF.
+- The distance check on every tile cell failed on two output port buffers
+  at the core's edge (16.77 and 16.93 um); it counts the synthesized cells,
+  as at the top, which lie within 16.55 um.
 
 The top's clock tree
 --------------------
