@@ -72,18 +72,18 @@ prf_tile_spare,bench_operands_per_cycle,8
 prf_tile_spare,bench_window_end_ns,1293.01
 prf_tile_spare,bench_window_start_ns,115.836
 prf_tile_spare,bench_writes_per_cycle,4
-prf_tile_spare,cell_area_um2,2431.27
+prf_tile_spare,cell_area_um2,2421.23
 prf_tile_spare,core_area_um2,4188.43
 prf_tile_spare,die_area_um2,4504.87
 prf_tile_spare,excepted_endpoints,0
 prf_tile_spare,exceptions,2
-prf_tile_spare,hold_slack_ns,0.009485
+prf_tile_spare,hold_slack_ns,0.010318
 prf_tile_spare,period_ns,1.176
-prf_tile_spare,power_mw,3.20482
-prf_tile_spare,setup_slack_ns,0.034452
+prf_tile_spare,power_mw,3.2207
+prf_tile_spare,setup_slack_ns,0.036179
 prf_tile_spare,synth_cells,14496
-prf_tile_spare,timed_endpoints,7387
-prf_tile_spare,wire_length_um,171924
+prf_tile_spare,timed_endpoints,7382
+prf_tile_spare,wire_length_um,173064
 prf_top,bench_cycles,1400
 prf_top,bench_operands_per_cycle,8
 prf_top,bench_window_end_ns,1293.01
@@ -197,16 +197,16 @@ prf_top_spare,bench_operands_per_cycle,8
 prf_top_spare,bench_window_end_ns,1293.01
 prf_top_spare,bench_window_start_ns,115.836
 prf_top_spare,bench_writes_per_cycle,4
-prf_top_spare,cell_area_um2,1834.16
+prf_top_spare,cell_area_um2,1975.95
 prf_top_spare,core_area_um2,47555.5
 prf_top_spare,die_area_um2,48683.7
 prf_top_spare,excepted_endpoints,1740
 prf_top_spare,exceptions,26
-prf_top_spare,hold_slack_ns,0.007202
+prf_top_spare,hold_slack_ns,0.006026
 prf_top_spare,max_delays_ns,1.176
 prf_top_spare,period_ns,1.176
-prf_top_spare,power_mw,29.9868
-prf_top_spare,setup_slack_ns,0.038912
+prf_top_spare,power_mw,30.6575
+prf_top_spare,setup_slack_ns,0.045146
 prf_top_spare,synth_cells,7544
-prf_top_spare,timed_endpoints,14381
-prf_top_spare,wire_length_um,168532
+prf_top_spare,timed_endpoints,14376
+prf_top_spare,wire_length_um,169816
