@@ -205,7 +205,7 @@ prf_top_spare,exceptions,26
 prf_top_spare,hold_slack_ns,0.006026
 prf_top_spare,max_delays_ns,1.176
 prf_top_spare,period_ns,1.176
-prf_top_spare,power_mw,30.6575
+prf_top_spare,power_mw,30.6587
 prf_top_spare,setup_slack_ns,0.045146
 prf_top_spare,synth_cells,7544
 prf_top_spare,timed_endpoints,14376
