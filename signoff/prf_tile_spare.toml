@@ -113,7 +113,7 @@ name = "spare_tile_group_moved"
 build = "python3 tests/faults/move_spare_group.py --def build/prf_tile_spare/final/prf_tile.def --group 0 --dx 40"
 command = "make spare-distance THREADS=4"
 says = "(Manhattan) of a spare group's centre: FAIL"
-needs = ["build/prf_tile_spare/final/prf_tile.def", "build/prf_top_spare/final/prf_top.def", "build/prf_top_spare/synth/prf_top.v"]
+needs = ["build/prf_tile_spare/final/prf_tile.def", "build/prf_top_spare/final/prf_top.def", "build/prf_tile_spare/synth/prf_tile.v", "build/prf_top_spare/synth/prf_top.v"]
 
 [[fault]]
 name = "spare_tile_flop_out_of_chain"

@@ -151,7 +151,7 @@ name = "spare_top_group_moved_away"
 build = "python3 tests/faults/move_spare_group.py --def build/prf_top_spare/final/prf_top.def --group 0 --dx 60"
 command = "make spare-distance THREADS=4"
 says = "(Manhattan) of a spare group's centre: FAIL"
-needs = ["build/prf_tile_spare/final/prf_tile.def", "build/prf_top_spare/final/prf_top.def", "build/prf_top_spare/synth/prf_top.v"]
+needs = ["build/prf_tile_spare/final/prf_tile.def", "build/prf_top_spare/final/prf_top.def", "build/prf_tile_spare/synth/prf_tile.v", "build/prf_top_spare/synth/prf_top.v"]
 
 [[fault]]
 name = "spare_top_flop_in_core_chain"
