@@ -14,7 +14,6 @@ from power_seeds import CORNERS, SEEDS, read_table
 SPARE = re.compile(r"^spare_g(\d+)_\w+$")
 SPARE_GATE = re.compile(r"^spare_g(\d+)_icg$")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_")
-FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)\w*_ASAP7_")
 SHARE_LIMIT_PCT = 1.0
 REFERENCE_LIMIT_PCT = 1.0
 
@@ -121,7 +120,7 @@ class ClockTree:
         return self.ends[net]
 
     def shares(self):
-        """The spare gates' share of each cell above them, by group of the gates below."""
+        """The spare gates' share of each cell above them."""
         shares = {}
         for cell in self.above:
             master, pins = self.instances[cell]
