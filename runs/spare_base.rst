@@ -27,10 +27,74 @@ file                                          MD5
 Sign-off
 --------
 
-The sign-off figures of the fixed base are recorded below once its runs
-end. The first base's were: tile SIGNOFF PASS (+34.5 ps setup, +9.5 ps
+Both levels were signed off with ``--record`` on these layouts:
+
+=====================  ======================  ======================
+figure                 tile                    top
+=====================  ======================  ======================
+verdict                SIGNOFF PASS, 28        SIGNOFF PASS, 30
+                       checks                  checks
+setup at SS            +36.2 ps (goal +11)     +45.1 ps (goal +35)
+hold                   +10.3 ps (goal +5)      +6.0 ps (goal +5)
+``power_mw``           3.221 (below 3.568)     30.659 (below 33.048)
+``die_area_um2``       4,504.9                 48,684
+cell area              2,421.2 um²             1,976.0 um²
+=====================  ======================  ======================
+
+.. code-block:: text
+
+   SIGNOFF PASS prf_tile_spare: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+   SIGNOFF PASS prf_top_spare: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The first base's figures were: tile SIGNOFF PASS (+34.5 ps setup, +9.5 ps
 hold, 3.205 mW), top every check but ``faults`` (+38.9 ps, +7.2 ps,
 29.987 mW).
+
+Own checks
+----------
+
+``make spare-own-checks`` passed on the fixed base: the top's chains
+(32 to 37 at 315, 315, 315, 316, 220 and 221 flops), SLVT 0.0% of 151,446
+cells, 99.6% of flops gated with two gate levels above every tile flop
+(spares counted), scan shift through all 38 chains, the four-state reset
+simulation, flat timing (+31.4 ps setup at SS, +5.8 ps hold at FF, port
+registers within 42.5 ps at SS against 58.8), both spare-cell lists, the
+distance rule and the utilization:
+
+.. code-block:: text
+
+   prf_tile: starting utilization 51.98% (2,177.3 um2 of function cells after the scan swap in the core, 4,188.4 um2), the floorplan's target 52%
+   prf_tile: routed utilization 57.81% (2,421.2 um2 of 16,851 cells, spares in, in 4,188.4 um2 of rows)
+   prf_tile: 224 spare cells in 16 groups, 25.66 um2; 16,627 function cells, 2,395.6 um2; spares 1.07% of the function's area
+   prf_top: starting utilization 44.42% (1,174.7 um2 of function cells after the scan swap in the control region, 2,644.8 um2), the floorplan's target 45%
+   prf_top: routed utilization 54.26% (1,422.0 um2 of 10,469 cells, spares in, in 2,620.7 um2 of rows in the control region); 6,169 cells of 553.9 um2 beside and between the tiles
+   prf_top: 154 spare cells in 11 groups, 17.64 um2; 16,484 function cells, 1,958.3 um2; spares 0.90% of the function's area
+
+Power
+-----
+
+``make spare-power-seeds`` (seeds 1 to 3 at TT, SS and FF, with the SS and
+FF parasitics of the base's own sign-off runs) passed every goal: idle 2.89
+to 4.59% and half load 56.44 to 57.36% of full load, the spares' own power
+(their cells, and their gates' share of the clock cells above them) 0.82 to
+0.86% of the tiles' full load and 0.92 to 0.96% of the top's, and full load
+less the spares 0.69 to 0.98% above release 1.4's reference:
+
+.. code-block:: text
+
+   seed corner     full    tiles   cells   clock   share     top   cells   clock   share     less      ref    diff
+      1     TT   35.211   29.757   0.039   0.207   0.83%   5.454   0.003   0.049   0.96%   34.913   34.664  +0.72%
+      1     SS   27.528   23.172   0.035   0.159   0.84%   4.356   0.002   0.038   0.93%   27.294   27.028  +0.98%
+      1     FF   44.060   37.128   0.053   0.267   0.86%   6.932   0.004   0.063   0.96%   43.674   43.272  +0.93%
+   PASS release-1.5-base: spares within 1% of each level's full load, and full load less spares within 1% of the reference, at 9 reports (TT SS FF)
+
+Both M3 figures pass with little to spare. The top draws 14% more than
+release 1.4's at SS (4.356 against 3.817 mW), most of it in the hold
+buffers on ``res_data`` (Engineering change 2 on spare cells, section Clock
+domains), and that sets the +0.98%. On the first base the same table
+failed every spare share (1.16 to 1.57%) and every reference comparison
+(-1.75 to -1.97%); the share of the spares' tree was the larger part of
+both.
 
 Spare groups
 ------------
@@ -103,13 +167,13 @@ with fewer flops, and its hold fell to +5.8 ps. We read the cause in the
 base's top:
 
 =====================================  ================  ================
-``clk`` tree                           release 1.4       base (last)
+``clk`` tree                           release 1.4       fixed base
 =====================================  ================  ================
-buffers                                228               188
-above the top's clock gates            82                78
-below the top's clock gates            146               110
-top clock gates on the tree            108               120 (12 spare)
-flops behind a gate                    1,197 of 1,253    1,209 of 1,265
+buffers                                228               208
+above the top's clock gates            82                84
+below the top's clock gates            146               124
+top clock gates on the tree            108               116 (11 spare)
+flops behind a gate                    1,197 of 1,253    1,205 of 1,261
 =====================================  ================  ================
 
 Nearly every top flop sits behind one of the clock gates that release 1.3's
@@ -117,9 +181,10 @@ power recovery put on the idle counters and the snapshot words, 8 to 11
 flops a gate. The tree builder puts a buffer, sometimes two, below each
 gate, and those buffers are most of the tree. Their number is not set by
 the flop count but by how the builder splits each gate's branch, which
-moves with placement: the base's five top layouts of this session, with
-the same settings, had 211, 190, 247, 264 and 186 buffers (the builder's
-own count; 188 in the last routed netlist). Release 1.4's 228 and release 1.3's 171 lie in that spread.
+moves with placement: the base's top layouts of this release, with the same
+settings, had 186 to 264 buffers on ``clk`` (the builder's own count).
+Release 1.4's 228 lies in that spread, and release 1.3's 171 a little below
+it.
 The top's hold on its input ports moves with the same tree, since it sets
 the top's flops' mean arrival against the tiles' clock pins.
 
@@ -127,4 +192,4 @@ The fix at the cause would drive each gate's flops from the gate and
 balance the gated branches again against the tiles' 250 ps insertion. We
 did not take it in this release: it moves every gated branch's latency,
 the top's hold margin at its ports is a few picoseconds, and the power
-goal is met by 3 mW. The base's tree stays the builder's.
+goal is met by 2.4 mW. The base's tree stays the builder's.

@@ -64,8 +64,9 @@ ECO2_LEFS = $(LEFS)
 eco2:
 	$(MAKE) eco2-layout eco2-views LEVEL=prf_top_spare
 
+# The final GDS takes in the tile's, so the tile's GDS is an input too.
 $(ECO2)/stamps/edit: FORCE
-	$(call stamp,flow/eco2/change.tcl flow/eco2/edit.tcl $(ECO2_START)/6_final.odb,)
+	$(call stamp,flow/eco2/change.tcl flow/eco2/edit.tcl $(ECO2_START)/6_final.odb build/prf_tile_spare/final/prf_tile.gds,)
 
 $(ECO2_LAYOUT)/1_edit.def: $(ECO2)/stamps/edit
 	mkdir -p $(@D)
