@@ -64,9 +64,8 @@ ECO2_LEFS = $(LEFS)
 eco2:
 	$(MAKE) eco2-layout eco2-views LEVEL=prf_top_spare
 
-# The final GDS takes in the tile's, so the tile's GDS is an input too.
 $(ECO2)/stamps/edit: FORCE
-	$(call stamp,flow/eco2/change.tcl flow/eco2/edit.tcl $(ECO2_START)/6_final.odb build/prf_tile_spare/final/prf_tile.gds,)
+	$(call stamp,flow/eco2/change.tcl flow/eco2/edit.tcl $(ECO2_START)/6_final.odb,)
 
 $(ECO2_LAYOUT)/1_edit.def: $(ECO2)/stamps/edit
 	mkdir -p $(@D)
@@ -96,7 +95,8 @@ $(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_LAYOUT)/3_spliced.def flow/eco2/finish.tcl
 	cp $(ECO2_START)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc
 	cp $(ECO2_START)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc
 
-$(ECO2_FINAL_TOP).def: $(ECO2_RESULTS)/6_1_fill.odb
+# The final GDS takes in the base tile's, so it is made again after that.
+$(ECO2_FINAL_TOP).def: $(ECO2_RESULTS)/6_1_fill.odb build/prf_tile_spare/final/prf_tile.gds
 	$(call run_flow,prf_top_spare,FLOW_VARIANT=eco2 do-6_report do-gds)
 	mkdir -p $(@D)
 	for kind in gds v spef sdc def; do cp $(ECO2_RESULTS)/6_final.$$kind $(ECO2_FINAL_TOP).$$kind; done
