@@ -143,19 +143,19 @@ prf_top_eco2,bench_operands_per_cycle,8
 prf_top_eco2,bench_window_end_ns,1293.01
 prf_top_eco2,bench_window_start_ns,115.836
 prf_top_eco2,bench_writes_per_cycle,4
-prf_top_eco2,cell_area_um2,1834.16
+prf_top_eco2,cell_area_um2,1975.95
 prf_top_eco2,core_area_um2,47555.5
 prf_top_eco2,die_area_um2,48683.7
 prf_top_eco2,excepted_endpoints,1740
 prf_top_eco2,exceptions,26
-prf_top_eco2,hold_slack_ns,0.008148
+prf_top_eco2,hold_slack_ns,0.005191
 prf_top_eco2,max_delays_ns,1.176
 prf_top_eco2,period_ns,1.176
-prf_top_eco2,power_mw,29.9872
-prf_top_eco2,setup_slack_ns,0.039723
+prf_top_eco2,power_mw,30.6595
+prf_top_eco2,setup_slack_ns,0.046348
 prf_top_eco2,synth_cells,7570
-prf_top_eco2,timed_endpoints,14387
-prf_top_eco2,wire_length_um,168837
+prf_top_eco2,timed_endpoints,14382
+prf_top_eco2,wire_length_um,170178
 prf_top_lp,bench_cycles,1400
 prf_top_lp,bench_operands_per_cycle,8
 prf_top_lp,bench_window_end_ns,1293.01
