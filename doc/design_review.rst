@@ -499,10 +499,10 @@ registers". Severities are graded as for the grade above.
        a gate with a constant-0 enable as closed in shift mode too and left
        the scan path behind each spare flop untimed in both modes. Spare
        flops sit at the tails of their chains. A fix drives the enable by
-       metal; the change does so for ``spare_g09_icg``.
+       metal; the change does so for ``spare_g02_icg``.
      - The base's tile sign-off (``constrained``, ``equiv``), the gating
        check with spares counted and scan shift through every chain (own
-       checks of the base), and the change's use of ``spare_g09_flop``
+       checks of the base), and the change's use of ``spare_g02_flop``
        behind its own gate (the change's ``equiv`` and ``rtl``, the bench of
        release 1.5)
    * - M2
@@ -528,7 +528,10 @@ registers". Severities are graded as for the grade above.
        of release 1.4's reference.
      - The base's power table with the spares read by group at three seeds
        and three corners against release 1.4's reference
-       (``make spare-power-seeds``)
+       (``make spare-power-seeds``): spares 0.82 to 0.96% of each level's
+       full load, full load less spares +0.69 to +0.98%; the first base
+       failed both (1.16 to 1.57%, -1.75 to -1.97%) and its groups were cut
+       to what the distance rule asks
    * - M4
      - Keeping the spares from resizing and removal on creation stops the
        tree builder and the scan stitch from connecting spare flops.
@@ -538,7 +541,7 @@ registers". Severities are graded as for the grade above.
        (``flow/spares_keep.tcl``, which first checks that each flop is in a
        chain and behind its own gate); the change's edit releases the spares
        that it uses.
-     - The base's tree and scan stages (``FLW-0993``: 42 and 32 spare gates
+     - The base's tree and scan stages (``FLW-0993``: 32 and 22 spare gates
        and flops kept), the spare-cell lists (``make spare-lists``)
    * - M5
      - The plan counted an ``ID`` tie for version 3, but synthesis folds the

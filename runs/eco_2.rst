@@ -4,12 +4,18 @@ Engineering change 2 on the spare-cell base
 The change was mapped by hand onto the base's spares (Engineering change 2
 on spare cells, section Mapping) and applied by ``make eco2
 LEVEL=prf_top_spare`` to the base's final top, fixed at DEF MD5
-``05407d29`` (Spare-cell base of release 1.5, section Fixed layouts). The
+``ff5a5509`` (Spare-cell base of release 1.5, section Fixed layouts). The
 layout script runs in four stages, each saved: the edit on the database
 (``1_edit``), the routing of the touched nets in a session of their own
 (``2_route``), the splice of their wiring into the edited layout
 (``3_spliced``) and the flow's final report and GDS as a variant of the
 base's top. A whole run takes about a minute and a half.
+
+The change was first mapped and laid out on the first base (21 and 16
+groups; groups 0, 1, 9 and 10), where it passed its sign-off, and then
+mapped again, function for function, on the fixed base (groups 0, 1, 2 and
+3), when the first base's power table had failed review row M3. The
+record below is of both; the figures are the fixed base's.
 
 First layout
 ------------
@@ -42,21 +48,53 @@ Final layout
 .. code-block:: text
 
    spares used: 16 (spare_g01_nand0, spare_g01_nand1, spare_g01_nor0, spare_g01_ao0,
-     spare_g09_nand0, spare_g09_nor0, spare_g00_ao0, spare_g09_inv0, spare_g09_flop,
-     spare_g10_buf0, spare_g10_nor0, spare_g09_nand1, spare_g09_nor1, spare_g09_xor0,
-     spare_g10_ao0, spare_g09_icg)
+     spare_g02_nand0, spare_g02_nor0, spare_g00_ao0, spare_g02_inv0, spare_g02_flop,
+     spare_g03_buf0, spare_g03_nor0, spare_g02_nand1, spare_g02_nor1, spare_g02_xor0,
+     spare_g03_ao0, spare_g02_icg)
    nets rerouted: 33
 
-The routing session left no marker on a routed net. It reported two
-minimum-area markers on held nets at the edge of its region, where it cuts
-their wiring, and those wires are not taken from it. The final DEF's MD5 is
-``8ff0ff0acb45748f0fbfc0c39c325137``.
+The routing session left no marker on a routed net. It reported five
+markers on held nets at the edge of its region, where it cuts their wiring
+(two of ``VDD`` against a signal, three minimum areas), and those wires are
+not taken from it. The final DEF's MD5 is
+``1770485c4683dcc3d9c26697d04e32c5``.
+
+A first run of the change's sign-off on this layout failed LVS: its GDS had
+been merged with the base tile's GDS before the tile's last build, because
+the final step waited only for the edit's inputs. It now waits for the
+tile's GDS too.
+
+Masks
+-----
+
+``make eco2-masks`` compares the base's GDS with the change's, layer by
+layer with an XOR, and cell by cell:
+
+.. code-block:: text
+
+   cells: 171 standard cells and blocks, 61305 placed in the top; 0 drawn differently, 0 placements only in the change, 0 only in the base
+     mask   layer   before    after    xor  texts  result
+       M1   19/0     99090    99110    170      0  differs
+       M2   20/0    263440   263560    120      0  differs
+       V1   21/0   1148962  1148982    170      0  differs
+       V2   25/0    130136   130238    131      0  differs
+       M3   30/0    210454   210797    105      0  differs
+       V3   35/0     61554    61718     92      0  differs
+       M4   40/0    105045   105610    103      0  differs
+       V4   45/0     39164    39432    134      0  differs
+       M5   50/0     56124    56464     64      0  differs
+   masks that differ: M1 M2 M3 M4 M5 V1 V2 V3 V4
+   PASS masks: no cell differs, and no frozen mask (M6 M7 M8 M9 V5 V6 V7 V8) differs; 9 masks differ
+
+The change is made on nine masks, M1 to M5 and V1 to V4. M1 differs where
+the routed nets reach the spares' pins; every other mask, the base layers
+among them, is the base's.
 
 Sign-off of the change
 ----------------------
 
 ``signoff run signoff/prf_top_eco2.toml --record`` gave SIGNOFF PASS with
-30 checks:
+30 checks on the fixed base's change (and before, on the first base's):
 
 =======================  ======================  ==========================
 figure                   goal                    change
@@ -67,26 +105,29 @@ figure                   goal                    change
 ``cells_resized``        0                       0
 ``nets_rerouted``        at most 36              33
 frozen layers            M6 to M9, V5 to V8      unchanged
-setup at SS              at least +35 ps         +39.7 ps (base +38.9 ps)
-hold                     at least +5 ps          +8.1 ps (base +7.2 ps)
-``power_mw``             below 33.048            29.987 (base 29.987)
+setup at SS              at least +35 ps         +46.3 ps (base +45.1 ps)
+hold                     at least +5 ps          +5.2 ps at FF (base +6.0 ps)
+``power_mw``             below 33.048            30.660 (base 30.659)
 ``equiv``, ``rtl``       proved                  proved
-LVS, IR                  pass                    pass
-DRC                      no marker               107 of 533 windows drawn
+LVS, IR                  pass                    pass (IR 1.459%)
+DRC                      no marker               on the drawn windows
 =======================  ======================  ==========================
 
 .. code-block:: text
 
-   PASS  frozen       15 of 15 items passed, 43 s
-   PASS  equiv        6 of 6 items passed, 48 s
-   PASS  goals        11 of 11 items passed, 0 s
-   PASS  drc          3 of 3 items passed, 491 s
-           note: the deck ran on 107 of the die's 533 windows; --seed draws others
    SIGNOFF PASS prf_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The worst hold, +5.2 ps at FF, is on an idle-counter path of the function
+(``u_idle_counters.g_counter[2].count_q[19]`` to ``count_q[25]``), 0.8 ps
+below the base's; the change's own paths hold more. Flat timing of the
+change with the base's tiles holds its floors (``make eco2-flat-timing``):
++31.4 ps of setup at SS and +5.3 ps of hold at FF, with the fabric's port
+registers within 36.0 ps of their mean at SS (limit 125 ps), the change's
+flop ``spare_g02_flop`` the farthest, since it takes the clock of the leaf
+net that it was moved to. The four-state reset simulation passes on the
+change's final netlists (``make eco2-reset-sim-final``).
 
 The sign-off's mutants of the change's sources kept release 1.4's survivor
 (the idle counter's carry reset term), which its own run catches
-(Testbench for release 1.5). The DRC of every window that holds a
-changed wire, the per-layer comparison of the two GDS files, flat timing,
-the reset simulation and the power table of the change are recorded in the
-change's own-check records.
+(Testbench for release 1.5). The DRC of every window that holds a changed
+wire and the power table of the change are recorded below.
