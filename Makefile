@@ -543,8 +543,12 @@ r15-signoff:
 	$(SIGNOFF) run signoff/prf_top_spare.toml --release
 	$(MAKE) eco2
 	$(MAKE) eco2-power-seeds POWER_CORNER_LIST=TT
-	$(MAKE) eco2-own-checks
+	$(MAKE) eco2-flat-timing eco2-reset-sim-final eco2-masks
 	$(SIGNOFF) run signoff/prf_top_eco2.toml --release
+# The sign-off's DRC sample misses three of the change's eleven windows, and
+# seed 3 draws all of them.
+	$(MAKE) drc-draws DRAW_LEVEL=prf_top_eco2 DRAW_SEEDS=3 DRAWS=build/eco2_checks/drc_draws
+	$(MAKE) eco2-drc-windows
 
 include scripts/gate_force.mk
 include scripts/mutant_runs.mk

@@ -129,5 +129,36 @@ change's final netlists (``make eco2-reset-sim-final``).
 
 The sign-off's mutants of the change's sources kept release 1.4's survivor
 (the idle counter's carry reset term), which its own run catches
-(Testbench for release 1.5). The DRC of every window that holds a changed
-wire and the power table of the change are recorded below.
+(Testbench for release 1.5).
+
+DRC of the changed windows
+--------------------------
+
+``make eco2-drc-windows`` compares the base's DEF with the change's and
+finds 11 of the 533 windows of the sign-off's DRC grid that hold a changed
+wire (no cell changed). The sign-off's own draw held 8 of them, and a draw
+with seed 3 (``make drc-draws DRAW_LEVEL=prf_top_eco2 DRAW_SEEDS=3``, 985 s)
+held all 11. Both draws passed:
+
+.. code-block:: text
+
+   changed windows: 11: 495 497 507 508 509 510 511 521 522 523 524
+   build/signoff/prf_top_eco2: drc pass, 8 changed windows: 495 508 510 511 521 522 523 524
+   build/eco2_checks/drc_draws/prf_top_eco2_s3: drc pass, 11 changed windows: 495 497 507 508 509 510 511 521 522 523 524
+   drawn 11 of 11 changed windows
+
+Power
+-----
+
+``make eco2-power-seeds`` on the change's top with the base's tiles, with
+the parasitics of the change's sign-off at SS and FF: idle 2.89 to 4.59% and
+half load 56.44 to 57.37% of full load at seeds 1 to 3 and TT, SS and FF,
+within 0.01 mW of the base's figures at every seed and corner:
+
+.. code-block:: text
+
+   seed corner  workload     half    idle  half %  idle %    tiles     top
+      1     TT    35.212   19.886   1.023   56.48    2.91   29.757   5.455
+      1     SS    27.529   15.766   1.264   57.27    4.59   23.172   4.357
+      1     FF    44.061   24.930   1.279   56.58    2.90   37.128   6.933
+   PASS release-1.5-change: 9 reports read (TT SS FF), 0 ratios above their limits

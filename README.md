@@ -10,7 +10,9 @@ slave on the fabric clock holds the clock-gating override and reads idle
 counters. The block is built in ASAP7 for 850 MHz at the SS corner as eight
 identical 16-bit tiles (`prf_tile`) in one column under a top (`prf_top`),
 with no macros. Release 1.4 is a derivative of the same block at 96
-registers, the count that the requirements plan.
+registers, the count that the requirements plan, and release 1.5 is that
+derivative with spare cells and a change to its AHB-Lite slave made on
+metal alone.
 
 <img src="doc/images/prf_top_eco.png" alt="Routed top of release 1.1: eight tiles in one column, control region at the north" height="420"> <img src="doc/images/prf_top_no_mesh.png" alt="Routed top without the M8 and M9 mesh: tile column, channels, control region, port-buffer strips and the M6 and M7 trunks" height="420"> <img src="doc/images/prf_top_congestion.png" alt="Global-route congestion of the top; the tiles read as blocked, since the top has no tracks over them below M6" height="420">
 
@@ -33,6 +35,13 @@ The routed top and tile of release 1.4, the derivative at 96 registers
 (`make r96-pictures`, layouts of commit 444b403), with the outlines derived
 from its own synthesis: 106.272 x 42.39 um and 120.528 x 403.92 um.
 
+<img src="doc/images/prf_top_spare.png" alt="Routed top of release 1.5's spare-cell base: eight tiles in one column, control region with eleven spare groups at the north" height="400"> <img src="doc/images/eco2_region_before.png" alt="The top's control region before engineering change 2, with the spare cells that the change uses highlighted" width="400"> <img src="doc/images/eco2_region_after.png" alt="The same region after engineering change 2, its spares wired on M2 to M5" width="400">
+
+The routed top of release 1.5's spare-cell base, and its control region
+before and after engineering change 2, with the 16 spare cells that the
+change wires highlighted (`make eco2-pictures`, base DEF ff5a5509 and
+change DEF 1770485c).
+
 <img src="doc/images/prf_top_950.png" alt="Routed top of the 950 MHz grade: eight tiles in one column, control region at the north" height="420"> <img src="doc/images/prf_tile_950.png" alt="Routed tile of the 950 MHz grade" width="420">
 
 The routed top and tile of the 950 MHz grade of release 1.2
@@ -40,6 +49,25 @@ The routed top and tile of the 950 MHz grade of release 1.2
 113.238 x 45.36 um and the top's 127.494 x 427.14 um.
 
 ## Status
+
+**Release 1.5 is the derivative at 96 registers with spare cells, and
+engineering change 2 made on them by metal alone**
+([doc/release-1.5.rst](doc/release-1.5.rst)). The spare-cell base
+(`prf_tile_spare`, `prf_top_spare`) is release 1.4's sources, constraints
+and flow with 16 spare groups in each tile and 11 in the top, placed by the
+distance rule of the spare plan
+([doc/eco-2.rst](doc/eco-2.rst)); it was signed off and fixed (DEF MD5s
+in [runs/spare_base.rst](runs/spare_base.rst)) before the change was laid
+out on it. The change (`prf_top_eco2`) adds `STATUS[1]` (`ERROR`) and
+`ID` 0x5052_6003 from 16 spare cells, with no cell added, removed, moved or
+resized, 33 nets routed again on M2 to M5 and M6 to M9 unchanged
+([runs/eco_2.rst](runs/eco_2.rst)). Both base levels and the change gave
+SIGNOFF PASS in development (runs of commits c7060a1 to 434f220, recorded
+in runs/signoff.csv), every own check of the base and of the change passed,
+and the base's power table passed both checks of review row M3, with
+little to spare. The figures in the release 1.5 column below come from
+those runs. **Release 1.5 has no release commit yet: its clean-checkout run
+of `make signoff` has not been made.**
 
 **Release 1.4 is a derivative at 96 registers, built beside releases 1.0.1
 to 1.3, which stand unchanged** ([doc/release-1.4.rst](doc/release-1.4.rst)).
@@ -104,31 +132,31 @@ Release 1.3's figures come from its layouts of commit f080ddc, signed off
 with their figures recorded, and the clean-checkout run of 52ec706 repeated
 them (runs/release_1_3.rst).
 
-| target | limit | 850 MHz (release 1.1) | release 1.3 (850 MHz, power recovery) | release 1.4 (850 MHz, 96 registers) | 950 MHz grade | run |
-|---|---|---|---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 850 or 950 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +71.3 ps, flat +61.9 ps setup | tile +32.0 ps, top +55.4 ps, flat +35.2 ps setup | tile +34.6 ps, top +41.1 ps, flat +41.0 ps setup | tile +17.1 ps, top +24.8 ps, flat +35.4 ps setup | sign-off of each level; `make eco-flat-timing`, `make lp-flat-timing`, `make grade-flat-timing`, `make r96-flat-timing` |
-| hold at SS, TT and FF | 8 ps uncertainty | tile +10.3 ps, top +10.8 ps, flat +11.1 ps at FF | tile +11.4 ps, top +10.2 ps, flat +10.5 ps at FF | tile +9.6 ps, top +5.8 ps, flat +6.3 ps at FF | tile +12.1 ps, top +2.6 ps (TT), flat +3.1 ps at FF | same |
-| port budgets | results 420 ps, operands 530 ps, issue 590 ps, AHB 1,250 ps | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | sign-off `sdc`, `slack` |
-| crossings | bounded by one core period | 1176 ps | 1176 ps | 1176 ps | 1052 ps in both modes | sign-off `constrained`, `crossings` |
-| port registers | within 5% of the period of their mean | 15,686 registers within 9.9 ps (flat) | within 32.5 ps of a 58.8 ps limit (flat, SS) | within 45.0 ps of a 58.8 ps limit (flat, SS) | within 49.1 ps of a 52.6 ps limit (flat, SS) | `make eco-flat-timing`, `make grade-flat-timing`, `make r96-flat-timing` |
-| AHB ports after the change | slack at least 0 | setup +444.4 ps (`ahb_hrdata[1]`), hold +12.9 ps at FF | in the level's sign-off | in the level's sign-off | in the level's sign-off | `make eco-port-slack`, [runs/eco_1.rst](runs/eco_1.rst) |
-| throughput | 8 operands and 4 writes a cycle | 8.000 and 4.000 | 8.000 and 4.000 | 8.000 and 4.000 | 8.000 and 4.000 | `+test=workload`, sign-off `goals` |
-| outline | tile at most 5,150 um2, top at most 54,650 um2 | 5,101 um2 and 54,102 um2 | 5,101 um2 and 54,102 um2 | 4,504.9 um2 and 48,684 um2 (goals at the derived dies, 4,505 and 48,684 um2) | 5,136.5 um2 and 54,458 um2 | sign-off `goals`, `make grade-synth-check` |
-| SLVT share | at most 28% of cells | 0.0% of 163,062 cells | 0.0% of 162,217 cells | 0.0% of 148,147 cells | 1.4% of 169,856 cells, 0.373 mW added leakage at SS | `make eco-slvt`, `make lp-measure-slvt`, `make grade-measure-slvt`, `make r96-measure-slvt` |
-| gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | `make eco-gating`, `make lp-measure-gating`, `make grade-measure-gating`, `make r96-measure-gating` |
-| idle power | at most 15% of full load | 5.63 to 5.65% at SS, 3.77 to 3.78% at TT and FF (seeds 1 to 3) | 4.77 to 4.78% at SS, 2.91 to 2.92% at TT, 2.92 to 2.93% at FF | 4.47 to 4.48% at SS, 2.83 to 2.84% at TT, 2.86 to 2.87% at FF | 6.51 to 6.53% at SS, 3.69 to 3.70% at TT, 3.61 to 3.62% at FF | `make eco-power`, `make lp-power-seeds`, `make grade-power-ratio`, `make r96-power-seeds` |
-| half-load power | at most 60% of full load (release 1.3's goal 57%) | 58.36 to 58.58% at SS, 57.46 to 57.67% at TT, 57.63 to 57.85% at FF | 56.89, 56.98 and **57.08%** at SS (goal missed at seed 3), 55.97 to 56.16% at TT, 56.12 to 56.31% at FF; half load below 57% of release 1.1's full load everywhere | 56.96 to 57.07% at SS, 56.18 to 56.29% at TT, 56.30 to 56.41% at FF (goal 58%); the layouts are their own power reference | 59.03 to 59.17% at SS, 57.46 to 57.60% at TT, 57.61 to 57.75% at FF | same, [runs/power_seeds.rst](runs/power_seeds.rst) |
-| static IR drop, tile | 0.5% (its share of 3% at 1.25 times full load) | 0.331% VDD, 0.339% VSS | 0.392% | 0.352% | 0.376% | tile sign-off `ir` |
-| static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | 0.931% | 0.775% | 1.219% | top sign-off `ir` |
-| tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | 52% at start, 57.1% routed, 2.509:1 | 52% at start, 57.2% routed, 2.507:1 | 52% at start, 58.1% routed, 2.496:1 | `make ci-place` floorplan check, [doc/grade-950.rst](doc/grade-950.rst), [doc/derivative-96.rst](doc/derivative-96.rst) |
-| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile, 163,062 in all, at the largest accepted 112 registers | 18,275 a tile, 162,217 in all | 16,598 a tile, 148,147 in all | 19,290 a tile, 169,856 in all | doc/plan.rst, `make eco-slvt`, `make grade-measure-slvt` |
-| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF, at 3 input slews and 3 output loads in both modes | within 1 ps at both levels, over every port at SS and FF | `make handoff-eco-arcs`, `make lp-handoff-arcs`, `make grade-handoff-arcs`, `make r96-handoff-arcs-span` |
-| mutants | 85% of 30 drawn, 70% of 20 in control logic | 29 of 30 and 20 of 20 at each level; the two survivors fail their own runs | 29 of 30 and 20 of 20 at each level; the same survivors, the top's also failing its own run on the recovery's sources | 29 of 30 at each level, 19 of 20 (top) and 20 of 20 (tile) in control logic; the three survivors fail their own runs | 29 of 30 and 20 of 20 at each level, the same survivors | sign-off `mutants`, `make mutant-runs`, `make lp-mutant-runs`, `make r96-mutant-runs` |
-| ECO: cells moved | 0 | 0 | no ECO | no ECO | no ECO | `prf_top_eco` sign-off `frozen`, `goals` |
-| ECO: cells added, removed | at most 97 and 155, from the synthesized cone | 33 and 6, each removed cell listed | no ECO | no ECO | no ECO | same, [doc/eco-1.rst](doc/eco-1.rst) |
-| ECO: nets rerouted | at most 374 | 103 | no ECO | no ECO | no ECO | same |
-| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement, M6 to M9 with V5 to V8 | no change | no ECO | no ECO | no ECO | `prf_top_eco` sign-off `frozen` |
-| ECO: DRC of changed windows | every window that holds a changed cell or wire drawn | 17 of 17, each in four draws, all clean | no ECO | no ECO | no ECO | `make eco-drc-windows`, [runs/eco_1_drc.rst](runs/eco_1_drc.rst) |
+| target | limit | 850 MHz (release 1.1) | release 1.3 (850 MHz, power recovery) | release 1.4 (850 MHz, 96 registers) | release 1.5 (850 MHz, 96 registers, spare cells; base and change 2) | 950 MHz grade | run |
+|---|---|---|---|---|---|---|---|
+| core clock at SS (0.63 V, 100 C) | 850 or 950 MHz, 35 ps uncertainty, 5% OCV | tile +22.3 ps, top +71.3 ps, flat +61.9 ps setup | tile +32.0 ps, top +55.4 ps, flat +35.2 ps setup | tile +34.6 ps, top +41.1 ps, flat +41.0 ps setup | base tile +36.2 ps, top +45.1 ps, flat +31.4 ps; change top +46.3 ps, flat +31.4 ps setup | tile +17.1 ps, top +24.8 ps, flat +35.4 ps setup | sign-off of each level; `make eco-flat-timing`, `make lp-flat-timing`, `make grade-flat-timing`, `make r96-flat-timing` |
+| hold at SS, TT and FF | 8 ps uncertainty | tile +10.3 ps, top +10.8 ps, flat +11.1 ps at FF | tile +11.4 ps, top +10.2 ps, flat +10.5 ps at FF | tile +9.6 ps, top +5.8 ps, flat +6.3 ps at FF | base tile +10.3 ps, top +6.0 ps, flat +5.8 ps at FF; change top +5.2 ps, flat +5.3 ps at FF | tile +12.1 ps, top +2.6 ps (TT), flat +3.1 ps at FF | same |
+| port budgets | results 420 ps, operands 530 ps, issue 590 ps, AHB 1,250 ps | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | sign-off `sdc`, `slack` |
+| crossings | bounded by one core period | 1176 ps | 1176 ps | 1176 ps | 1176 ps | 1052 ps in both modes | sign-off `constrained`, `crossings` |
+| port registers | within 5% of the period of their mean | 15,686 registers within 9.9 ps (flat) | within 32.5 ps of a 58.8 ps limit (flat, SS) | within 45.0 ps of a 58.8 ps limit (flat, SS) | within 42.5 ps of a 58.8 ps limit (flat, SS), base and change | within 49.1 ps of a 52.6 ps limit (flat, SS) | `make eco-flat-timing`, `make grade-flat-timing`, `make r96-flat-timing` |
+| AHB ports after the change | slack at least 0 | setup +444.4 ps (`ahb_hrdata[1]`), hold +12.9 ps at FF | in the level's sign-off | in the level's sign-off | in the change's sign-off | in the level's sign-off | `make eco-port-slack`, [runs/eco_1.rst](runs/eco_1.rst) |
+| throughput | 8 operands and 4 writes a cycle | 8.000 and 4.000 | 8.000 and 4.000 | 8.000 and 4.000 | 8.000 and 4.000 | 8.000 and 4.000 | `+test=workload`, sign-off `goals` |
+| outline | tile at most 5,150 um2, top at most 54,650 um2 | 5,101 um2 and 54,102 um2 | 5,101 um2 and 54,102 um2 | 4,504.9 um2 and 48,684 um2 (goals at the derived dies, 4,505 and 48,684 um2) | 4,504.9 um2 and 48,684 um2 (release 1.4's dies) | 5,136.5 um2 and 54,458 um2 | sign-off `goals`, `make grade-synth-check` |
+| SLVT share | at most 28% of cells | 0.0% of 163,062 cells | 0.0% of 162,217 cells | 0.0% of 148,147 cells | 0.0% of 151,446 cells | 1.4% of 169,856 cells, 0.373 mW added leakage at SS | `make eco-slvt`, `make lp-measure-slvt`, `make grade-measure-slvt`, `make r96-measure-slvt` |
+| gated flops | at least 95%, one tile gate above row and port gates | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop | 99.6%, two gate levels above every tile flop, spare flops counted | 99.6%, two gate levels above every tile flop | `make eco-gating`, `make lp-measure-gating`, `make grade-measure-gating`, `make r96-measure-gating` |
+| idle power | at most 15% of full load | 5.63 to 5.65% at SS, 3.77 to 3.78% at TT and FF (seeds 1 to 3) | 4.77 to 4.78% at SS, 2.91 to 2.92% at TT, 2.92 to 2.93% at FF | 4.47 to 4.48% at SS, 2.83 to 2.84% at TT, 2.86 to 2.87% at FF | base 2.89 to 4.59% (seeds 1 to 3, TT, SS and FF); change 2.89 to 4.59% | 6.51 to 6.53% at SS, 3.69 to 3.70% at TT, 3.61 to 3.62% at FF | `make eco-power`, `make lp-power-seeds`, `make grade-power-ratio`, `make r96-power-seeds` |
+| half-load power | at most 60% of full load (release 1.3's goal 57%) | 58.36 to 58.58% at SS, 57.46 to 57.67% at TT, 57.63 to 57.85% at FF | 56.89, 56.98 and **57.08%** at SS (goal missed at seed 3), 55.97 to 56.16% at TT, 56.12 to 56.31% at FF; half load below 57% of release 1.1's full load everywhere | 56.96 to 57.07% at SS, 56.18 to 56.29% at TT, 56.30 to 56.41% at FF (goal 58%); the layouts are their own power reference | base 56.44 to 57.36% (goal 58%); change 56.44 to 57.37%; spares 0.82 to 0.96% of each level's full load, full load less spares +0.69 to +0.98% against release 1.4 (M3, 1% each) | 59.03 to 59.17% at SS, 57.46 to 57.60% at TT, 57.61 to 57.75% at FF | same, [runs/power_seeds.rst](runs/power_seeds.rst) |
+| static IR drop, tile | 0.5% (its share of 3% at 1.25 times full load) | 0.331% VDD, 0.339% VSS | 0.392% | 0.352% | 0.318% | 0.376% | tile sign-off `ir` |
+| static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | 0.931% | 0.775% | 1.459% (release 1.4: 0.775%) | 1.219% | top sign-off `ir` |
+| tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | 52% at start, 57.1% routed, 2.509:1 | 52% at start, 57.2% routed, 2.507:1 | 51.98% at start, 57.8% routed with spares, 2.507:1 | 52% at start, 58.1% routed, 2.496:1 | `make ci-place` floorplan check, [doc/grade-950.rst](doc/grade-950.rst), [doc/derivative-96.rst](doc/derivative-96.rst) |
+| size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile, 163,062 in all, at the largest accepted 112 registers | 18,275 a tile, 162,217 in all | 16,598 a tile, 148,147 in all | 16,851 a tile with 224 spare cells, 151,446 in all; spares 1.07% and 0.90% of function area | 19,290 a tile, 169,856 in all | doc/plan.rst, `make eco-slvt`, `make grade-measure-slvt` |
+| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF, at 3 input slews and 3 output loads in both modes | not yet gathered | within 1 ps at both levels, over every port at SS and FF | `make handoff-eco-arcs`, `make lp-handoff-arcs`, `make grade-handoff-arcs`, `make r96-handoff-arcs-span` |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | 29 of 30 and 20 of 20 at each level; the two survivors fail their own runs | 29 of 30 and 20 of 20 at each level; the same survivors, the top's also failing its own run on the recovery's sources | 29 of 30 at each level, 19 of 20 (top) and 20 of 20 (tile) in control logic; the three survivors fail their own runs | change: 29 of 30 and 20 of 20, the survivor failing its own run | 29 of 30 and 20 of 20 at each level, the same survivors | sign-off `mutants`, `make mutant-runs`, `make lp-mutant-runs`, `make r96-mutant-runs` |
+| ECO: cells moved | 0 | 0 | no ECO | no ECO | 0 (change 2) | no ECO | `prf_top_eco` sign-off `frozen`, `goals` |
+| ECO: cells added, removed | at most 97 and 155, from the synthesized cone | 33 and 6, each removed cell listed | no ECO | no ECO | 0 and 0, and 0 resized | no ECO | same, [doc/eco-1.rst](doc/eco-1.rst) |
+| ECO: nets rerouted | at most 374 | 103 | no ECO | no ECO | 33 (bound 36) | no ECO | same |
+| ECO: frozen layout | ports, pins, pin order, outline, clock tree, placement, M6 to M9 with V5 to V8 | no change | no ECO | no ECO | no change; masks differing M1 to M5 and V1 to V4 | no ECO | `prf_top_eco` sign-off `frozen` |
+| ECO: DRC of changed windows | every window that holds a changed cell or wire drawn | 17 of 17, each in four draws, all clean | no ECO | no ECO | 11 of 11: 8 in the sign-off's draw and all 11 in seed 3's, both clean | no ECO | `make eco-drc-windows`, [runs/eco_1_drc.rst](runs/eco_1_drc.rst) |
 
 Release 1.1 is described in [doc/release-1.1.rst](doc/release-1.1.rst),
 release 1.0.1 in [doc/release-1.0.1.rst](doc/release-1.0.1.rst), and
@@ -145,6 +173,31 @@ is checked by a bench of its own, in zero-delay RTL simulation only
 
 Open and weak, as listed in the documents:
 
+- Release 1.5 has no release commit and no clean-checkout run of `make
+  signoff` yet; its figures come from development runs
+  ([doc/release-1.5.rst](doc/release-1.5.rst)).
+- Release 1.5's base meets review row M3 with little to spare: full load
+  less the spares lies up to 0.98% above release 1.4's reference at SS
+  (limit 1%), and the top's spares take up to 0.96% of its full load. The
+  top has about twice release 1.4's hold buffers (2,655 against 1,355),
+  most on `res_data`, from the spare gates' load in the tile's clock tree
+  (0.57 mW at the sign-off's workload); a buffer of the spare gates' own
+  moved the top's tree and cost its port paths up to 26 ps of setup, and
+  was dropped ([doc/eco-2.rst](doc/eco-2.rst)).
+- Release 1.5's flat timing holds its floors by little: +31.4 ps of setup
+  at SS (floor +31) in the base and the change, hold +5.8 ps (base) and
+  +5.3 ps (change) at FF (floor +5); the change's sign-off hold is +5.2 ps.
+  The top's static IR drop rose to 1.459% of its 1.9% share, worst on VSS
+  at the east port buffers of `opd_tag` and `opd_valid`; its cause was not
+  read.
+- The spare plan ties each spare gate's enable low; release 1.5 puts it on
+  `scan_en` beside its test enable, which keeps the gate closed in
+  functional mode, because the timer took a gate with a constant-0 enable
+  as closed in shift mode too and left the chain tails untimed.
+- The top's clock tree keeps the builder's buffers below its clock gates
+  (208 on `clk` in release 1.5's base, 228 in release 1.4); the count moves
+  with placement (186 to 264 over the base's layouts), and the fix at that
+  cause was not taken ([runs/spare_base.rst](runs/spare_base.rst)).
 - Release 1.3 misses its own goal of 57% half load at SS for seed 3
   (57.08%; 56.89% and 56.98% for seeds 1 and 2), after two complete
   attempts, a third that stopped on the top's timing and a fourth at the
