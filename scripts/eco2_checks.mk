@@ -145,7 +145,7 @@ eco2-ir-maps:
 # slave's decodes and the read data port buffers lie, with the spares that
 # the change wires highlighted.
 ECO2_PICTURES := $(ECO2_OUT)/pictures
-ECO2_PICTURE_AREA := 0 376 64 403.92
+ECO2_PICTURE_AREA := 0 374 48 403.92
 
 eco2-pictures:
 	mkdir -p $(ECO2_PICTURES) doc/images
