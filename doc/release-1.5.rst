@@ -78,7 +78,14 @@ What stays open
 ---------------
 
 - Release 1.5 has no release commit: its clean-checkout run of ``make
-  signoff`` has not been made, and its hand-off views are not committed.
+  signoff`` has not been made. Its hand-off views are gathered and committed
+  in ``handoff/release-1.5/``, but were not compared with flat timing at
+  slews and loads as release 1.4's were.
+- The change's four-state reset bench never reads ``STATUS``, so the error
+  bit's value after a fabric reset is judged by the testbench's runs alone.
+- The sign-off's own DRC draw of the change holds 8 of its 11 changed
+  windows; seeds 3 and 6 each draw all 11, and ``make r15-signoff`` draws
+  seed 3.
 - The base's M3 figures pass with little to spare: full load less the
   spares lies up to 0.98% above release 1.4's reference at SS, and the
   top's spares take up to 0.96% of its full load. The spares' power is an

@@ -150,7 +150,7 @@ them (runs/release_1_3.rst).
 | static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | 0.931% | 0.775% | 1.459% (release 1.4: 0.775%) | 1.219% | top sign-off `ir` |
 | tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | 52% at start, 57.1% routed, 2.509:1 | 52% at start, 57.2% routed, 2.507:1 | 51.98% at start, 57.8% routed with spares, 2.507:1 | 52% at start, 58.1% routed, 2.496:1 | `make ci-place` floorplan check, [doc/grade-950.rst](doc/grade-950.rst), [doc/derivative-96.rst](doc/derivative-96.rst) |
 | size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile, 163,062 in all, at the largest accepted 112 registers | 18,275 a tile, 162,217 in all | 16,598 a tile, 148,147 in all | 16,851 a tile with 224 spare cells, 151,446 in all; spares 1.07% and 0.90% of function area | 19,290 a tile, 169,856 in all | doc/plan.rst, `make eco-slvt`, `make grade-measure-slvt` |
-| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF, at 3 input slews and 3 output loads in both modes | not yet gathered | within 1 ps at both levels, over every port at SS and FF | `make handoff-eco-arcs`, `make lp-handoff-arcs`, `make grade-handoff-arcs`, `make r96-handoff-arcs-span` |
+| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF, at 3 input slews and 3 output loads in both modes | gathered and committed with both spare-cell lists (12 of 12 held by sign-off); not compared with flat timing | within 1 ps at both levels, over every port at SS and FF | `make handoff-eco-arcs`, `make lp-handoff-arcs`, `make grade-handoff-arcs`, `make r96-handoff-arcs-span` |
 | mutants | 85% of 30 drawn, 70% of 20 in control logic | 29 of 30 and 20 of 20 at each level; the two survivors fail their own runs | 29 of 30 and 20 of 20 at each level; the same survivors, the top's also failing its own run on the recovery's sources | 29 of 30 at each level, 19 of 20 (top) and 20 of 20 (tile) in control logic; the three survivors fail their own runs | change: 29 of 30 and 20 of 20, the survivor failing its own run | 29 of 30 and 20 of 20 at each level, the same survivors | sign-off `mutants`, `make mutant-runs`, `make lp-mutant-runs`, `make r96-mutant-runs` |
 | ECO: cells moved | 0 | 0 | no ECO | no ECO | 0 (change 2) | no ECO | `prf_top_eco` sign-off `frozen`, `goals` |
 | ECO: cells added, removed | at most 97 and 155, from the synthesized cone | 33 and 6, each removed cell listed | no ECO | no ECO | 0 and 0, and 0 resized | no ECO | same, [doc/eco-1.rst](doc/eco-1.rst) |
