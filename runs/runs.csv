@@ -69,3 +69,11 @@ first top layout at 96 registers with release 1.3's levers (release layout),prf_
 flat timing of the derivative's first layouts,prf_top_r96,444b403,flat (SS setup / FF hold),+41.0,,+6.3,,,,derivative_96.rst,,
 power reference of the derivative (SS seed 1),prf_top_r96,444b403,power (SS seed 1),,,,,,,reference-power.txt in r96/,27.028,15.402
 make signoff from a clean checkout of release 1.4 (040e376),prf_top_r96,040e376,"release sign-off of releases 1.0.1 to 1.4, nine configurations (PASS); exit 2 on release 1.3's SS goal at seed 3",+41.1,0,+5.8,,0,48684,release_1_4.rst,27.028,15.402
+first spare-cell base tile (21 groups),prf_tile_spare,c230367,final (sign-off),+34.5,0,+9.5,,0,4504.9,spare_base.rst (SIGNOFF PASS; power table failed review row M3),,
+first spare-cell base top (16 groups),prf_top_spare,c230367,final (sign-off),+38.9,0,+7.2,,0,48684,spare_base.rst (every check but faults; power table failed review row M3),,
+change 2 on the first base,prf_top_eco2,221c54a,final (sign-off),+39.7,0,+8.1,,0,48684,eco_2.rst (SIGNOFF PASS; base then laid out again),,
+fixed spare-cell base tile (16 groups),prf_tile_spare,663fc86,final (sign-off),+36.2,0,+10.3,,0,4504.9,spare_base.rst (SIGNOFF PASS),,
+fixed spare-cell base top (11 groups),prf_top_spare,663fc86,final (sign-off),+45.1,0,+6.0,,0,48684,spare_base.rst (SIGNOFF PASS),27.528,15.765
+flat timing of the fixed base,prf_top_spare,663fc86,flat (SS setup / FF hold),+31.4,,+5.8,,,,spare_base.rst,,
+change 2 on the fixed base,prf_top_eco2,434f220,final (sign-off),+46.3,0,+5.2,,0,48684,eco_2.rst (SIGNOFF PASS; 0 cells added/removed/moved/resized; 33 nets rerouted),27.529,15.766
+flat timing of change 2,prf_top_eco2,434f220,flat (SS setup / FF hold),+31.4,,+5.3,,,,eco_2.rst,,
