@@ -63,7 +63,10 @@ out on it. The change (`prf_top_eco2`) adds `STATUS[1]` (`ERROR`) and
 resized, 33 nets routed again on M2 to M5 and M6 to M9 unchanged
 ([runs/eco_2.rst](runs/eco_2.rst)). Both base levels and the change gave
 SIGNOFF PASS in development (runs of commits c7060a1 to 434f220, recorded
-in runs/signoff.csv), every own check of the base and of the change passed,
+in runs/signoff.csv), and again with the release bars on commit 401d0fa
+(tile 29 checks, base top 31, change 33 with the committed hand-off views;
+[runs/release_1_5.rst](runs/release_1_5.rst)); every own check of the base
+and of the change passed,
 and the base's power table passed both checks of review row M3, with
 little to spare. The figures in the release 1.5 column below come from
 those runs. **Release 1.5 has no release commit yet: its clean-checkout run
