@@ -49,6 +49,7 @@ switches. The clock gate's enable and its test enable are both on
 ``scan_en``, which holds the gate closed in functional mode and open in
 shift. The flop is a scan flop behind that gate, stitched into its level's
 chains, so it shifts in scan mode and takes no clock in functional mode.
+Outputs are left open, except the flop's, which drives the next scan input.
 
 The plan ties the enable low. The base's first sign-off showed why it is
 not: the timer takes a gate whose enable is a constant 0 as closed whatever
@@ -57,8 +58,7 @@ the scan path behind each of them went untimed in both modes (18 scan inputs
 of the tile's function flops, then its 4 scan outputs once the spare flops
 were moved to the chain tails). With the enable on ``scan_en`` the gate is
 just as closed in functional mode, draws the same power, and the timer sees
-the shift clock. A fix still drives or ties the enable by metal. Outputs are left open, except the flop's, which drives the next scan
-input.
+the shift clock.
 
 A fix that needs a register drives or ties its group's gate enable by
 metal. The tree and the chains stay as they are. A flop loaded only on some
