@@ -541,7 +541,7 @@ r15-signoff:
 	$(MAKE) spare-own-checks
 	$(SIGNOFF) run signoff/prf_tile_spare.toml --release
 	$(SIGNOFF) run signoff/prf_top_spare.toml --release
-	$(MAKE) eco2
+	$(MAKE) eco2 eco2-synth
 	$(MAKE) eco2-power-seeds POWER_CORNER_LIST=TT
 	$(MAKE) eco2-flat-timing eco2-reset-sim-final eco2-masks
 	$(MAKE) r15-handoff
