@@ -36,6 +36,39 @@ of the three configurations, the change's patches, specification patch and
 deliberate bugs, and the synthesis of both base levels and of the patched
 top.
 
+Clean-checkout run of make r15-signoff
+--------------------------------------
+
+As a rehearsal of the release run, ``make r15-signoff THREADS=8`` ran from a
+clean clone of ``6130aec`` beside the project, with an empty build folder
+and an empty ``HOME``. It rebuilt every layout of release 1.5 to the same
+file, MD5 for MD5 (tile DEF 09cba55a, base top ff5a5509, change 1770485c),
+passed the change's bench, deliberate bugs and trace check, every own check
+of the base and the base's power table at TT, and signed off both base
+levels with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS prf_tile_spare: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS prf_top_spare: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF FAIL prf_top_eco2 (not signed off): 29 passed; failed: gatesim, size, equiv, record; not applicable: antenna
+   exit 2 after 2829 s
+
+The change's sign-off failed because ``make r15-signoff`` never synthesized
+the patched top, which its ``size``, ``equiv`` and ``gatesim`` checks read
+(``files.synth: there is no file build/eco2/synth/prf_top.v``); in
+development it had been made by hand. The target now synthesizes it
+(``f2af488``). In the same clone, updated to ``f2af488``, the synthesis and
+the change's sign-off were then run again and passed (720 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS prf_top_eco2: 33 passed; not applicable: antenna
+
+The rest of the target, the DRC draw with seed 3 and the check of the
+changed windows, was not run again in that clone; it had passed in
+development on the same layout.
+
 Still to do
 -----------
 

@@ -65,8 +65,10 @@ resized, 33 nets routed again on M2 to M5 and M6 to M9 unchanged
 SIGNOFF PASS in development (runs of commits c7060a1 to 434f220, recorded
 in runs/signoff.csv), and again with the release bars on commit 401d0fa
 (tile 29 checks, base top 31, change 33 with the committed hand-off views;
-[runs/release_1_5.rst](runs/release_1_5.rst)); every own check of the base
-and of the change passed,
+[runs/release_1_5.rst](runs/release_1_5.rst)); a clean-checkout run of
+`make r15-signoff` rebuilt all three layouts MD5 for MD5 and, once it also
+synthesized the patched top, gave the same three verdicts; every own check
+of the base and of the change passed,
 and the base's power table passed both checks of review row M3, with
 little to spare. The figures in the release 1.5 column below come from
 those runs. **Release 1.5 has no release commit yet: its clean-checkout run
