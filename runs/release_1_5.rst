@@ -31,7 +31,7 @@ CI
 --
 
 ``.ci/run`` from a clean clone with an empty ``HOME`` passed on ``bd15fb6``
-in 661 s and on ``6130aec`` in 713 s, with the lock, design and bench checks
+in 661 s, on ``6130aec`` in 713 s and on ``dae3bd5`` in 605 s, with the lock, design and bench checks
 of the three configurations, the change's patches, specification patch and
 deliberate bugs, and the synthesis of both base levels and of the patched
 top.
