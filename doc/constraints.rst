@@ -131,8 +131,10 @@ top this branch adds three exceptions, and sign-off never reads them:
   into a ``clk`` flop, and the reverse, would be timed at an edge pair far
   into the common period. Both pairings are cut, because neither exists in
   any mode.
-- Setup from ``scan_en`` is cut, because the port is constant in ``func`` and
-  its setup is judged in ``shift`` at 10 ns. Its hold stays timed.
+- Setup from ``scan_en`` is cut, because both modes hold the port constant
+  by case analysis (0 in ``func``, 1 in ``shift``), so no mode times its
+  setup, and repair would otherwise build its tree to the ``clk`` period.
+  Its hold stays timed.
 
 The flow reads the file again after the clock tree with
 ``::clock_tree_built`` set to 1, which propagates the clocks and moves the

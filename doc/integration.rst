@@ -170,7 +170,8 @@ cycles after an accepted read, and low in these cases:
   last values.
 - The operand was selected from a cancelled result (its ``res_valid`` was
   low). ``opd_data`` carries the bus data and ``opd_tag`` is 0.
-- The read fell into a core reset. A read issued in cycle ``A`` is
+- The read fell into a core reset. A read issued in a reset cycle is
+  ignored, and ``opd_data`` holds. A read issued in cycle ``A`` is
   delivered only when cycles ``A`` to ``A+2`` are all normal. ``opd_tag`` is
   0, and where an accepted read was not delivered, ``opd_data`` is undefined
   until the port's next delivered operand.
@@ -235,7 +236,8 @@ them:
 - A core reset keeps register data but clears every tag. A read or an
   announcement is accepted from the first normal cycle on. The fabric side
   keeps running, and ``STATUS.CORE_RESET`` shows the core reset two or three
-  fabric edges late.
+  fabric edges late. A core reset shorter than one fabric cycle (fewer than
+  three core cycles at the rated clocks) may not show.
 - A fabric reset alone leaves core traffic running and releases the
   override. ``fab_rst_n`` must be the reset of the AHB master too, which
   then drives IDLE from the first reset cycle. A transfer whose data phase
@@ -266,12 +268,12 @@ AHB-Lite registers
 ------------------
 
 The slave answers with zero wait states except on a read of ``SNAPSHOT``,
-which waits for the core domain and ends within 12 fabric cycles. Every
-access is a word access, so ``ahb_haddr[1:0]`` and ``ahb_hsize`` are not
-decoded, ``ahb_htrans[0]`` is not read, and only ``ahb_hwdata[0]`` is
-written. From release 1.1, a transfer to an offset that holds no register
-answers ERROR with the two-cycle response of AHB-Lite, reads zero and
-changes nothing (release 1.0.1 answered it OKAY).
+which waits for the core domain, with a data phase of at most 12 fabric
+cycles. Every access is a word access, so ``ahb_haddr[1:0]`` and
+``ahb_hsize`` are not decoded, ``ahb_htrans[0]`` is not read, and only
+``ahb_hwdata[0]`` is written. From release 1.1, a transfer to an offset
+that holds no register answers ERROR with the two-cycle response of
+AHB-Lite, reads zero and changes nothing (release 1.0.1 answered it OKAY).
 
 ==========  ============  ======  ======  =========================================================
 offset      name          access  reset   fields
@@ -297,7 +299,9 @@ The block has full scan on 38 chains, each with one ``scan_in`` and one
 ``scan_out`` bit. ``scan_en`` high opens every clock gate and shifts each
 chain by one flop a cycle from ``scan_in[c]`` to ``scan_out[c]``, at up to
 100 MHz on both clocks. ``scan_en`` must be held low in functional
-operation.
+operation. After shift mode both resets are applied, each for at least its
+minimum length, and the block then behaves as after power-up: register data
+is undefined until written.
 
 =========  =============  =========================================  ==================
 chains     shift clock    flops                                      length
@@ -562,7 +566,7 @@ clocks, budgets and bumps are release 1.4's, with these differences:
 - ``ahb_hwdata[1]`` is read, so it is no longer among the unread AHB inputs,
   and it has a buffer at its pin like every other used port.
 - The ``ID`` register reads 0x5052_6003.
-- Each tile holds 21 spare groups and the top 16, each of two inverters, a
+- Each tile holds 16 spare groups and the top 11, each of two inverters, a
   buffer, two NAND2, two NOR2, an AO21, an OA211, an XOR2, a tie-low, a
   tie-high, a clock gate and a scan flop. The change uses 16 cells of four
   of the top's groups; the tiles' spares are all free. The spare-cell lists

@@ -177,10 +177,10 @@ Execute and writeback
 The file is written only from writeback. A valid result on execute bus ``e``
 in data cycle ``N`` must therefore appear on some writeback bus in data cycle
 ``N+1``, with the same register number, data, tag and integer flag, and
-valid. With this rule a read issued in any cycle sees the result: reads
-issued up to ``N-2`` take it from execute through the bypass, a read issued
-in ``N-1`` takes it from writeback through the bypass, and later reads take
-it from the file. A core that writes back later than ``N+1`` gets the old
+valid. With this rule every read issued in cycle ``N-2`` or later sees the
+result: a read issued in ``N-2`` takes it from execute through the bypass,
+one issued in ``N-1`` from writeback through the bypass, and later reads
+from the file. A core that writes back later than ``N+1`` gets the old
 value of the register for a read issued in cycle ``N-1`` or ``N``. The block
 does not check the rule, and the testbench asserts it on its own stimulus.
 
@@ -245,10 +245,12 @@ Core reset
 - A result is written or forwarded only when its announcement cycle and its
   data cycle are both normal cycles. An announcement in the last reset cycle
   therefore writes nothing in the first normal cycle.
-- A read is accepted only when issued in a normal cycle, and its operand is
-  delivered only when cycles ``A`` to ``A+2`` are all normal. ``opd_valid``
-  and ``opd_tag`` are low in every cycle that follows an edge that ends a
-  reset cycle, until an accepted read reaches them.
+- A read is accepted only when issued in a normal cycle. A read issued in a
+  reset cycle is ignored as if none were issued, so it leaves ``opd_data``
+  as it was. An accepted read's operand is delivered only when cycles ``A``
+  to ``A+2`` are all normal. ``opd_valid`` and ``opd_tag`` are low in every
+  cycle that follows an edge that ends a reset cycle, until an accepted read
+  reaches them.
 - A read issued in the first normal cycle is served as in normal operation.
 - ``opd_data`` of a port whose read was accepted but not delivered is
   undefined until that port's next delivered operand.
@@ -326,9 +328,10 @@ The reset column gives the value after a fabric reset. A core reset alone
 changes no register of the slave. Bits not listed read as zero and ignore
 writes. A write to a read-only register answers OKAY and changes nothing.
 Every other offset (``0x00C``, ``0x014`` to ``0x0FC``, and ``0x134`` to
-``0xFFC``) answers ERROR. ``STATUS.CORE_RESET`` is
-synchronized into the fabric domain and lags the core by two or three fabric
-edges.
+``0xFFC``) answers ERROR. ``STATUS.CORE_RESET`` is the core's reset state (1
+in a core reset cycle) as sampled at the second or third ``fab_clk`` edge
+before the edge that ends the read's data phase, so a core reset shorter
+than one ``fab_clk`` cycle can be missed.
 
 Error status (release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,9 +419,10 @@ core domain answers.
   are copied into ``COUNT0`` to ``COUNT12`` before the transfer ends, and the
   transfer ends OKAY with ``COUNT0`` as its read data.
 - If the core domain was in reset, nothing is copied and the transfer ends
-  with ERROR. The counts keep their old values.
+  with ERROR. The counts keep their old values. ``ahb_hrdata`` carries no
+  meaning in its two ERROR cycles.
 - The core domain answers every request, in reset or not, so a ``SNAPSHOT``
-  read always ends. It ends within 12 fabric cycles.
+  read always ends. Its data phase lasts at most 12 fabric cycles.
 - A write to ``SNAPSHOT`` does nothing and answers OKAY.
 - Back-to-back ``SNAPSHOT`` reads are allowed, from the first normal fabric
   cycle after either reset.
@@ -462,3 +466,7 @@ cycle from ``scan_in`` to ``scan_out``. The core chains shift on ``clk`` and
 the fabric chains on ``fab_clk``, both at up to 100 MHz. A chain's order and
 polarity follow from the layout and are stated in the chain report that the
 flow writes.
+
+After shift mode both resets are applied, each for at least its minimum
+length, and the block then behaves as after power-up: register data is
+undefined until written.
