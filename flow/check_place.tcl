@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set faults 0
 
 # UNCONSTRAINED ENDPOINTS
+# Timing is brought up to date first, so that the library's warnings on the
+# spare cells' arcs go to the log and the report holds endpoints alone.
+report_worst_slack -max
 set report $::env(REPORTS_DIR)/3_unconstrained.rpt
 check_setup -unconstrained_endpoints -verbose > $report
 if {[file size $report] > 0} {

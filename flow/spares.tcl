@@ -278,6 +278,11 @@ if {$group != $::env(SPARE_GROUPS)} {
   utl::error FLW 988 "$group spare groups, not SPARE_GROUPS $::env(SPARE_GROUPS)"
 }
 
+# SUPPLIES
+# The floorplan connected the supplies of the cells that it found, so the
+# new cells take the same rules here, before any of them is kept.
+global_connect
+
 # KEEPING
 # Logic cells and their tie nets are kept from now on. Clock gates and flops
 # stay free until the tree is built and the chains are stitched, because the
