@@ -347,13 +347,17 @@ trace-check:
 include scripts/measure.mk
 
 # CI
-# Runs on every landing: the testbench, its mutants and coverage, the model
-# cross-check, the tile through global placement with its checks and the
-# equivalence proof, early sign-off of both levels, the testbench of
-# engineering change 1 with its deliberate bugs and model cross-check, the
-# lock, design and bench of the 950 MHz grade and of the power recovery (the
-# latter on the sources that its power change makes), and of the derivative
-# at 96 registers, with its bench rule and the synthesis of both its levels.
+# Runs on every landing. Every sign-off configuration gets lock, design and
+# bench. Release 1.5, the shipping release, also gets mutants and coverage on
+# the change's sources with the survivor's own run, the spare tile through
+# global placement with its checks and equivalence proof, and early sign-off
+# on that placement and on the synthesized base and changed tops. Release
+# 1.0 keeps coverage, its tile's placement with the same checks, early
+# sign-off of both levels, and the scan, reset, GATE_FORCE and mutant
+# benches. Also run: the release inputs, the model's tests and cross-check,
+# the specification patch and bench checks of both engineering changes, the
+# grade's area bound and synthesis, and release 1.4's bench rule and
+# synthesis.
 SIGNOFF ?= signoff
 CI := build/ci
 
@@ -362,7 +366,7 @@ ci:
 	$(MAKE) release-inputs
 	$(PYTHON) -m unittest discover -s model
 	$(MAKE) trace-check
-	$(SIGNOFF) run signoff/prf_top.toml --only lock,design,bench,mutants,coverage --out $(CI)/prf_top
+	$(SIGNOFF) run signoff/prf_top.toml --only lock,design,bench,coverage --out $(CI)/prf_top
 	$(SIGNOFF) run signoff/prf_tile.toml --only lock,design,bench --out $(CI)/prf_tile
 	$(MAKE) ci-place LEVEL=prf_tile
 	$(SIGNOFF) run signoff/prf_tile.toml --early build/prf_tile/place/prf_tile.def --out $(CI)/prf_tile.early
@@ -388,11 +392,14 @@ ci:
 	$(MAKE) eco2-src eco2-spec-check
 	$(SIGNOFF) run signoff/prf_tile_spare.toml --only lock,design,bench --out $(CI)/prf_tile_spare
 	$(SIGNOFF) run signoff/prf_top_spare.toml --only lock,design,bench --out $(CI)/prf_top_spare
-	$(SIGNOFF) run signoff/prf_top_eco2.toml --only lock,design,bench --out $(CI)/prf_top_eco2
-	$(MAKE) eco2-bench-checks
-	$(MAKE) synth LEVEL=prf_tile_spare
+	$(SIGNOFF) run signoff/prf_top_eco2.toml --only lock,design,bench,mutants,coverage --out $(CI)/prf_top_eco2
+	$(MAKE) eco2-bench-checks eco2-mutant-runs
+	$(MAKE) ci-place LEVEL=prf_tile_spare
+	$(SIGNOFF) run signoff/prf_tile_spare.toml --early build/prf_tile_spare/place/prf_tile.def --out $(CI)/prf_tile_spare.early
 	$(MAKE) synth LEVEL=prf_top_spare
+	$(SIGNOFF) run signoff/prf_top_spare.toml --early build/prf_top_spare/synth/prf_top.v --out $(CI)/prf_top_spare.early
 	$(MAKE) eco2-synth
+	$(SIGNOFF) run signoff/prf_top_eco2.toml --early build/eco2/synth/prf_top.v --out $(CI)/prf_top_eco2.early
 include scripts/power.mk
 
 # PICTURES FOR THE DOCUMENTS

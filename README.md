@@ -319,23 +319,29 @@ judges every level.
 | `make r96-src` then `make final views LEVEL=prf_tile_r96`, `LEVEL=prf_top_r96` | release 1.4's levels at 96 registers, from the sources, bench and model that `r96/rtl.patch`, `r96/model.patch` and the bench-count rule make |
 | `make r96-own-checks r96-trace-check r96-power-seeds` | release 1.4's own checks and views, its model cross-check at 96 registers, and its power at three seeds and three corners held against its reference table (`r96/reference-power.txt`, from `make r96-power-reference`) |
 | `make power-seeds-1.1 power-seeds-1.2` | the power of releases 1.1 and 1.2 at three seeds and three corners |
-| `make release-inputs` | fails if an input of release 1.0.1, 1.1 or the ECO changed since release 1.1's commit, an input of the 950 MHz grade since release 1.2's, or an input of release 1.3's layouts since its commit (run in CI) |
+| `make release-inputs` | fails if an input of release 1.0.1, 1.1 or the ECO changed since release 1.1's commit, an input of the 950 MHz grade since release 1.2's, an input of release 1.3's layouts since its commit, or one of release 1.4's since its commit (run in CI) |
 | `make signoff` | rebuilds both levels and their views, runs the project's own checks, signs off the tile then the top with the release bars, then makes the ECO and signs it off with the release bars (`eco-signoff`), then builds and signs off the 950 MHz grade (`grade-signoff`); releases 1.3 (`lp-signoff`) and 1.4 (`r96-signoff`) are built, checked and signed off beside them, one after the other, and the power tables of releases 1.1, 1.3 and 1.4 at three seeds and corners come last, side by side |
 
 CI (`.ci/run`) installs make, Python 3 and git where they are missing and
-runs `make ci` in a fresh clone with an empty `HOME`. It holds the releases'
-inputs to their commits (`make release-inputs`), runs the model's unit tests
-and its cross-check with the bench, the `lock`, `design` and `bench` checks
-of every sign-off configuration (with `mutants` and `coverage` at the frozen
-top), the tile's placement and the top's synthesis with sign-off's early
-checks, the scan, reset, `GATE_FORCE` and mutant benches, the ECO's bench
-checks, the grade's synthesis with its area bound, and release 1.4's bench
-rule and the synthesis of both its levels. It passed on commits 52ec706
-(898 s) and ca6b794 (748 s), and with release 1.4's checks on b211716
-(945 s, beside other runs) and 4beba75 (597 s). Everything that needs a routed layout is left to `make
-signoff`: routing, the full sign-off of every configuration with the release
-bars, the own checks on the final layouts, power at three seeds and
-corners, and the hand-off manifests.
+runs `make ci` in a fresh clone with an empty `HOME`. It holds the inputs of
+releases 1.0.1 to 1.4 to their commits (`make release-inputs`), runs the
+model's unit tests and its cross-check with the bench, and the `lock`,
+`design` and `bench` checks of every sign-off configuration. Beyond these,
+by release:
+
+| release | also checked in CI |
+|---|---|
+| 1.5, shipping | `mutants` and `coverage` on the change's sources, and the survivor's own run (`make eco2-mutant-runs`); the spare tile through global placement with the placement check (unconstrained endpoints, constraints that match nothing, macros, supplies), the floorplan and chain check and the equivalence proof (`make ci-place LEVEL=prf_tile_spare`); early sign-off on that placement and on the synthesized base top and changed top; the specification patch and the change's deliberate bugs |
+| 1.4 | the bench rule at 96 registers and the synthesis of both levels |
+| 1.2 | the grade tile's synthesis and its area bound |
+| 1.1 | the ECO's bench checks with its deliberate bugs, and its model cross-check |
+| 1.0 | `coverage`; the tile through global placement with the same checks; early sign-off on that placement and on the synthesized top; the scan, reset, `GATE_FORCE` and mutant benches |
+
+Release 1.0's `mutants` run only in its sign-off under `make signoff`, so
+that CI stays near 20 minutes with release 1.5's. Everything that needs a
+routed layout is left to `make signoff`: routing, the full sign-off of every
+configuration with the release bars, the own checks on the final layouts,
+power at three seeds and corners, and the hand-off manifests.
 
 Build output goes to `build/`, which can be a link to a scratch disk. The
 IR maps (`make ir-maps`) need Python's matplotlib.
