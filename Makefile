@@ -360,12 +360,38 @@ include scripts/measure.mk
 # synthesis.
 SIGNOFF ?= signoff
 CI := build/ci
+CI_GROUPS := 1.0 1.1-1.4 1.5
 
+.PHONY: ci-sources $(addprefix ci-,$(CI_GROUPS))
+
+# The sources and the tile synthesis that several groups read are made
+# first. The groups then run side by side, each writing folders of its own,
+# and their logs are printed when all have ended.
 ci:
 	rm -rf $(CI) && mkdir -p $(CI)
+	$(MAKE) ci-sources
+	for group in $(CI_GROUPS); do \
+	  { $(MAKE) ci-$$group > $(CI)/$$group.log 2>&1; echo $$? > $(CI)/$$group.status; } & \
+	done; \
+	wait; \
+	status=0; for group in $(CI_GROUPS); do \
+	  cat $(CI)/$$group.log; \
+	  echo "CI group $$group: exit $$(cat $(CI)/$$group.status)"; \
+	  test "$$(cat $(CI)/$$group.status)" = 0 || status=1; \
+	done; \
+	exit $$status
+
+ci-sources:
 	$(MAKE) release-inputs
 	$(PYTHON) -m unittest discover -s model
 	$(MAKE) trace-check
+	$(MAKE) eco-src LEVEL=prf_top
+	$(MAKE) lp-src
+	$(MAKE) r96-src
+	$(MAKE) eco2-src eco2-spec-check
+	$(MAKE) synth LEVEL=prf_tile
+
+ci-1.0:
 	$(SIGNOFF) run signoff/prf_top.toml --only lock,design,bench,coverage --out $(CI)/prf_top
 	$(SIGNOFF) run signoff/prf_tile.toml --only lock,design,bench --out $(CI)/prf_tile
 	$(MAKE) ci-place LEVEL=prf_tile
@@ -373,23 +399,23 @@ ci:
 	$(MAKE) synth LEVEL=prf_top
 	$(SIGNOFF) run signoff/prf_top.toml --early build/prf_top/synth/prf_top.v --out $(CI)/prf_top.early
 	$(MAKE) scan-shift reset-sim gate-force mutant-runs
-	$(MAKE) eco-src LEVEL=prf_top
+
+ci-1.1-1.4:
 	$(SIGNOFF) run signoff/prf_top_eco.toml --only lock,design,bench --out $(CI)/prf_top_eco
 	$(MAKE) eco-bench-checks eco-trace-check
 	$(MAKE) synth LEVEL=prf_tile_950
 	$(MAKE) grade-synth-check
 	$(SIGNOFF) run signoff/prf_tile_950.toml --only lock,design,bench --out $(CI)/prf_tile_950
 	$(SIGNOFF) run signoff/prf_top_950.toml --only lock,design,bench --out $(CI)/prf_top_950
-	$(MAKE) lp-src
 	$(SIGNOFF) run signoff/prf_tile_lp.toml --only lock,design,bench --out $(CI)/prf_tile_lp
 	$(SIGNOFF) run signoff/prf_top_lp.toml --only lock,design,bench --out $(CI)/prf_top_lp
-	$(MAKE) r96-src
 	$(MAKE) r96-bench-check
 	$(SIGNOFF) run signoff/prf_tile_r96.toml --only lock,design,bench --out $(CI)/prf_tile_r96
 	$(SIGNOFF) run signoff/prf_top_r96.toml --only lock,design,bench --out $(CI)/prf_top_r96
 	$(MAKE) synth LEVEL=prf_tile_r96
 	$(MAKE) synth LEVEL=prf_top_r96
-	$(MAKE) eco2-src eco2-spec-check
+
+ci-1.5:
 	$(SIGNOFF) run signoff/prf_tile_spare.toml --only lock,design,bench --out $(CI)/prf_tile_spare
 	$(SIGNOFF) run signoff/prf_top_spare.toml --only lock,design,bench --out $(CI)/prf_top_spare
 	$(SIGNOFF) run signoff/prf_top_eco2.toml --only lock,design,bench,mutants,coverage --out $(CI)/prf_top_eco2
