@@ -77,3 +77,5 @@ fixed spare-cell base top (11 groups),prf_top_spare,663fc86,final (sign-off),+45
 flat timing of the fixed base,prf_top_spare,663fc86,flat (SS setup / FF hold),+31.4,,+5.8,,,,spare_base.rst,,
 change 2 on the fixed base,prf_top_eco2,434f220,final (sign-off),+46.3,0,+5.2,,0,48684,eco_2.rst (SIGNOFF PASS; 0 cells added/removed/moved/resized; 33 nets rerouted),27.529,15.766
 flat timing of change 2,prf_top_eco2,434f220,flat (SS setup / FF hold),+31.4,,+5.3,,,,eco_2.rst,,
+spare tile placement check (first run in CI's steps),prf_tile_spare,0208163,global placement,,,,,,,ci_release_1_5.rst (FAIL: 448 spare supply pins unconnected and a library warning in the endpoint report),,
+spare tile placement check after the supply fix,prf_tile_spare,cfd678d,global placement,+34.6,0,+1.1,,,2338,ci_release_1_5.rst (PASS with floorplan/chains and equivalence),,

@@ -326,8 +326,12 @@ CI (`.ci/run`) installs make, Python 3 and git where they are missing and
 runs `make ci` in a fresh clone with an empty `HOME`. It holds the inputs of
 releases 1.0.1 to 1.4 to their commits (`make release-inputs`), runs the
 model's unit tests and its cross-check with the bench, and the `lock`,
-`design` and `bench` checks of every sign-off configuration. Beyond these,
-by release:
+`design` and `bench` checks of every sign-off configuration. The sources
+that several steps read are made first, and the rest runs as three groups
+side by side (releases 1.0, 1.1 to 1.4, and 1.5), whose logs are printed
+when all have ended. It passed on 8aa8274 in 883 s
+([runs/ci_release_1_5.rst](runs/ci_release_1_5.rst)). Beyond the checks
+above, by release:
 
 | release | also checked in CI |
 |---|---|
