@@ -24,11 +24,17 @@ LP_RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile_lp) $(handoff_inputs_prf_to
 R96_RELEASE_COMMIT := 040e376fcec91f735fc0174c8f7d9da73cb9a0a8
 R96_RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile_r96) $(handoff_inputs_prf_top_r96))
 
+# The inputs of release 1.5's layouts, the base's and the change's, stay as
+# its release commit left them, since its hand-off manifest names that state.
+R15_RELEASE_COMMIT := 9b1623d7e5b7f2abd34c92c00aa7543db1ded024
+R15_RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile_spare) $(handoff_inputs_prf_top_spare) $(ECO2_LAYOUT_INPUTS))
+
 release-inputs:
 	$(PYTHON) scripts/release_inputs.py --commit $(RELEASE_COMMIT) $(RELEASE_INPUTS)
 	$(PYTHON) scripts/release_inputs.py --commit $(GRADE_RELEASE_COMMIT) $(GRADE_RELEASE_INPUTS)
 	$(PYTHON) scripts/release_inputs.py --commit $(LP_RELEASE_COMMIT) $(LP_RELEASE_INPUTS)
 	$(PYTHON) scripts/release_inputs.py --commit $(R96_RELEASE_COMMIT) $(R96_RELEASE_INPUTS)
+	$(PYTHON) scripts/release_inputs.py --commit $(R15_RELEASE_COMMIT) $(R15_RELEASE_INPUTS)
 
 # TILE AREA OF THE GRADE
 # The grade's tile keeps release 1.1's outline, and the floorplan derives the

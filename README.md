@@ -319,12 +319,12 @@ judges every level.
 | `make r96-src` then `make final views LEVEL=prf_tile_r96`, `LEVEL=prf_top_r96` | release 1.4's levels at 96 registers, from the sources, bench and model that `r96/rtl.patch`, `r96/model.patch` and the bench-count rule make |
 | `make r96-own-checks r96-trace-check r96-power-seeds` | release 1.4's own checks and views, its model cross-check at 96 registers, and its power at three seeds and three corners held against its reference table (`r96/reference-power.txt`, from `make r96-power-reference`) |
 | `make power-seeds-1.1 power-seeds-1.2` | the power of releases 1.1 and 1.2 at three seeds and three corners |
-| `make release-inputs` | fails if an input of release 1.0.1, 1.1 or the ECO changed since release 1.1's commit, an input of the 950 MHz grade since release 1.2's, an input of release 1.3's layouts since its commit, or one of release 1.4's since its commit (run in CI) |
+| `make release-inputs` | fails if an input of release 1.0.1, 1.1 or the ECO changed since release 1.1's commit, an input of the 950 MHz grade since release 1.2's, or an input of the layouts of release 1.3, 1.4 or 1.5 since that release's commit (run in CI) |
 | `make signoff` | rebuilds both levels and their views, runs the project's own checks, signs off the tile then the top with the release bars, then makes the ECO and signs it off with the release bars (`eco-signoff`), then builds and signs off the 950 MHz grade (`grade-signoff`); releases 1.3 (`lp-signoff`) and 1.4 (`r96-signoff`) are built, checked and signed off beside them, one after the other, and the power tables of releases 1.1, 1.3 and 1.4 at three seeds and corners come last, side by side |
 
 CI (`.ci/run`) installs make, Python 3 and git where they are missing and
 runs `make ci` in a fresh clone with an empty `HOME`. It holds the inputs of
-releases 1.0.1 to 1.4 to their commits (`make release-inputs`), runs the
+releases 1.0.1 to 1.5 to their commits (`make release-inputs`), runs the
 model's unit tests and its cross-check with the bench, and the `lock`,
 `design` and `bench` checks of every sign-off configuration. The sources
 that several steps read are made first, and the rest runs as three groups
