@@ -578,6 +578,7 @@ r15-signoff:
 	$(MAKE) eco2-power-seeds POWER_CORNER_LIST=TT
 	$(MAKE) eco2-flat-timing eco2-reset-sim-final eco2-masks
 	$(MAKE) r15-handoff
+	$(MAKE) r15-handoff-arcs r15-handoff-arcs-span
 	$(SIGNOFF) run signoff/prf_top_eco2.toml --release
 # The sign-off's DRC sample misses three of the change's eleven windows, and
 # seed 3 draws all of them.

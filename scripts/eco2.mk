@@ -107,7 +107,11 @@ eco2-layout: $(ECO2_FINAL_TOP).def
 # VIEWS
 # As for the base's top: the model written flat from the change's netlist
 # and parasitics with those of the base's tiles, one corner a session, and
-# the abstract from the change's database.
+# the abstract from the change's database. The model is written with scan_en
+# free, as the tile's is: 36 of the top's chains end on the tiles' spare
+# flops, which take a clock in shift mode only, so with scan_en held low the
+# model has no arc to their scan outputs and a chip's shift timing leaves
+# them untimed.
 ECO2_VIEWS_DIR := $(ECO2)/views
 ECO2_TILE := build/prf_tile_spare/final/prf_tile
 ECO2_FLAT_NETLISTS = $(CURDIR)/$(ECO2_TILE).v $(CURDIR)/$(ECO2_FINAL_TOP).v
@@ -120,7 +124,7 @@ $(ECO2_VIEWS_DIR)/prf_top.sdc: $(ECO2_FINAL_TOP).def constraints/prf_top_r96_fun
 	grep -v '^set_driving_cell' constraints/prf_top_r96_func.sdc > $@
 
 $(ECO2_VIEWS_DIR)/prf_top_%.lib: $(ECO2_VIEWS_DIR)/prf_top.sdc flow/prf_top/write_views.tcl
-	VIEW_LEFS="$(LEFS)" VIEW_LIBS="$(filter-out $(call block_libs_prf_top,$*),$(CORNER_LIBS_$*))" \
+	SCAN_EN_FREE=1 VIEW_LEFS="$(LEFS)" VIEW_LIBS="$(filter-out $(call block_libs_prf_top,$*),$(CORNER_LIBS_$*))" \
 	  VIEW_NETLISTS="$(ECO2_FLAT_NETLISTS)" VIEW_SPEFS="$(ECO2_FLAT_SPEFS)" \
 	  VIEW_SDC=$< VIEW_LIBRARY=prf_top_$* VIEW_LIB=$@ \
 	  $(call layout_script,$(CURDIR)/flow/prf_top/write_views.tcl,$(ECO2_VIEWS_DIR)/$*.log)

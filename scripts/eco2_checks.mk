@@ -235,6 +235,26 @@ r15-handoff-copy: r15-handoff
 	mkdir -p $(R15_RELEASE)
 	for file in $(R15_HANDOFF_TEXT); do cp $(R15_HANDOFF)/$$file $(R15_RELEASE)/$$file; done
 
+# ARCS AGAINST FLAT TIMING
+# The gathered views of release 1.5 (the base's tile, the change's top)
+# against flat timing of the same layouts: at one slew and load, and at three
+# input slews and three output loads in both modes. Both models are written
+# with scan_en free, so both levels are timed flat with it free in the
+# functional mode. The change's routed top
+# gives up to 66.2 ps at the tiles' scan inputs at SS and loads their outputs
+# with up to 4.35 fF (make r15-handoff-arcs-conditions), inside the span.
+R15_ARCS := build/r15_checks/handoff_arcs
+R15_ARCS_SLEWS := 5 20 80
+R15_ARCS_LOADS := 0.5 4 6
+
+.PHONY: r15-handoff-arcs r15-handoff-arcs-span r15-handoff-arcs-conditions
+r15-handoff-arcs r15-handoff-arcs-span r15-handoff-arcs-conditions:
+	$(MAKE) $(patsubst r15-%,%,$@) HANDOFF=$(R15_HANDOFF) ARCS=$(R15_ARCS) \
+	  ARCS_SLEWS="$(R15_ARCS_SLEWS)" ARCS_LOADS="$(R15_ARCS_LOADS)" \
+	  HANDOFF_TILE=$(SPARE_TILE_FINAL) HANDOFF_TOP=$(ECO2_FINAL_TOP) TILE_FLOW=$(SPARE_FLOW) \
+	  ARCS_CONSTRAINTS=constraints/%_r96_func.sdc ARCS_SHIFT_CONSTRAINTS=constraints/%_r96_shift.sdc \
+	  ARCS_FREE_LEVELS="prf_tile prf_top"
+
 # CURRENCY OF THE CHANGE
 # The change's stamps are hashed again as its rules hash them, each product
 # must be newer than the step before it, and the base's top must be current

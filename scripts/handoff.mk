@@ -158,6 +158,13 @@ arcs_spef_prf_top := $(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile) $(HANDOFF_TIL
 # scan_en is held by case analysis in that mode and has no arc.
 arcs_clocks_prf_tile := clk {*}
 arcs_clocks_prf_top := fab_clk {ahb_* fab_rst_n scan_in[36] scan_in[37] scan_out[36] scan_out[37]} clk {*}
+# A level whose views are written with scan_en free (view_env_ in the
+# Makefile) is timed flat with it free in the functional mode too, and its
+# harness leaves it free, so that both sides see the same paths.
+ARCS_FREE_LEVELS ?=
+arcs_scan_env = $(if $(filter $(1),$(ARCS_FREE_LEVELS)),export SCAN_EN_FREE=1;,unset SCAN_EN_FREE;)
+arcs_mode_env = $(if $(filter func,$(2)),$(call arcs_scan_env,$(1)),unset SCAN_EN_FREE;)
+arcs_stamp_tag = $(if $(findstring export,$(1)),scan_en-free,scan_en-held)
 ARCS_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(ARCS_CORNERS),$(ARCS)/$(level)_flat_$(corner).log $(ARCS)/$(level)_view_$(corner).log))
 
 handoff-arcs: $(ARCS_RUNS)
@@ -190,10 +197,10 @@ $(ARCS)/stamps/%_harness: FORCE
 define arcs_rules
 $(ARCS)/stamps/$(1)_flat_$(2): $(ARCS)/$(1)_func.sdc FORCE
 	$$(call stamp,$(ARCS)/$(1)_func.sdc $(arcs_netlists_$(1)) $(filter-out - u_tile_%,$(arcs_spef_$(1))) \
-	  scripts/handoff_ports.tcl,$(ARCS_SLEW) $(ARCS_LOAD) $$(arcs_libs_$(2)))
+	  scripts/handoff_ports.tcl,$(ARCS_SLEW) $(ARCS_LOAD) $$(arcs_libs_$(2)) $(call arcs_stamp_tag,$(call arcs_scan_env,$(1))))
 
 $(ARCS)/$(1)_flat_$(2).log: $(ARCS)/stamps/$(1)_flat_$(2) $(ARCS)/$(1)_func.sdc
-	ARCS_KIND=flat ARCS_LEF="$$(arcs_lefs)" ARCS_LIBERTY="$$(arcs_libs_$(2))" ARCS_NETLISTS="$(arcs_netlists_$(1))" \
+	$(call arcs_scan_env,$(1)) ARCS_KIND=flat ARCS_LEF="$$(arcs_lefs)" ARCS_LIBERTY="$$(arcs_libs_$(2))" ARCS_NETLISTS="$(arcs_netlists_$(1))" \
 	  ARCS_TOP=$(1) ARCS_SPEF="$(arcs_spef_$(1))" ARCS_SDC=$(ARCS)/$(1)_func.sdc ARCS_CLOCKS='$(arcs_clocks_$(1))' \
 	  ARCS_SLEW=$(ARCS_SLEW) ARCS_LOAD=$(ARCS_LOAD) \
 	  $$(call layout_script,$(CURDIR)/scripts/handoff_ports.tcl,$$@.new)
@@ -247,17 +254,18 @@ $(ARCS_SPAN)/$(1)_$(2)_flat.sdc: $(subst %,$(1),$(arcs_constraints_$(2)))
 
 $(ARCS_SPAN)/$(1)_$(2)_view.sdc: $(subst %,$(1),$(arcs_constraints_$(2)))
 	mkdir -p $$(@D)
-	grep -E '^\s*(create_clock|set_timing_derate|set_propagated_clock|set_case_analysis)' $$< | sed 's/^ *//' > $$@
+	grep -E '^\s*(create_clock|set_timing_derate|set_propagated_clock|set_case_analysis)' $$< | sed 's/^ *//' \
+	  $(if $(and $(filter func,$(2)),$(filter $(1),$(ARCS_FREE_LEVELS))),| { grep -v 'get_ports scan_en' || true; }) > $$@
 endef
 
 # $(call arcs_span_rules,level,mode,corner)
 define arcs_span_rules
 $(ARCS_SPAN)/stamps/$(1)_$(2)_flat_$(3): $(ARCS_SPAN)/$(1)_$(2)_flat.sdc FORCE
 	$$(call stamp,$(ARCS_SPAN)/$(1)_$(2)_flat.sdc $(arcs_netlists_$(1)) $(filter-out - u_tile_%,$(arcs_spef_$(1))) \
-	  scripts/handoff_ports.tcl,$(ARCS_SLEW) $(ARCS_SLEWS) / $(ARCS_LOADS) $$(arcs_libs_$(3)))
+	  scripts/handoff_ports.tcl,$(ARCS_SLEW) $(ARCS_SLEWS) / $(ARCS_LOADS) $$(arcs_libs_$(3)) $(call arcs_stamp_tag,$(call arcs_mode_env,$(1),$(2))))
 
 $(ARCS_SPAN)/$(1)_$(2)_flat_$(3).log: $(ARCS_SPAN)/stamps/$(1)_$(2)_flat_$(3) $(ARCS_SPAN)/$(1)_$(2)_flat.sdc
-	unset SCAN_EN_FREE; ARCS_KIND=flat ARCS_LEF="$$(arcs_lefs)" ARCS_LIBERTY="$$(arcs_libs_$(3))" \
+	$(call arcs_mode_env,$(1),$(2)) ARCS_KIND=flat ARCS_LEF="$$(arcs_lefs)" ARCS_LIBERTY="$$(arcs_libs_$(3))" \
 	  ARCS_NETLISTS="$(arcs_netlists_$(1))" ARCS_TOP=$(1) ARCS_SPEF="$(arcs_spef_$(1))" \
 	  ARCS_SDC=$(ARCS_SPAN)/$(1)_$(2)_flat.sdc ARCS_CLOCKS='$(arcs_clocks_$(1))' ARCS_SLEW=$(ARCS_SLEW) \
 	  ARCS_LOAD=$(ARCS_LOAD) ARCS_SLEWS="$(ARCS_SLEWS)" ARCS_LOADS="$(ARCS_LOADS)" \
