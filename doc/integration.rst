@@ -575,8 +575,9 @@ clocks, budgets and bumps are release 1.4's, with these differences:
 - Every spare flop is the last flop or among the last flops of its scan
   chain (its chain report gives its place), and takes a clock in shift mode
   only, since its gate's enable and test enable are both on ``scan_en``.
-  The tile's model is written with ``scan_en`` free, so it holds the arcs of
-  both modes.
+  The models of both levels are written with ``scan_en`` free, so they hold
+  the arcs of both modes, the top's to the scan outputs of the chains that
+  end in the tiles among them.
 - The views are in ``handoff/release-1.5/`` (text views, spare lists and
   manifest) and ``build/handoff_r15/`` (``make r15-handoff``): the base's
   tile and the changed top.

@@ -35,6 +35,11 @@ What release 1.5 changes
 - **Base flow.** The tile's model is written with ``scan_en`` free, and the
   top's input paths into the tiles get LVT buffers after routing where
   their setup lies below +45 ps and hold keeps its margin.
+- **Hand-off models.** The change's top model is written with ``scan_en``
+  free too, so it holds the arcs to the 36 scan outputs whose chains end on
+  the tiles' spare flops, which take a clock in shift mode only. Both
+  models are held against flat timing of the same layouts at three input
+  slews and three output loads in both modes (``make r15-handoff-arcs-span``).
 - **The change.** 16 spare cells of four top groups and one existing tie
   cell, 33 nets routed again on M2 to M5, no cell added, removed, moved or
   resized.
@@ -78,9 +83,7 @@ What stays open
 ---------------
 
 - Release 1.5 has no release commit: its clean-checkout run of ``make
-  signoff`` has not been made. Its hand-off views are gathered and committed
-  in ``handoff/release-1.5/``, but were not compared with flat timing at
-  slews and loads as release 1.4's were.
+  signoff`` has not been made.
 - The change's four-state reset bench never reads ``STATUS``, so the error
   bit's value after a fabric reset is judged by the testbench's runs alone.
 - The sign-off's own DRC draw of the change holds 8 of its 11 changed

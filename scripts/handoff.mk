@@ -247,12 +247,17 @@ handoff-arcs-span: $(ARCS_SPAN_RUNS)
 	done; done; exit $$status
 
 # $(call arcs_span_sdc_rules,level,mode)
+# The harness's SDC also follows the level's choice of scan_en, through a stamp.
 define arcs_span_sdc_rules
 $(ARCS_SPAN)/$(1)_$(2)_flat.sdc: $(subst %,$(1),$(arcs_constraints_$(2)))
 	mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(ARCS_SPAN)/$(1)_$(2)_view.sdc: $(subst %,$(1),$(arcs_constraints_$(2)))
+.PRECIOUS: $(ARCS_SPAN)/stamps/$(1)_$(2)_view_sdc
+$(ARCS_SPAN)/stamps/$(1)_$(2)_view_sdc: FORCE
+	$$(call stamp,$(subst %,$(1),$(arcs_constraints_$(2))),$(call arcs_stamp_tag,$(call arcs_mode_env,$(1),$(2))))
+
+$(ARCS_SPAN)/$(1)_$(2)_view.sdc: $(subst %,$(1),$(arcs_constraints_$(2))) $(ARCS_SPAN)/stamps/$(1)_$(2)_view_sdc
 	mkdir -p $$(@D)
 	grep -E '^\s*(create_clock|set_timing_derate|set_propagated_clock|set_case_analysis)' $$< | sed 's/^ *//' \
 	  $(if $(and $(filter func,$(2)),$(filter $(1),$(ARCS_FREE_LEVELS))),| { grep -v 'get_ports scan_en' || true; }) > $$@

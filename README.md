@@ -155,7 +155,7 @@ them (runs/release_1_3.rst).
 | static IR drop, top | 1.9% (the top's share) | 0.788% VDD, 0.847% VSS | 0.931% | 0.775% | 1.459% (release 1.4: 0.775%) | 1.219% | top sign-off `ir` |
 | tile floorplan | 52% starting utilization, 2.5:1 | 52.0% at start, 57.2% routed, 2.509:1 | 52% at start, 57.1% routed, 2.509:1 | 52% at start, 57.2% routed, 2.507:1 | 51.98% at start, 57.8% routed with spares, 2.507:1 | 52% at start, 58.1% routed, 2.496:1 | `make ci-place` floorplan check, [doc/grade-950.rst](doc/grade-950.rst), [doc/derivative-96.rst](doc/derivative-96.rst) |
 | size | 26,000 cells a tile, 9,000 in the top (estimates) | 18,337 a tile, 163,062 in all, at the largest accepted 112 registers | 18,275 a tile, 162,217 in all | 16,598 a tile, 148,147 in all | 16,851 a tile with 224 spare cells, 151,446 in all; spares 1.07% and 0.90% of function area | 19,290 a tile, 169,856 in all | doc/plan.rst, `make eco-slvt`, `make grade-measure-slvt` |
-| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF, at 3 input slews and 3 output loads in both modes | gathered and committed with both spare-cell lists (12 of 12 held by sign-off); not compared with flat timing | within 1 ps at both levels, over every port at SS and FF | `make handoff-eco-arcs`, `make lp-handoff-arcs`, `make grade-handoff-arcs`, `make r96-handoff-arcs-span` |
+| hand-off views | no Liberty arc more than 1 ps optimistic against flat timing | top at most +0.79 ps, tile +0.47 ps, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF | within 1 ps at both levels, over every port at SS and FF, at 3 input slews and 3 output loads in both modes | within 1 ps at both levels (at most +0.95 ps), over every port at SS and FF, at 3 input slews and 3 output loads in both modes, both models written with `scan_en` free; text views and both spare-cell lists committed (12 of 12 held by sign-off) | within 1 ps at both levels, over every port at SS and FF | `make handoff-eco-arcs`, `make lp-handoff-arcs`, `make grade-handoff-arcs`, `make r96-handoff-arcs-span`, `make r15-handoff-arcs-span` |
 | mutants | 85% of 30 drawn, 70% of 20 in control logic | 29 of 30 and 20 of 20 at each level; the two survivors fail their own runs | 29 of 30 and 20 of 20 at each level; the same survivors, the top's also failing its own run on the recovery's sources | 29 of 30 at each level, 19 of 20 (top) and 20 of 20 (tile) in control logic; the three survivors fail their own runs | change: 29 of 30 and 20 of 20, the survivor failing its own run | 29 of 30 and 20 of 20 at each level, the same survivors | sign-off `mutants`, `make mutant-runs`, `make lp-mutant-runs`, `make r96-mutant-runs` |
 | ECO: cells moved | 0 | 0 | no ECO | no ECO | 0 (change 2) | no ECO | `prf_top_eco` sign-off `frozen`, `goals` |
 | ECO: cells added, removed | at most 97 and 155, from the synthesized cone | 33 and 6, each removed cell listed | no ECO | no ECO | 0 and 0, and 0 resized | no ECO | same, [doc/eco-1.rst](doc/eco-1.rst) |
@@ -265,12 +265,15 @@ Open and weak, as listed in the documents:
   windows that the ECO changed were drawn again on its layout; the other
   542 windows of the ECO's top were drawn only on the frozen layout, whose
   content they share.
-- Release 1.1's and release 1.4's views were held against flat timing at
+- The views of releases 1.1, 1.4 and 1.5 were held against flat timing at
   three input slews and three output loads in both modes, at SS and FF
-  (release 1.4's span reaches 80 ps, the slew that its top presents), and
-  the other releases' views at one slew and one load in the functional mode. The TT
-  views were not compared, and no view carries an arc for `scan_en`, which
-  no mode times ([runs/handoff_views.rst](runs/handoff_views.rst)).
+  (the span of releases 1.4 and 1.5 reaches 80 ps, the slew that their tops
+  present), and the other releases' views at one slew and one load in the
+  functional mode. The TT views were not compared. Release 1.5's models are
+  written with `scan_en` free and carry its arcs, which no mode of the
+  sign-off times; the other releases' views carry none
+  ([runs/handoff_views.rst](runs/handoff_views.rst),
+  [runs/release_1_5.rst](runs/release_1_5.rst)).
 - The tile's row groups are spread evenly rather than laid in the plan's
   columns ([runs/prf_tile_global_route.rst](runs/prf_tile_global_route.rst)).
 - The delay-annotated power runs use ideal clocks and unconditional arcs
@@ -306,7 +309,7 @@ judges every level.
 | `make handoff` | both levels' layouts and views, gathered with a manifest in `build/handoff/` |
 | `make handoff-copy` | copies the LEF, SDC, scan chain and bump files and the manifest into `handoff/`, which sign-off holds equal to the built ones |
 | `make handoff-arcs` | holds every port of both levels' Liberty views against flat timing at SS and FF |
-| `make handoff-arcs-span` | the same at three input slews and three output loads, in both modes (`handoff-eco-arcs-span` for release 1.1) |
+| `make handoff-arcs-span` | the same at three input slews and three output loads, in both modes (`handoff-eco-arcs-span` for release 1.1, `r15-handoff-arcs-span` for release 1.5) |
 | `make mutant-runs` | the runs written for three mutants, each on the RTL (pass) and on its mutant (fail) |
 | `make eco LEVEL=prf_top` | engineering change 1 on the frozen top: the patched copy, its synthesis, the ECO script and the changed top's views |
 | `make eco-bench eco-bench-checks eco-trace-check` | the testbench of release 1.1, its deliberate bugs, and the model cross-check |
