@@ -26,7 +26,7 @@ R96_RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile_r96) $(handoff_inputs_prf_
 
 # The inputs of release 1.5's layouts, the base's and the change's, stay as
 # its release commit left them, since its hand-off manifest names that state.
-R15_RELEASE_COMMIT := 9b1623d7e5b7f2abd34c92c00aa7543db1ded024
+R15_RELEASE_COMMIT := 5aa1560eaf3cc485009f80a4461030ff12302451
 R15_RELEASE_INPUTS = $(sort $(handoff_inputs_prf_tile_spare) $(handoff_inputs_prf_top_spare) $(ECO2_LAYOUT_INPUTS))
 
 release-inputs:
