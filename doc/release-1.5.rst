@@ -82,8 +82,6 @@ V4 only.
 What stays open
 ---------------
 
-- Release 1.5 has no release commit: its clean-checkout run of ``make
-  signoff`` has not been made.
 - The change's four-state reset bench never reads ``STATUS``, so the error
   bit's value after a fabric reset is judged by the testbench's runs alone.
 - The sign-off's own DRC draw of the change holds 8 of its 11 changed
@@ -102,8 +100,16 @@ What stays open
 - The top's static IR drop rose from 0.775% to 1.459% of its 1.9% share.
   Its worst node is now on VSS (10.2 mV against 7.2 mV on VDD), at the port
   buffers of ``opd_tag[0]`` and ``opd_valid`` at the east end of the row at
-  y = 380.16 um, where release 1.4's was inside tile 0 (5.3 mV). Its cause
-  was not read further.
+  y = 380.16 um, where release 1.4's was inside tile 0 (5.3 mV). The grid
+  is release 1.4's, shape for shape: the special nets of the two tops' DEFs
+  are equal, all 33,448 lines. In the sign-off's instance power report the
+  top's synthesized logic in the control region (y above 376 um) draws about
+  what it drew in release 1.4 (0.46 against 0.51 mW), but the base's
+  placement put it at the region's east end: 0.456 mW of it lies east of
+  x = 60 um, against 0.004 mW in release 1.4, whose logic lay at the west
+  end, where the region's worst node was 5.1 mV (x = 42 um). Why the east
+  end sees twice the drop for the same load, and what moved the logic there,
+  were not read.
 - The top's clock tree keeps the builder's buffers below its clock gates;
   the fix at that cause was not taken (runs/spare_base.rst, section The
   top's clock tree).
@@ -111,3 +117,16 @@ What stays open
   ``scan_en`` instead, which keeps the gate as closed in functional mode,
   because the timer took a gate with a constant-0 enable as closed in shift
   mode too.
+
+Sign-off
+--------
+
+The release commit is 5aa1560. Its clean-checkout run of ``make signoff``
+gave SIGNOFF PASS with the release bars at release 1.5's three
+configurations (29, 31 and 33 checks, the change's with its 12 committed
+views rebuilt) and at the nine of the earlier releases, rebuilt every
+layout to its recorded MD5, passed every own check of the base and of the
+change, both comparisons of the views with flat timing and release 1.5's
+power tables, and ended with exit 2 on release 1.3's power table alone.
+See runs/spare_base.rst and runs/eco_2.rst for the runs on the layouts and
+runs/release_1_5.rst for the runs of the release.

@@ -1,8 +1,9 @@
 Release 1.5 runs
 ================
 
-Release 1.5 has no release commit yet. This record holds its runs with the
-release bars in development, and what remains before the release commit.
+The release commit is ``5aa1560``. This record holds the runs of release
+1.5 with the release bars in development, the comparison of its views with
+flat timing, and the clean-checkout run of the release commit.
 
 Release bars in development
 ---------------------------
@@ -128,11 +129,73 @@ top has a hold slack of -359 ps at SS in both the model and flat timing;
 not timed there. ``make r15-signoff`` now runs both comparisons after
 gathering the views.
 
-Still to do
------------
+Clean-checkout run of the release commit
+----------------------------------------
 
-- The clean-checkout run of ``make signoff`` on a release commit, which
-  rebuilds and signs off every release, release 1.5 after release 1.4, and
-  its record here.
-- The release commit itself, named in the README and the release notes once
-  that run has passed.
+The release commit is ``5aa1560``: the layout inputs of ``9b1623d`` with the
+top's models written with ``scan_en`` free (``63f0848``), the manifest
+gathered again, and the comparison above. A run on ``9b1623d`` had been
+started and was stopped once the comparison had failed, before it reached
+release 1.5.
+
+``5aa1560`` was cloned into a new folder with an empty ``build/`` and the
+locked files beside it, and ``make signoff THREADS=8`` ran with an empty
+``HOME``. It rebuilt releases 1.0.1 to 1.2 in one make and releases 1.3, 1.4
+and 1.5 one after the other in a second, then ran the five power tables
+side by side. It ended after 160 minutes 37 seconds (9,637 s) with exit 2,
+because release 1.3's table fails that release's own goal at SS for seed 3,
+as in release 1.4's run::
+
+    FAIL release-1.3 goal SS seed 3 half / workload = 57.08% (goal 57%)
+    lp-power-seeds failed
+    make: *** [Makefile:476: signoff] Error 1
+
+Every other step passed.
+
+All twelve configurations ran with the release bars:
+
+==================================  ===============================================  ===========
+configuration                       verdict                                          release
+==================================  ===============================================  ===========
+``signoff/prf_tile.toml``           SIGNOFF PASS, 30 checks                          1.0.1
+``signoff/prf_top.toml``            SIGNOFF PASS, 32 checks                          1.0.1
+``signoff/prf_top_eco.toml``        SIGNOFF PASS, 33 checks                          1.1
+``signoff/prf_tile_950.toml``       SIGNOFF PASS, 30 checks                          1.2
+``signoff/prf_top_950.toml``        SIGNOFF PASS, 32 checks                          1.2
+``signoff/prf_tile_lp.toml``        SIGNOFF PASS, 30 checks                          1.3
+``signoff/prf_top_lp.toml``         SIGNOFF PASS, 32 checks                          1.3
+``signoff/prf_tile_r96.toml``       SIGNOFF PASS, 30 checks                          1.4
+``signoff/prf_top_r96.toml``        SIGNOFF PASS, 32 checks                          1.4
+``signoff/prf_tile_spare.toml``     SIGNOFF PASS, 29 checks, ``goals`` 5 of 5,       1.5
+                                    ``faults`` 5 of 5, ``record`` 19 of 19
+``signoff/prf_top_spare.toml``      SIGNOFF PASS, 31 checks, ``goals`` 7 of 7,       1.5
+                                    ``faults`` 11 of 11, ``record`` 20 of 20
+``signoff/prf_top_eco2.toml``       SIGNOFF PASS, 33 checks, ``goals`` 11 of 11,     1.5
+                                    ``faults`` 6 of 6, ``record`` 20 of 20,
+                                    ``rebuilt`` 12 of 12
+==================================  ===============================================  ===========
+
+Every layout came out as in development: release 1.5's tile DEF 09cba55a,
+base top ff5a5509 and change 1770485c; release 1.4's e9ec713e and
+7e0f9753; release 1.3's 1623951c and 02e22fa1. ``build/handoff_r15`` equals
+``handoff/release-1.5`` file for file, the manifest among them (12 of 12).
+
+Release 1.5's figures in that run are those of development: tile setup
++36.2 ps and hold +10.3 ps, base top +45.1 ps and +6.0 ps, change +46.3 ps
+and +5.2 ps; ``power_mw`` 3.221 (tile), 30.659 (base top) and 30.660
+(change); static IR drop 0.318% (tile) and 1.459% (both tops). Its steps in
+``build/r15-signoff.log`` also passed: the bench, specification, deliberate
+bugs and trace checks of the change, the base's power table at TT and every
+own check of the base, the change's flat timing, reset simulation and masks,
+both comparisons of the views with flat timing (0 faults at either level),
+the DRC draw with seed 3 and the check of the changed windows.
+
+The power tables of releases 1.1, 1.4 and 1.5 passed at all three seeds
+and corners. Release 1.5's base and change both kept review row M3, figure
+for figure as in development: the spares take 0.82 to 0.86% of the tiles'
+full load and 0.92 to 0.96% of the top's, and full load less the spares
+lies +0.69 to +0.98% above release 1.4's reference (limit 1%), the +0.98%
+at SS for seeds 1 and 2.
+
+The CI run of ``568654e`` (runs/ci_release_1_5.rst) ran beside this run at
+the lowest priority.

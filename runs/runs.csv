@@ -79,3 +79,7 @@ change 2 on the fixed base,prf_top_eco2,434f220,final (sign-off),+46.3,0,+5.2,,0
 flat timing of change 2,prf_top_eco2,434f220,flat (SS setup / FF hold),+31.4,,+5.3,,,,eco_2.rst,,
 spare tile placement check (first run in CI's steps),prf_tile_spare,0208163,global placement,,,,,,,ci_release_1_5.rst (FAIL: 448 spare supply pins unconnected and a library warning in the endpoint report),,
 spare tile placement check after the supply fix,prf_tile_spare,cfd678d,global placement,+34.6,0,+1.1,,,2338,ci_release_1_5.rst (PASS with floorplan/chains and equivalence),,
+"views of release 1.5 against flat timing at 3 slews, 3 loads, both modes (make r15-handoff-arcs-span), views of 9b1623d",prf_top_eco2,4d8526f,"hand-off views, both levels, SS and FF (FAIL: tile 288 and top 2,592 faults; the top model had no arc to 36 scan outputs)",,,,,,,release_1_5.rst,,
+"views of release 1.5 against flat timing at 3 slews, 3 loads, both modes (make r15-handoff-arcs-span), top model with scan_en free",prf_top_eco2,5aa1560,"hand-off views, both levels, SS and FF (PASS, largest optimism +0.95 ps)",,,,,,,release_1_5.rst,,
+CI (.ci/run) at nice 19 beside the release run,prf_top_eco2,568654e,"CI (PASS, 1,274 s)",,,,,,,ci_release_1_5.rst,,
+make signoff from a clean checkout of release 1.5 (5aa1560),prf_top_eco2,5aa1560,"release sign-off of releases 1.0.1 to 1.5, twelve configurations (PASS); exit 2 on release 1.3's SS goal at seed 3",+46.3,0,+5.2,,0,48684,release_1_5.rst,,

@@ -63,16 +63,17 @@ out on it. The change (`prf_top_eco2`) adds `STATUS[1]` (`ERROR`) and
 resized, 33 nets routed again on M2 to M5 and M6 to M9 unchanged
 ([runs/eco_2.rst](runs/eco_2.rst)). Both base levels and the change gave
 SIGNOFF PASS in development (runs of commits c7060a1 to 434f220, recorded
-in runs/signoff.csv), and again with the release bars on commit 401d0fa
-(tile 29 checks, base top 31, change 33 with the committed hand-off views;
-[runs/release_1_5.rst](runs/release_1_5.rst)); a clean-checkout run of
-`make r15-signoff` rebuilt all three layouts MD5 for MD5 and, once it also
-synthesized the patched top, gave the same three verdicts; every own check
-of the base and of the change passed,
-and the base's power table passed both checks of review row M3, with
-little to spare. The figures in the release 1.5 column below come from
-those runs. **Release 1.5 has no release commit yet: its clean-checkout run
-of `make signoff` has not been made.**
+in runs/signoff.csv) and with the release bars; every own check of the base
+and of the change passed, and the base's power table passed both checks of
+review row M3, with little to spare. The figures in the release 1.5 column
+below come from those runs ([runs/release_1_5.rst](runs/release_1_5.rst)).
+**The release commit is 5aa1560.** The models of both levels are written
+with `scan_en` free, and both levels' views were held against flat timing
+at three slews and three loads in both modes. A clean-checkout run of
+`make signoff` on 5aa1560 rebuilt every release's layouts MD5 for MD5 and
+gave SIGNOFF PASS with the release bars at all twelve configurations of
+releases 1.0.1 to 1.5; it ended with exit 2 on release 1.3's power table
+alone, as release 1.4's run did, after 9,637 s.
 
 **Release 1.4 is a derivative at 96 registers, built beside releases 1.0.1
 to 1.3, which stand unchanged** ([doc/release-1.4.rst](doc/release-1.4.rst)).
@@ -178,9 +179,6 @@ is checked by a bench of its own, in zero-delay RTL simulation only
 
 Open and weak, as listed in the documents:
 
-- Release 1.5 has no release commit and no clean-checkout run of `make
-  signoff` yet; its figures come from development runs
-  ([doc/release-1.5.rst](doc/release-1.5.rst)).
 - Release 1.5's base meets review row M3 with little to spare: full load
   less the spares lies up to 0.98% above release 1.4's reference at SS
   (limit 1%), and the top's spares take up to 0.96% of its full load. The
@@ -193,8 +191,11 @@ Open and weak, as listed in the documents:
   at SS (floor +31) in the base and the change, hold +5.8 ps (base) and
   +5.3 ps (change) at FF (floor +5); the change's sign-off hold is +5.2 ps.
   The top's static IR drop rose to 1.459% of its 1.9% share, worst on VSS
-  at the east port buffers of `opd_tag` and `opd_valid`; its cause was not
-  read.
+  at the east port buffers of `opd_tag` and `opd_valid`. The grid is release
+  1.4's, shape for shape; the control region's synthesized logic draws about
+  the same power as in release 1.4 but was placed at the region's east end
+  instead of its west end. Why that end sees twice the drop, and what moved
+  the logic there, were not read ([doc/release-1.5.rst](doc/release-1.5.rst)).
 - The spare plan ties each spare gate's enable low; release 1.5 puts it on
   `scan_en` beside its test enable, which keeps the gate closed in
   functional mode, because the timer took a gate with a constant-0 enable
@@ -220,7 +221,7 @@ Open and weak, as listed in the documents:
   1.1's (720 ps outside it instead of 780), from the recovery's flat timing,
   which measured 698 ps; flat timing of both levels holds the real path.
 - `make signoff` fails on release 1.3's power table, which fails the goal
-  above; every other step passes (clean-checkout run of 040e376).
+  above; every other step passes (clean-checkout runs of 040e376 and 5aa1560).
 - Release 1.4 meets its hold goal of +5 ps with little to spare: +5.8 ps at
   the top's sign-off and +6.3 ps in flat timing at FF (a scan path inside
   the top), against about +10 ps in release 1.3. Its top's tree has 228
@@ -323,7 +324,7 @@ judges every level.
 | `make r96-own-checks r96-trace-check r96-power-seeds` | release 1.4's own checks and views, its model cross-check at 96 registers, and its power at three seeds and three corners held against its reference table (`r96/reference-power.txt`, from `make r96-power-reference`) |
 | `make power-seeds-1.1 power-seeds-1.2` | the power of releases 1.1 and 1.2 at three seeds and three corners |
 | `make release-inputs` | fails if an input of release 1.0.1, 1.1 or the ECO changed since release 1.1's commit, an input of the 950 MHz grade since release 1.2's, or an input of the layouts of release 1.3, 1.4 or 1.5 since that release's commit (run in CI) |
-| `make signoff` | rebuilds both levels and their views, runs the project's own checks, signs off the tile then the top with the release bars, then makes the ECO and signs it off with the release bars (`eco-signoff`), then builds and signs off the 950 MHz grade (`grade-signoff`); releases 1.3 (`lp-signoff`) and 1.4 (`r96-signoff`) are built, checked and signed off beside them, one after the other, and the power tables of releases 1.1, 1.3 and 1.4 at three seeds and corners come last, side by side |
+| `make signoff` | rebuilds both levels and their views, runs the project's own checks, signs off the tile then the top with the release bars, then makes the ECO and signs it off with the release bars (`eco-signoff`), then builds and signs off the 950 MHz grade (`grade-signoff`); releases 1.3 (`lp-signoff`), 1.4 (`r96-signoff`) and 1.5 (`r15-signoff`: the spare-cell base, engineering change 2, their views held against flat timing) are built, checked and signed off beside them, one after the other, and the power tables of releases 1.1, 1.3, 1.4 and 1.5 (base and change) at three seeds and corners come last, side by side |
 
 CI (`.ci/run`) installs make, Python 3 and git where they are missing and
 runs `make ci` in a fresh clone with an empty `HOME`. It holds the inputs of
@@ -332,7 +333,8 @@ model's unit tests and its cross-check with the bench, and the `lock`,
 `design` and `bench` checks of every sign-off configuration. The sources
 that several steps read are made first, and the rest runs as three groups
 side by side (releases 1.0, 1.1 to 1.4, and 1.5), whose logs are printed
-when all have ended. It passed on 8aa8274 in 883 s
+when all have ended. It passed on 8aa8274 in 883 s alone on the machine,
+and on 568654e in 1,274 s at the lowest priority beside a release run
 ([runs/ci_release_1_5.rst](runs/ci_release_1_5.rst)). Beyond the checks
 above, by release:
 
