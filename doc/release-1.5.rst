@@ -82,6 +82,10 @@ V4 only.
 What stays open
 ---------------
 
+- The base's own top model (``make views LEVEL=prf_top_spare``), which is
+  not in the hand-off, is still written with ``scan_en`` held low and has
+  no arc to the 36 scan outputs of the chains that end in the tiles; the
+  shipped top model is the change's.
 - The change's four-state reset bench never reads ``STATUS``, so the error
   bit's value after a fabric reset is judged by the testbench's runs alone.
 - The sign-off's own DRC draw of the change holds 8 of its 11 changed

@@ -71,8 +71,9 @@ Time of CI
 ----------
 
 Each run was ``.ci/run`` in a fresh clone with an empty ``HOME``, alone on
-the machine but the last, which ran at the lowest priority (``nice`` 19)
-beside the clean-checkout run of release 1.5's release commit:
+the machine but that of ``568654e``, which ran at the lowest priority
+(``nice`` 19) beside the clean-checkout run of release 1.5's release
+commit:
 
 =========  ==========================================  ========  ======
 commit     CI                                          time      result
@@ -81,6 +82,7 @@ f664ae4    all steps one after the other               1,551 s   PASS
 8aa8274    shared sources, then three groups side by   883 s     PASS
            side (releases 1.0, 1.1 to 1.4, 1.5)
 568654e    the same, beside the release run            1,274 s   PASS
+8a2740f    the same                                    406 s     PASS
 =========  ==========================================  ========  ======
 
 The serial run missed the aim of 20 minutes by almost 6 minutes, so the

@@ -83,3 +83,4 @@ spare tile placement check after the supply fix,prf_tile_spare,cfd678d,global pl
 "views of release 1.5 against flat timing at 3 slews, 3 loads, both modes (make r15-handoff-arcs-span), top model with scan_en free",prf_top_eco2,5aa1560,"hand-off views, both levels, SS and FF (PASS, largest optimism +0.95 ps)",,,,,,,release_1_5.rst,,
 CI (.ci/run) at nice 19 beside the release run,prf_top_eco2,568654e,"CI (PASS, 1,274 s)",,,,,,,ci_release_1_5.rst,,
 make signoff from a clean checkout of release 1.5 (5aa1560),prf_top_eco2,5aa1560,"release sign-off of releases 1.0.1 to 1.5, twelve configurations (PASS); exit 2 on release 1.3's SS goal at seed 3",+46.3,0,+5.2,,0,48684,release_1_5.rst,,
+CI (.ci/run) alone on the machine,prf_top_eco2,8a2740f,"CI (PASS, 406 s)",,,,,,,ci_release_1_5.rst,,

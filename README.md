@@ -333,8 +333,9 @@ model's unit tests and its cross-check with the bench, and the `lock`,
 `design` and `bench` checks of every sign-off configuration. The sources
 that several steps read are made first, and the rest runs as three groups
 side by side (releases 1.0, 1.1 to 1.4, and 1.5), whose logs are printed
-when all have ended. It passed on 8aa8274 in 883 s alone on the machine,
-and on 568654e in 1,274 s at the lowest priority beside a release run
+when all have ended. It passed on 8aa8274 in 883 s and on 8a2740f in
+406 s, each alone on the machine, and on 568654e in 1,274 s at the lowest
+priority beside a release run
 ([runs/ci_release_1_5.rst](runs/ci_release_1_5.rst)). Beyond the checks
 above, by release:
 
