@@ -196,6 +196,9 @@ Open and weak, as listed in the documents:
   the same power as in release 1.4 but was placed at the region's east end
   instead of its west end. Why that end sees twice the drop, and what moved
   the logic there, were not read ([doc/release-1.5.rst](doc/release-1.5.rst)).
+- Release 1.5's base top writes its own model (not in the hand-off) with
+  `scan_en` held low, without arcs to the 36 scan outputs of the chains
+  that end in the tiles; the shipped top model, the change's, has them.
 - The spare plan ties each spare gate's enable low; release 1.5 puts it on
   `scan_en` beside its test enable, which keeps the gate closed in
   functional mode, because the timer took a gate with a constant-0 enable
